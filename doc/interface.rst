@@ -1,0 +1,350 @@
+Interface
+=========
+
+sicuani-sar carries eight 64b/66b client streams between the PCS on its south edge and two switch fabric ports on its north edge.
+This page gives what is seen at the ports and registers of the top (``sicuani_sar``) and of the lane partition (``sar_lane``).
+It is complete enough to verify the block from its ports.
+L is a lane (0 to 7), P a fabric port (0 or 1), and lane L is served by port L/4 as its port lane L mod 4.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Description
+   * - ``clk_core``
+     - in
+     -
+     - core clock, 1.0 GHz
+   * - ``clk_ctl``
+     - in
+     -
+     - control clock, 250 MHz
+   * - ``clk_rxL``
+     - in
+     -
+     - receive clock of lane L, 781.25 MHz (50G) or 390.625 MHz (25G)
+   * - ``clk_tx50``, ``clk_tx25``
+     - in
+     -
+     - transmit clocks, 781.25 and 390.625 MHz, related 2:1
+   * - ``clk_scan``
+     - in
+     -
+     - scan shift clock, 100 MHz
+   * - ``rst_core_n``, ``rst_ctl_n``, ``rst_rxL_n``, ``rst_txL_n``
+     - in
+     - asynchronous
+     - active-low resets, one for each domain (see Resets)
+   * - ``pcs_rxL_block[65:0]``, ``pcs_rxL_valid``
+     - in
+     - ``clk_rxL``
+     - one received block a cycle while valid is high
+   * - ``pcs_txL_block[65:0]``, ``pcs_txL_valid``
+     - out
+     - lane L transmit clock
+     - one transmitted block a cycle while valid is high
+   * - ``fab_ingP_data[319:0]``, ``fab_ingP_valid``
+     - out
+     - ``clk_core``
+     - ingress beats to the fabric
+   * - ``fab_ingP_credit``
+     - in
+     - ``clk_core``
+     - one-cycle pulse returning one cell of fabric buffer
+   * - ``fab_egrP_data[319:0]``, ``fab_egrP_valid``, ``fab_egrP_lane[1:0]``
+     - in
+     - ``clk_core``
+     - egress beats from the fabric, with the port lane that the fabric spent a credit of
+   * - ``fab_egrP_credit[3:0]``
+     - out
+     - ``clk_core``
+     - one-cycle pulse per bit returning one cell credit of port lane 0 to 3
+   * - ``ahb_*``
+     - in and out
+     - ``clk_ctl``
+     - AHB-Lite slave (see Registers)
+   * - ``test_mode``, ``scan_en``
+     - in
+     - static or ``clk_scan``
+     - 0 in functional modes
+   * - ``scan_in[N-1:0]``, ``scan_out[N-1:0]``
+     - in, out
+     - ``clk_scan``
+     - scan chains, N = 8 K + T; bits 24 L to 24 L + 23 belong to lane L, the top's chains follow
+
+The transmit clock of lane L is ``clk_tx50`` when bit ``TX25`` of ``LANE_CTRL`` is 0 and ``clk_tx25`` when it is 1.
+
+Blocks
+------
+
+A block is 66 bits.
+``block[1:0]`` is the sync header, 2'b01 for a data block and 2'b10 for a control block, and ``block[65:2]`` is the 64-bit payload.
+For a control block the block type is ``block[9:2]``.
+Inside the block, and in cells, a block is carried as its 64-bit payload and one type bit, 1 for a control block.
+
+The receive checks accept the control block types 0x1E, 0x2D, 0x33, 0x4B, 0x55, 0x66, 0x78, 0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1 and 0xFF.
+A block with a sync header of 2'b00 or 2'b11, or a control block of another type, is replaced by the error block and counted.
+The error block is a control block with payload 64'h3C78_F1E3_C78F_1E1E (type 0x1E and eight /E/ characters).
+The idle block is a control block with payload 64'h0000_0000_0000_001E (type 0x1E and eight /I/ characters).
+
+A start block has type 0x78 or 0x33 and a terminate block has type 0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1 or 0xFF.
+A stream is between packets after a terminate block and until the next start block, and after reset.
+
+Receive path
+------------
+
+While ``pcs_rxL_valid`` is high, the lane takes one block on each rising edge of ``clk_rxL``.
+Every four valid blocks form a word, the first block in the low 64 bits.
+The word crosses to ``clk_core`` and is sent to the top's ingress buffer.
+The PCS is never stalled.
+If the receive FIFO has no room for a completed word, the word is discarded and ``RX_OVERFLOW`` counts it.
+This cannot happen while ``clk_core`` runs and the lane is not in reset.
+
+Cells
+-----
+
+Ingress groups each lane's words into cells of four words (16 blocks).
+The first word after ``rst_core_n`` starts a cell.
+Each cell is sent as four beats on fabric port L/4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat bits
+     - Content
+   * - ``[255:0]``
+     - blocks 4k to 4k+3 of the cell in beat k, block 4k in bits 63:0
+   * - ``[319:256]``
+     - the cell header
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - ``[63:56]``
+     - flow, from ``ING_FLOW`` of the lane
+   * - ``[55:40]``
+     - sequence number of the cell in its lane, 0 for the first cell after ``rst_core_n``
+   * - ``[39:24]``
+     - block-type map, bit i for block i of the cell, 1 for a control block
+   * - ``[23:10]``
+     - zero
+   * - ``[9:8]``
+     - beat index k
+   * - ``[7:0]``
+     - HEC
+
+The HEC is a CRC-8 with polynomial x^8 + x^2 + x + 1, initial value 0, no reflection and no final inversion.
+It is computed over header bits 63 down to 8, bit 63 first.
+
+Ingress flow control
+--------------------
+
+Each port has a cell credit counter, loaded from ``ING_CREDITS`` while ``rst_core_n`` is asserted.
+A cell starts only with a credit in hand, and its beat 0 takes one credit.
+Each pulse on ``fab_ingP_credit`` adds one credit.
+A credit pulse and a cell start in the same cycle leave the count unchanged.
+A pulse while the block is in reset is ignored.
+
+Beats of different cells on a port are interleaved, one beat a cycle.
+Two beats of one lane are never sent in consecutive cycles.
+The beats of one cell are sent in order 0 to 3, and the cells of one lane in sequence order.
+A complete cell whose lane has a credit waits for at most three beats of the other lanes of its port before its beat 0 is sent.
+
+Each lane has 16 cells of ingress buffer.
+If no cell of buffer is free when the first word of a cell arrives, the whole cell is discarded.
+Its sequence number is used anyway, so the far end sees a gap, and ``ING_DROPS`` counts it.
+The ingress latency, from the cycle in which a cell's last word is read from the lane's receive FIFO to the cycle in which its beat 0 is on ``fab_ingP_data``, is at most 11 ``clk_core`` cycles with a credit in hand.
+
+Egress
+------
+
+A beat is taken in every cycle in which ``fab_egrP_valid`` is high.
+Its lane is 4P + ``fab_egrP_lane``.
+The fabric sends the four beats of a cell in order, may interleave cells of different lanes, and never sends two beats of one lane in consecutive cycles.
+A beat of one lane in the cycle after another beat of the same lane is still taken, and ``SPACING_ERRORS`` counts it.
+The fabric keeps the cells of one lane in order.
+
+A cell is accepted when all four beats have a good HEC, carry the flow in ``EGR_FLOW`` of their lane, carry beat indices 0 to 3 in order and carry the same sequence number.
+Otherwise it is dropped, and ``HEC_ERRORS`` or ``FLOW_ERRORS`` of its port counts it.
+The sequence window of a lane is the 32 sequence numbers from the next one to play, E.
+An accepted cell inside the window is stored, unless a cell of that sequence number is already held, in which case it is a duplicate and is dropped.
+An accepted cell outside the window is dropped.
+A cell that finds no free cell of egress buffer (16 a lane) is dropped.
+``EGR_DROPS`` counts every dropped cell of the lane.
+
+The first accepted cell after ``rst_core_n`` sets E to its sequence number.
+Two accepted cells in a row outside the window, the second one number above the first, move the window.
+The lane then drops new arrivals until it has played every cell that it holds, and the next accepted cell sets E as after reset.
+
+Egress credits are per lane, 16 for each lane after ``rst_core_n``.
+Every cell that the fabric sends costs it one credit of the lane named by ``fab_egrP_lane``.
+The block returns that credit on ``fab_egrP_credit`` when the cell's buffer is freed after playout, or when the cell is dropped, for any reason.
+Each bit pulses at most once a cycle, and credits that fall due together are returned in later cycles.
+After ``rst_core_n`` the fabric must send no beat for 16 ``clk_core`` cycles after its own end is released, which covers the block's reset synchronizers and pipelines.
+
+Playout
+-------
+
+Playout walks the sequence numbers of a lane from E.
+A held cell is played as its four words and its buffer is freed.
+A cell that has not arrived when a later one has is lost, and four words of error blocks are played in its place, counted in ``EGR_LOST``.
+When a lane has no cell to play, it plays words of error blocks, and E stays where it is.
+After reset or a window move, the lane plays error blocks until its first cell has arrived and its level has reached ``PLAY_START``.
+
+The level of a lane is the number of words held in its egress buffer that are not yet played, 0 to 64.
+
+Lane transmit and the fill loop
+-------------------------------
+
+The lane pulls words from playout into a two-word prefetch buffer and receives the level with each word.
+When the level is above ``FILL_HIGH`` the lane deletes one idle block, and when it is below ``FILL_LOW`` it inserts one idle block.
+Edits are made only between packets, at most one in a word.
+``IDLE_DELETED`` and ``IDLE_INSERTED`` count them.
+The transmit side starts once its FIFO holds half its depth, and from then on sends one block on every transmit clock with ``pcs_txL_valid`` high.
+If its FIFO is empty, it sends an error block and ``TX_UNDERRUNS`` counts it.
+
+Registers
+---------
+
+Registers are 32 bits wide and are accessed by word-aligned AHB-Lite transfers of 32 bits (``ahb_hsize`` = 2).
+A transfer of another size, or to an address not listed, gets an ERROR response and changes nothing.
+Register reads and writes complete with no wait state.
+Counter reads insert wait states while the value is fetched from ``clk_core``, at most 16 ``clk_ctl`` cycles.
+Bursts are taken as single transfers, and ``ahb_hprot`` is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5341_5201
+     - identification
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0: the core side is in reset
+   * - 0x008
+     - ``ING_CREDITS``
+     - RW
+     - 0x0000_1010
+     - bits 7:0 port 0, bits 15:8 port 1, loaded into the credit counters while ``rst_core_n`` is asserted
+   * - 0x040 + 4P
+     - ``HEC_ERRORS``
+     - RO counter
+     - 0
+     - dropped egress cells of port P with a beat whose HEC failed
+   * - 0x048 + 4P
+     - ``FLOW_ERRORS``
+     - RO counter
+     - 0
+     - dropped egress cells of port P whose flow, beat index or sequence did not match
+   * - 0x050 + 4P
+     - ``SPACING_ERRORS``
+     - RO counter
+     - 0
+     - egress beats of one lane in consecutive cycles on port P
+   * - 0x100 + 0x40 L
+     - ``LANE_CTRL``
+     - RW
+     - L in bits 15:8 and 23:16
+     - bit 0 ``TX25``: transmit clock select; bits 15:8 ``ING_FLOW``; bits 23:16 ``EGR_FLOW``
+   * - 0x104 + 0x40 L
+     - ``LANE_FILL``
+     - RW
+     - 0x0010_1808
+     - bits 6:0 ``FILL_LOW``; bits 14:8 ``FILL_HIGH``; bits 22:16 ``PLAY_START``, in words
+   * - 0x110 + 0x40 L
+     - ``RX_ERRORS``
+     - RO counter
+     - 0
+     - received blocks replaced by the error block
+   * - 0x114 + 0x40 L
+     - ``RX_OVERFLOW``
+     - RO counter
+     - 0
+     - received words discarded for a full receive FIFO
+   * - 0x118 + 0x40 L
+     - ``ING_CELLS``
+     - RO counter
+     - 0
+     - cells sent to the fabric
+   * - 0x11C + 0x40 L
+     - ``ING_DROPS``
+     - RO counter
+     - 0
+     - cells discarded for a full ingress buffer
+   * - 0x120 + 0x40 L
+     - ``EGR_CELLS``
+     - RO counter
+     - 0
+     - cells stored from the fabric
+   * - 0x124 + 0x40 L
+     - ``EGR_LOST``
+     - RO counter
+     - 0
+     - cells replaced by error blocks at playout
+   * - 0x128 + 0x40 L
+     - ``EGR_DROPS``
+     - RO counter
+     - 0
+     - egress cells dropped, for any reason
+   * - 0x12C + 0x40 L
+     - ``IDLE_INSERTED``
+     - RO counter
+     - 0
+     - idle blocks inserted by the fill loop
+   * - 0x130 + 0x40 L
+     - ``IDLE_DELETED``
+     - RO counter
+     - 0
+     - idle blocks deleted by the fill loop
+   * - 0x134 + 0x40 L
+     - ``TX_UNDERRUNS``
+     - RO counter
+     - 0
+     - error blocks sent for an empty transmit FIFO
+
+Counters are 32 bits, wrap, and are not cleared by a read.
+A read returns the count of every event up to and including the ``clk_core`` cycle in which the request is taken, and events in later cycles are not lost.
+A write of ``LANE_CTRL``, ``LANE_FILL`` or ``ING_CREDITS`` reaches ``clk_core`` within 8 ``clk_core`` cycles after its data phase.
+Writes of ``TX25`` during a rate switch are followed in order, and the clock settles on the last value written.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer in its domain.
+No port accepts a transfer while the logic behind it is in reset.
+Every reset must be held low for at least 40 ns, which covers four cycles of the slowest clock that it must clear and the synchronizers that carry it into the neighbouring domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it clears
+     - Seen at the ports
+   * - ``rst_core_n``
+     - the top's core logic, credit counters, arrived masks and sequence state, the core side of every lane
+     - ``fab_ingP_valid`` and ``fab_egrP_credit`` low, egress beats ignored, counters cleared, words in flight lost
+   * - ``rst_ctl_n``
+     - the AHB slave and the registers
+     - registers return to their reset values, which then reach ``clk_core``
+   * - ``rst_rxL_n``
+     - lane L's receive side and its receive FIFO, whose core side is cleared through a synchronizer
+     - blocks on ``pcs_rxL_block`` ignored, a word partly gathered is lost
+   * - ``rst_txL_n``
+     - lane L's transmit side and its transmit FIFO, whose core side is cleared through a synchronizer
+     - ``pcs_txL_valid`` low from the next transmit clock edge, the transmit side restarts with an empty FIFO
