@@ -180,7 +180,8 @@ A cell that finds no free cell of egress buffer (16 a lane) is dropped.
 ``EGR_DROPS`` counts every dropped cell of the lane.
 
 The first accepted cell after ``rst_core_n`` sets E to its sequence number.
-Two accepted cells in a row outside the window, the second one number above the first, move the window.
+Two accepted cells in a row outside the window, the second one number above the first, move the window, whether they lie ahead of it or behind it.
+A far end that restarts its sequence numbers is therefore followed after two cells.
 The lane then drops new arrivals until it has played every cell that it holds, and the next accepted cell sets E as after reset.
 
 Egress credits are per lane, 16 for each lane after ``rst_core_n``.
@@ -322,12 +323,15 @@ Counters are 32 bits, wrap, and are not cleared by a read.
 A read returns the count of every event up to and including the ``clk_core`` cycle in which the request is taken, and events in later cycles are not lost.
 A write of ``LANE_CTRL``, ``LANE_FILL`` or ``ING_CREDITS`` reaches ``clk_core`` within 8 ``clk_core`` cycles after its data phase.
 Writes of ``TX25`` during a rate switch are followed in order, and the clock settles on the last value written.
+After ``rst_core_n`` the ``clk_core`` copies of the registers are loaded again from the registers, so a value written to ``ING_CREDITS`` holds across core resets.
+A counter read never hangs. If the core side is in reset when the read is taken, or enters reset during it, the read completes with data 0 and an OKAY response.
 
 Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer in its domain.
 No port accepts a transfer while the logic behind it is in reset.
+The clocks of a domain must run while its reset is held.
 Every reset must be held low for at least 40 ns, which covers four cycles of the slowest clock that it must clear and the synchronizers that carry it into the neighbouring domain.
 
 .. list-table::

@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan of sicuani-sar was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan.
+They worked concrete cases through it (area and pin counts against the floorplan, budgets across boundaries and corners, the clock and power plans, and the hazards of the design) and reported only faults that they could show.
+Cases 1 to 13 are their findings, and cases 14 to 19 came from a later reading of the plan.
+Each was settled in the plan as stated, and no requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 18 6
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 1
+     - The fabric loses 32 or more consecutive cells of one lane (655 ns at 50G), or ``rst_core_n`` alone restarts the expected sequence while the far end is near 40,000. Each later cell lies beyond the window and is dropped, no gap is declared lost, and the lane stays dead until the sequence wraps (1.34 ms).
+     - serious
+     - The first accepted cell after reset sets the expected sequence number, two accepted cells in a row outside the window move it, and a lane with no cell plays error blocks.
+     - ``test=fabric_faults`` (31, 32, 40 and 1,000 cells lost), ``test=resets``, cell link model
+     - not yet run
+   * - 2
+     - The ingress counter is at 0 with 16 cells in the fabric when ``rst_core_n`` alone is pulsed. Reset reloads 16 and the fabric returns 16 more, so 32 cells go into 16 places. On egress the slots are freed without credits, and the fabric loses them for good.
+     - serious
+     - The fabric ends of both ports are reset by ``rst_core_n``, as an integration requirement. After reset the ingress counter loads ``ING_CREDITS`` and the fabric holds 16 credits a lane.
+     - ``test=credits``, ``test=resets``, ``test=reset_min``, cell link model
+     - not yet run
+   * - 3
+     - The rate select is a ``clk_ctl`` scan flop. Shifting 0101 through its chain starts a mux handover every cycle and holds the mux output low for 2 to 4 ``clk_scan`` edges, so the transmit chains miss shift pulses. A low ``rst_txL_n`` stops them altogether.
+     - serious
+     - ``test_mode`` forces the select to the ``clk_tx50`` side ahead of the synchronizers and holds the mux flops out of reset. ``scan_shift`` sets case analysis on the forced select.
+     - ``scripts/scan_shift_sim`` with alternating patterns, signoff crossings in ``scan_shift``
+     - not yet run
+   * - 4
+     - A transmit refill loop that fetches a word on demand takes about 11.8 ns (9.2 blocks), and a receive FIFO written by block and read by word holds 8 to 10 blocks. At depth 8 the transmit FIFO runs dry inside packets, so throughput depends on depth.
+     - serious
+     - The receive FIFO is written in whole words by a gearbox (at most two words in flight). The lane prefetches two egress words and writes the transmit FIFO one block a core cycle (loop 6.9 ns, 5.4 blocks). Both loops are derived in the Specification, section FIFO depth.
+     - ``make depths`` (8, 16 and 24), ``test=ppm``, with FIFO overflow and underrun assertions
+     - not yet run
+   * - 5
+     - Fabric beats cannot wait, so six back-to-back cells of lane 0 (24 beats) take every cycle of its single-port egress buffer. The transmit side drains 18.75 blocks meanwhile and runs dry inside a packet.
+     - serious
+     - Two beats of one lane are not sent in consecutive cycles, on egress and ingress, so a playout read waits at most one cycle. The lane prefetches two words.
+     - ``test=bursts`` (1 to 16 back-to-back cells of one lane), spacing assertion at the ports, egress pipeline model
+     - not yet run
+   * - 6
+     - With credits per port, idle lanes 1 to 3 hold 48 credits, and the fabric sends 10 queued lane-0 cells into 8 free lane-0 slots. Two are dropped and 32 error blocks reach the client although the fabric lost nothing.
+     - serious
+     - Egress credits are per lane (``fab_egrP_credit[3:0]``), 16 a lane after reset.
+     - ``test=credits``, ``test=bursts`` with ``EGR_DROPS`` expected at 0
+     - not yet run
+   * - 7
+     - Cell 500 of lane 2 is held in slot 3. A duplicate takes slot 7 and overwrites descriptor 20, so slot 3 and its credit never return, and after 16 duplicates the lane drops everything.
+     - serious
+     - A 32-bit arrived mask a lane in flops. A cell whose bit is set is a duplicate and is dropped, counted and credited.
+     - ``test=fabric_faults`` (one cell duplicated 20 times, slots and credits back at their start values), cell link model
+     - not yet run
+   * - 8
+     - After ``rst_core_n`` in traffic, descriptor entry 5 still holds sequence 37. With cells 5 and 37 lost, playout plays a reused slot and frees it twice. In a four-state run an unwritten entry is unknown.
+     - serious
+     - Validity is kept in flops that reset clears (arrived masks, ready flags), and a descriptor is read only under a set bit.
+     - ``scripts/four_state_sim`` with a loss just after reset, ``test=resets`` (cells 5 and 37 lost, 16 error blocks for cell 37)
+     - not yet run
+   * - 9
+     - Lane 7 is 450 to 650 um from port 1. Ready, grant and read each cross that route, and two reads can yield to lane writes in one round, giving 12 to 14 cycles against 11.
+     - serious
+     - Word 0 is copied into a beat-0 register at the port while the cell fills and type bits go ahead, so beat 0 needs no SRAM read. Lanes 4 to 7 get one pipeline register. The worst case is 9 cycles.
+     - ``test=workload`` with four lanes of a port completing together, on lanes 3 and 7 (``FIGURE cell_latency_cycles`` at most 11), ``scripts/flat_timing``
+     - not yet run
+   * - 10
+     - With the lane transmit tree at its 350 ps target, 75 ps clock to output and 5% derate, the top's trunk must stay under 194 ps. A trunk from the south pins to lanes 0 and 7 on the platform's clock-wire RC costs 265 to 315 ps.
+     - serious
+     - The 666 ps are split as 160 ps for the trunk on M6 and M7 with equal branches, 250 ps for the lane mux and tree to the launch flops and 100 ps for the launch. The lane's transmit clock pins sit at the middle of its north edge.
+     - signoff timing at the top (``func_50G`` slow-corner slack on ``pcs_tx0`` and ``pcs_tx7``), ``scripts/clock_targets``
+     - not yet run
+   * - 11
+     - 100 consecutive bad blocks at 50G arrive in 25 words, and a one-bit pulse per word counts 25.
+     - minor
+     - Each word carries a three-bit count of failed blocks (``ing_errors[2:0]``).
+     - ``test=rx_errors`` (a 100-block burst read back as 100)
+     - not yet run
+   * - 12
+     - Four ports of 320 data bits, valid and credit are 1,288 pins, not the 1,292 stated.
+     - minor
+     - Recounted as 1,294 with per-lane egress credits, and 1,298 with the lane sideband of case 14.
+     - ``scripts/check_floorplan`` (pins per edge)
+     - not yet run
+   * - 13
+     - Taken from the ``clk_core`` pin, 1,000 - 30 - 400 ps leaves about 450 ps of insertion at the fabric registers, under the 600 ps allowed.
+     - not a fault
+     - The fabric budget counts from the mean clock arrival at the port registers, so insertion does not come off it. Registers far from the mean arrival are held by the sign-off port skew rule.
+     - signoff clocks and sdc at the top
+     - not yet run
+   * - 14
+     - An egress cell whose header matches no lane (after ``rst_ctl_n`` alone resets the flow registers, for instance) or fails its HEC loses its credit for good, and after 16 such cells the lane hangs.
+     - serious
+     - The sideband ``fab_egrP_lane[1:0]`` names the port lane whose credit the fabric spent. Each cell returns one credit to that lane, at playout or at once when it is dropped for any reason.
+     - ``test=fabric_faults``, ``test=resets``, cell link model
+     - not yet run
+   * - 15
+     - ``rst_txL_n`` cleared the transmit mux flops asynchronously. That could cut a clock pulse and stop the clock before the synchronous transmit reset acted, leaving ``pcs_txL_valid`` high and the FIFO pointer stale.
+     - serious
+     - The mux flops have no asynchronous reset. Each side's enable is cleared on that side's falling edge after a synchronizer of two falling edges, so the transmit logic sees a rising edge in reset before the clock stops. ``test_mode`` holds them out of reset.
+     - ``test=resets``, ``test=reset_min``, ``scripts/rate_switch_sim``
+     - not yet run
+   * - 16
+     - Moving the sequence window left old arrived bits set, so old cells were played as new.
+     - serious
+     - On a window move the lane plays out the cells it holds and drops and credits new arrivals. Once it holds none, the next accepted cell sets the window as after reset.
+     - ``test=fabric_faults``, cell link and egress pipeline models
+     - not yet run
+   * - 17
+     - A full ingress buffer had no rule, so cells could vanish without a sequence gap.
+     - serious
+     - When no cell of buffer is free at a cell's first word, the whole cell is discarded. Its sequence number is still used, and ``ING_DROPS`` counts it.
+     - ``test=credits``
+     - not yet run
+   * - 18
+     - Eight egress cells can complete in four cycles, but they share one single-port descriptor RAM with playout.
+     - serious
+     - One pending descriptor a lane is held in flops and writes go first. Playout sees a cell's arrived bit only after its descriptor is written.
+     - ``test=bursts``, egress pipeline model
+     - not yet run
+   * - 19
+     - The fabric could send into an egress port while the block was still in reset.
+     - serious
+     - No beat is accepted in reset, and the fabric sends no egress beat for 16 ``clk_core`` cycles after the release of its end, as an integration requirement.
+     - ``test=credits``, ``test=reset_min``
+     - not yet run
+
+Case 5 asks for bursts at depths 8, 16 and 24, but ``make depths`` sweeps only ``test=workload`` and ``test=ppm``, so ``test=bursts`` runs at the planned depth of 16 alone.

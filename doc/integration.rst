@@ -1,0 +1,139 @@
+Integration
+===========
+
+sicuani-sar is placed four times on the chip, each instance serving eight client ports between the PCS to its south and the switch fabric to its north.
+Its outline is an L of 690 by 300 um whose north-east quarter (345 by 150 um) is left to the chip's timing and synchronization unit.
+The block has no pins, no grid and no routing in that quarter.
+This page gives what the chip must provide at the block's pins.
+Port behaviour and registers are given in the Interface page.
+
+Fabric
+------
+
+The fabric's ends of both ingress and both egress ports must be reset by the block's ``rst_core_n``.
+The credit counts at both ends then start together.
+The block loads its ingress counters from ``ING_CREDITS``, and the fabric holds 16 egress credits for each lane.
+A reset of only one end would leave credits lost or doubled.
+
+After ``rst_core_n`` is released, the fabric must send no egress beat for 16 ``clk_core`` cycles.
+The block ignores beats and ``fab_ingP_credit`` pulses while it is in reset, and the 16 cycles cover its reset synchronizer and pipelines.
+
+Both fabric ports follow one spacing rule, under which two beats of one lane are not sent in consecutive cycles.
+The block keeps it on ingress, and the fabric must keep it on egress.
+It lets a lane's playout read its single-port egress buffer within one cycle of a write.
+A beat that breaks the rule is still taken and counted in ``SPACING_ERRORS``.
+
+On egress the fabric drives ``fab_egrP_lane[1:0]`` with every beat, naming the port lane (0 to 3) whose credit it spent on the cell.
+The block returns that credit on ``fab_egrP_credit`` for each cell, whether it is played or dropped, including cells whose header is corrupted or names no lane.
+The fabric must send the four beats of a cell in order and keep the cells of one lane in order on their port.
+
+Clocks
+------
+
+==============================  ==============================  ======================================  ==========================================
+Pin                             Frequency                       Edge                                    Source
+==============================  ==============================  ======================================  ==========================================
+``clk_core``                    1.0 GHz                         notch's west edge, near the inner        chip PLL
+                                                                corner
+``clk_ctl``                     250 MHz                         west                                    control fabric, asynchronous
+``clk_rx0`` to ``clk_rx7``      781.25 or 390.625 MHz           south, in lane L's span                 recovered by lane L's PCS, asynchronous
+``clk_tx50``, ``clk_tx25``      781.25 and 390.625 MHz          south, between lanes 3 and 4            transmit PLL, related 2:1
+``clk_scan``                    100 MHz                         west                                    tester, ``scan_shift`` only
+==============================  ==============================  ======================================  ==========================================
+
+``clk_tx50`` and ``clk_tx25`` must reach their pins with rising edges aligned, because the block times them together.
+Each lane selects one of them with a glitch-free mux, switched in service by ``TX25`` of ``LANE_CTRL``.
+The PCS must take ``pcs_txL_*`` on the clock that the lane selects.
+Both transmit clocks must run while any ``rst_txL_n`` is held and during a rate switch, because each side of a mux clears and switches on the clock of that side.
+
+Insertion from each clock pin to the block's registers is carried in the Liberty views, to be measured by the clock tree runs.
+Its targets are at most 600 ps for ``clk_core`` and a skew of at most 100 ps.
+The fabric's clock tree must be balanced against that insertion, because the fabric budget counts from the block's port registers.
+
+Port timing
+-----------
+
+Budgets hold at SS, 0.63 V, 100 C, with setup uncertainty of 3% of the period and hold uncertainty of 8 ps.
+
+=====================  ================================  ==============================================================
+Interface              Delay outside the block           Reference
+=====================  ================================  ==============================================================
+PCS receive            45% of the line period            mean ``clk_rxL`` arrival at the block's capture registers
+                       (576 ps at 781.25 MHz)
+PCS transmit           45% of the line period            the selected transmit clock at the block's pin
+fabric, both ways      400 ps                            mean ``clk_core`` arrival at the block's port registers
+AHB-Lite, both ways    2.0 ns                            mean ``clk_ctl`` arrival at the block's port registers
+=====================  ================================  ==============================================================
+
+The Liberty views of one mode put all lanes at that mode's rate.
+No path joins two lanes' line clocks, so a lane at the other rate is timed with the other mode's arcs for its ``pcs_rxL_*`` and ``pcs_txL_*`` pins.
+
+Resets
+------
+
+The reset pins are active low, asserted asynchronously and released through a synchronizer inside the block.
+Each must be held low for at least 40 ns.
+The clocks behind a reset must run while it is held, because the logic behind the synchronizers clears on clock edges.
+
+==================  ==================  ==========================================================
+Pin                 Edge                Clocks that must run
+==================  ==================  ==========================================================
+``rst_core_n``      west                ``clk_core``, ``clk_ctl``, all ``clk_rxL``, both transmit clocks
+``rst_ctl_n``       west                ``clk_ctl``
+``rst_rxL_n``       south, lane L       ``clk_rxL``, ``clk_core``
+``rst_txL_n``       south, lane L       ``clk_tx50``, ``clk_tx25``, ``clk_core``
+==================  ==================  ==========================================================
+
+The resets are independent, and any of them can be pulsed alone in traffic.
+What each one clears is given in the Interface page, section Resets.
+
+Test
+----
+
+``test_mode`` and ``scan_en`` are held at 0 in functional operation.
+In ``scan_shift`` both are 1 and ``clk_scan`` clocks every scan flop through the block's test muxes.
+Chains hold at most 250 flops, so 250 shift cycles load them.
+Bits 24 L to 24 L + 23 of ``scan_in`` and ``scan_out`` are lane L's chains, and bits 192 to 223 are the top's.
+
+Power
+-----
+
+The block's supply pins are its M7 straps, which must be fed from the chip grid above.
+The block's static drop limit of 2.5% per rail is counted from those straps, shared as 0.7% in the lanes and 1.8% in the top.
+The drop in the chip grid down to the straps is outside it.
+
+Pins
+----
+
+======================================================  ========================  =====  ==================================================
+Interface                                               Edge                      Pins   Planned order
+======================================================  ========================  =====  ==================================================
+PCS receive and transmit, ``clk_rxL``, ``rst_rxL_n``,   south                     1,480  lane by lane from the west, each inside its
+``rst_txL_n``, lane scan chains                                                          lane's 74 um span
+``clk_tx50``, ``clk_tx25``                              south                     2      side by side between lanes 3 and 4
+fabric port 0 (``fab_ing0_*``, ``fab_egr0_*``)          north, west of the notch  649    west half, over port 0's logic, M5 and M7
+fabric port 1 (``fab_ing1_*``, ``fab_egr1_*``)          north, west of the notch  649    east half, up to the notch, M5 and M7
+``clk_core``                                            notch's west edge         1      near the inner corner
+AHB-Lite, ``clk_ctl``, ``clk_scan``, ``rst_core_n``,    west                      163    control and resets first, top scan chains after
+``rst_ctl_n``, ``test_mode``, ``scan_en``,
+top scan chains
+======================================================  ========================  =====  ==================================================
+
+The exact pin order is written out by the flow with the views, to be built.
+
+Views
+-----
+
+``make`` builds the hand-off views of ``sicuani_sar`` from a clean checkout.
+None of them has been built yet.
+
+* GDS of the block, with the eight lanes merged in
+* LEF abstract with the L outline, pins, obstructions up to M7 and the supply pins on M7
+* Liberty for each mode (``func_50G``, ``func_25G``, ``scan_shift``) at the slow corner (SS, 0.63 V, 100 C, maximum RC) and the fast corner (FF, 0.77 V, 25 C, minimum RC), six files
+* the final gate-level netlist, top and lane
+* SPEF for each corner, top and lane
+* SDC for each mode
+* the pin order for each edge
+
+The same views of ``sar_lane`` are built for the top's flow.
+Timing through the SRAMs rests on their typical-only model, so any Liberty figure that passes through one is an estimate.

@@ -1,0 +1,454 @@
+Specification
+=============
+
+sicuani-sar is the client segmentation and reassembly block of a packet-optical switch chip.
+It carries eight 25/50GbE clients as 64b/66b block streams between the PCS on its south edge and two switch fabric ports on its north edge.
+Ingress packs each client's blocks into 16-block cells and sends them to the fabric.
+Egress puts each lane's cells back in order, replaces lost cells with error blocks and plays each client out at the local transmit rate.
+The block is built in ASAP7 with ``clk_core`` at 1.0 GHz, at about 215,000 placed cells and 18 SRAMs.
+What is seen at the ports and registers is given in the Interface page.
+This page gives the structure, clocking, floorplan and budgets behind it.
+
+Levels and partitions
+---------------------
+
+==============  ===============  ===========================  ==============================  ==============
+Level           Module           Instances                    Planned cells                   Metal
+==============  ===============  ===========================  ==============================  ==============
+lane partition  ``sar_lane``     ``g_lane[0:7].u_lane``       25,000 each                     M1 to M6
+top             ``sicuani_sar``  one                          15,000 of its own, 18 SRAMs     M1 to M7
+==============  ===============  ===========================  ==============================  ==============
+
+The lane is hardened once and placed eight times.
+It contains no SRAM, and it is tested where it stands, by the top-level testbench.
+
+Data flow
+---------
+
+Ingress, lane
+~~~~~~~~~~~~~
+
+The lane registers one block per receive clock and checks its sync header and, for a control block, its block type.
+A block that fails either check is replaced by the error block and counted.
+A gearbox in ``clk_rx`` gathers four blocks into a word, and the receive FIFO carries whole words into ``clk_core``.
+The writer does not wait for the reader, because the PCS cannot be stalled, and the read pointer comes back only to detect an overflow.
+Each word goes to the top as 256 payload bits (``ing_data``), four type bits (``ing_ctrl``) and a three-bit count of the blocks that failed a check (``ing_errors``), so the top's counter counts blocks rather than words.
+
+Ingress, top
+~~~~~~~~~~~~
+
+Each lane's words are written into the lane's ingress buffer (64x256, 16 cells of four words).
+When a cell's last word is written, its descriptor (sequence number, block-type map, status) goes into the ingress descriptor RAM (128x64, 16 entries a lane) and the cell's ready flag is set.
+Lanes 0 to 3 send on fabric port 0 and lanes 4 to 7 on port 1.
+Each port has one beat scheduler that interleaves the beats of its four lanes, one beat a cycle, and does not send two beats of one lane in consecutive cycles.
+While a cell fills, the port copies its word 0 from the lane's buffer into a beat-0 register for that lane, and the lane sends the type bits of a word one cycle ahead of the word.
+Beat 0 of a completed cell therefore needs no SRAM read, which is what holds the latency (see Latency).
+
+Egress, top
+~~~~~~~~~~~
+
+An arriving beat is checked (HEC, flow, beat index and sequence number) and its payload is written into the egress buffer (64x256, 16 cells) of the lane named by ``fab_egrP_lane``.
+A cell takes a payload slot from the lane's free list at its beat 0.
+A cell that fails a check on a later beat gives its slot back.
+The egress descriptor RAM (256x64) holds 32 descriptors a lane, indexed by the low five bits of the sequence number, each with the full sequence number, the payload slot and the block-type map.
+The 32-entry window lets a lane keep taking cells after up to 16 consecutive lost cells, which use a descriptor entry but no payload slot.
+
+A 32-bit arrived mask a lane, in flops, is set when a cell's descriptor has been written and cleared when the cell is played and at reset.
+A descriptor is read only under its mask bit, so a stale or unwritten entry cannot be taken for a cell.
+A cell whose bit is already set is a duplicate and is dropped.
+Each cell that the fabric sends returns one credit to the lane named by its sideband, when its slot is freed after playout or at once when it is dropped for any reason.
+
+Up to eight cells can complete in four cycles (four on each port), while the descriptor RAM is single-port and shared with playout.
+Each lane therefore has one pending descriptor held in flops.
+Descriptor writes win over playout reads, and a cell's arrived bit is set only in the cycle after its descriptor is written, so playout cannot read an entry before it holds the cell.
+A lane's next cell cannot complete within eight cycles of its last one (four beats at least two cycles apart), so the pending register is free again by then.
+
+When two accepted cells in a row lie outside the window, the lane enters a drain state.
+It plays out the cells that it holds and drops and credits new arrivals, and once it holds none, the next accepted cell sets the expected sequence number as after reset.
+This keeps old arrived bits from being taken for new cells.
+
+Egress, lane
+~~~~~~~~~~~~
+
+The lane pulls words from playout (``egr_ready``) into a two-word prefetch buffer and receives the egress buffer level with each word (``egr_level``).
+The fill loop compares the level with ``FILL_HIGH`` and ``FILL_LOW`` and deletes or inserts one idle block, only between packets.
+The edit is decided and applied to one four-block word in one core cycle, so the next word already sees the new level.
+A realignment register carries the blocks left over and writes the transmit FIFO (``clk_core`` into the lane's transmit clock) one block a core cycle.
+With 100 ppm each way between the far receive clock and the local transmit clock, the loop edits on average one block in 5,000.
+
+Memories and access budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================  ===================  =====  ==========================================
+RTL instance            Macro                Count  Use
+======================  ===================  =====  ==========================================
+``g_buf[L].u_ing_buf``  ``fakeram7_64x256``  8      ingress buffer, 16 cells of four words
+``g_buf[L].u_egr_buf``  ``fakeram7_64x256``  8      egress buffer, 16 cells of four words
+``u_ing_desc``          ``fakeram7_128x64``  1      ingress descriptors, 16 a lane
+``u_egr_desc``          ``fakeram_256x64``   1      egress descriptors, 32 a lane
+======================  ===================  =====  ==========================================
+
+The SRAMs are single-port and sit behind wrappers (``sar_sram_64x256``, ``sar_sram_128x64``, ``sar_sram_256x64``).
+At 50G a lane carries 0.78125 blocks a core cycle each way, which is 0.195 words and 0.0488 cells.
+A lane buffer then sees 0.39 accesses a cycle (one write and one read a word), and a descriptor RAM 0.78 (one write and one read a cell, eight lanes).
+A port carries 0.78 beats a cycle.
+The descriptor RAMs have no room for a clearing write, so validity lives in flops (ready flags on ingress, arrived masks on egress), which reset clears.
+
+Clocks
+------
+
+============================  =====================  ============================================  ===================================
+Clock                         Period                 Pin                                           Domain
+============================  =====================  ============================================  ===================================
+``clk_core``                  1.0 ns                 notch's west edge, near the inner corner      top, SRAMs, fabric ports, lane core side
+``clk_ctl``                   4.0 ns                 west edge                                     AHB-Lite slave and registers
+``clk_rx0`` to ``clk_rx7``    1.28 ns or 2.56 ns     south edge, in lane L's span                  lane L receive side
+``clk_tx50``                  1.28 ns                south edge, between lanes 3 and 4             transmit side, through each lane's mux
+``clk_tx25``                  2.56 ns                beside ``clk_tx50``                           transmit side, through each lane's mux
+``clk_scan``                  10 ns                  west edge                                     every scan flop in ``scan_shift``
+============================  =====================  ============================================  ===================================
+
+SDC clock names equal the port names, and the lane's receive clock pin is ``clk_rx``.
+``clk_tx50`` and ``clk_tx25`` come from one PLL, are related 2:1 and are timed together.
+All other pairs of clocks are asynchronous.
+
+Transmit clock mux
+~~~~~~~~~~~~~~~~~~
+
+Each lane selects ``clk_tx50`` or ``clk_tx25`` with a glitch-free mux of library cells behind a wrapper.
+Each side has two negative-edge flops that synchronize the select, qualified by the other side's enable, and its enable gates its clock in an AND gate.
+An OR gate joins the two sides and drives the lane's transmit tree.
+The select is ``cfg_tx25`` in ``clk_core``, which follows ``TX25`` of ``LANE_CTRL``.
+Because an enable changes only on a falling edge of its clock, each high phase at the output is a whole high phase of one input, and a handover adds only low time.
+No output phase is therefore shorter than 640 ps, half the period of ``clk_tx50``.
+After a switch under traffic, the lane's output must be error-free within 200 core cycles.
+
+The mux flops have no asynchronous reset.
+``rst_txL_n`` reaches each side through a synchronizer of two falling edges of that side's clock, and the enable is then cleared on the next falling edge.
+The transmit reset synchronizer is asserted at once, so the transmit logic sees at least one rising edge in reset before the mux stops the clock.
+This leaves ``pcs_txL_valid`` low and the FIFO read pointer at zero.
+An asynchronous clear of the mux flops could cut a clock pulse and stop the clock before the synchronous reset acted.
+
+``test_mode`` forces the select to the ``clk_tx50`` side ahead of the synchronizers and holds the mux flops out of reset.
+A shifting select register or a low ``rst_txL_n`` then cannot stop the transmit chains in ``scan_shift``.
+
+Test clocking
+~~~~~~~~~~~~~
+
+``clk_scan`` reaches each domain through a test mux at the top (``sar_test_clock_mux``), one for each of ``clk_core``, ``clk_ctl``, ``clk_rx0`` to ``clk_rx7``, ``clk_tx50`` and ``clk_tx25``.
+The lanes see ``clk_scan`` on their clock pins and contain no test mux.
+
+Modes
+-----
+
+==============  =======================================================  ==========================================================
+Mode            Clocks                                                   Case analysis
+==============  =======================================================  ==========================================================
+``func_50G``    ``clk_core``, ``clk_ctl``, ``clk_rx*`` at 1.28 ns,       ``test_mode`` 0, ``scan_en`` 0, every lane on ``clk_tx50``
+                ``clk_tx50``, ``clk_tx25``
+``func_25G``    ``clk_core``, ``clk_ctl``, ``clk_rx*`` at 2.56 ns,       ``test_mode`` 0, ``scan_en`` 0, every lane on ``clk_tx25``
+                ``clk_tx50``, ``clk_tx25``
+``scan_shift``  ``clk_scan``                                             ``test_mode`` 1, ``scan_en`` 1, every lane on ``clk_tx50``
+==============  =======================================================  ==========================================================
+
+Both transmit clocks exist in both functional modes, because each clocks one side of the lane muxes.
+No path joins two lanes' line clocks, so lanes at mixed rates need no further mode.
+The lane's timing views carry arcs from both transmit clock pins.
+At the top the select is not visible inside the view, so ``pcs_txL_*`` is constrained against the mode's selected clock and the arcs from the other clock are cut per mode, with the select as the written reason.
+``scripts/flat_timing`` sees the mux and is the check of that exception.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released through a two-flop synchronizer in that domain.
+The logic behind it uses synchronous resets, because ASAP7 has no scan flop with an asynchronous reset.
+What each reset clears is listed in the Interface page, section Resets.
+
+Each side of a lane FIFO is cleared by the reset of its domain and, through a two-flop synchronizer, by the other side's.
+A reset of either side therefore empties the FIFO and both pointers restart at zero.
+After ``rst_txL_n`` the core side leaves reset a few core cycles before the transmit clock resumes, and blocks that it writes meanwhile are seen by the transmit side when it starts.
+After ``rst_rxL_n`` the core side is out of reset before the gearbox can complete its first word.
+
+The minimum length of 40 ns comes from the longest chain that a reset must clear, taken as four cycles of the slowest clock behind it plus the synchronizer into the neighbouring domain.
+
+==============  ============================================================  =======
+Reset           Longest chain                                                 Length
+==============  ============================================================  =======
+``rst_core_n``  four ``clk_core`` cycles, then three ``clk_ctl`` edges for    16 ns
+                the counter read handshake
+``rst_ctl_n``   four ``clk_ctl`` cycles                                       16 ns
+``rst_rxL_n``   four ``clk_rx`` cycles at 25G, then three ``clk_core`` edges  13.2 ns
+``rst_txL_n``   three falling edges of ``clk_tx25`` at the mux, one rising    13.2 ns
+                edge, then three ``clk_core`` edges
+==============  ============================================================  =======
+
+40 ns is two and a half times the longest chain.
+The clocks behind a reset must run while it is held, because the logic clears on clock edges.
+
+FIFO depth
+----------
+
+``LANE_FIFO_DEPTH`` sets both lane FIFOs, in blocks, a multiple of four from 8 to 24 (planned 16).
+Throughput must not depend on it, so the least accepted depth must carry full rate on both sides.
+
+Transmit refill loop at 50G.
+A block read frees a place, and the next block can be read from that place only after the loop below has run.
+
+=====================================================================  ========
+Step                                                                   Time
+=====================================================================  ========
+read pointer into ``clk_core`` (up to one core cycle to align, two     3.3 ns
+synchronizer cycles, launch and wire)
+one write from the realignment register                                1.0 ns
+write pointer into the transmit clock (two transmit cycles)            2.56 ns
+total                                                                  6.86 ns
+=====================================================================  ========
+
+At one block per 1.28 ns the transmit side reads 5.4 blocks in that time, so a depth of 8 carries full rate with 2.6 blocks to spare.
+The writer is faster than the reader (one block a core cycle against 0.78), and the two-word prefetch buffer covers the top's playout read, which waits at most one cycle behind an egress write.
+At 25G the loop is 9.4 ns, or 3.7 blocks of 2.56 ns.
+
+Receive FIFO at 50G.
+A word is written every 5.12 ns.
+Its write pointer reaches ``clk_core`` and the word is read about 4 ns after the write, so at most two words (8 blocks) are in the FIFO.
+The read pointer then takes about 3.8 ns (three receive cycles) to reach the writer, so a place freed by a read is seen free 7.8 ns after its word was written, before the word after next arrives at 10.24 ns.
+A depth of 8 therefore does not overflow while ``clk_core`` runs.
+
+Depth 8 is the least that carries full rate on both sides.
+The testbench checks throughput at depths 8, 16 and 24 (``make depths``).
+
+Latency
+-------
+
+A cell's beat 0 must be on ``fab_ingP_data`` at most 11 core cycles after its last word is read from the receive FIFO, with a credit in hand.
+
+=================================================================  ===========  ===========
+Step                                                               Lanes 0-3    Lanes 4-7
+=================================================================  ===========  ===========
+last word read from the receive FIFO, its type bits sent ahead     0            0
+lane output register (``ing_data``, ``ing_ctrl``)                  1            1
+ingress buffer write of the last word, ready flag set              2            2
+ready flag and type bits through the pipeline register             none         3
+header and HEC built from flops                                    3            4
+beat 0 granted from the beat-0 register, after at most three       4 to 7       5 to 8
+beats of the port's other lanes
+beat output register, beat 0 on the port                           5 to 8       6 to 9
+=================================================================  ===========  ===========
+
+The worst case is 8 cycles for lanes 0 to 3 and 9 for lanes 4 to 7.
+No SRAM read and no lane write stands on this path, because word 0 was copied into the beat-0 register while the cell filled.
+
+The stage count rests on the route from each lane's SRAM pair to its port's logic.
+The table is recounted from placed positions once the top is placed.
+
+====  =====  ==========================  ==================  ============
+Lane  Port   Planned route (estimate)    Pipeline registers  Placed route
+====  =====  ==========================  ==================  ============
+0     0      155 um                      0                   to be measured
+1     0      157 um                      0                   to be measured
+2     0      243 um                      0                   to be measured
+3     0      329 um                      0                   to be measured
+4     1      242 um                      1                   to be measured
+5     1      328 um                      1                   to be measured
+6     1      414 um                      1                   to be measured
+7     1      500 um                      1                   to be measured
+====  =====  ==========================  ==================  ============
+
+Planned routes are Manhattan distances from the centre of the lane's SRAM pair to the centre of its port's region.
+The route from lane 7 runs west under the notch and then north, and can reach 650 um once placed.
+Buffered M6 and M7 wire costs about 0.4 ps/um at SS, and the SRAM model is typical-only (218 ps clock to output), so the far lanes get one pipeline register in the channel above the SRAM band.
+The latency is measured by ``FIGURE cell_latency_cycles`` in ``test=workload`` (to be measured).
+
+Floorplan
+---------
+
+The outline is an L with a bounding box of 690 by 300 um (2.3 to 1).
+Its north-east quarter (345 by 150 um) is cut out for the chip's timing and synchronization unit, with a hard placement blockage, a routing obstruction on every layer, no pins and no grid.
+
+================================  ===========================================================================
+Region                            Contents
+================================  ===========================================================================
+south row                         lanes 0 to 7 from the west, 74 by 77 um each, 12 um channels
+channel above the lanes           transmit clock trunk on M6 and M7
+band above each lane              the lane's ingress and egress 64x256 SRAMs, pins facing a shared channel
+channel above the SRAM band       pipeline registers of lanes 4 to 7, buses to the ports
+north-west quarter, west half     fabric port 0 logic (lanes 0 to 3), under the ``fab_*0`` pins
+north-west quarter, east half     fabric port 1 logic (lanes 4 to 7), under the ``fab_*1`` pins
+north-west quarter, middle        128x64 and 256x64 descriptor SRAMs
+west edge                         AHB-Lite slave, registers, ``clk_ctl`` and reset pins
+================================  ===========================================================================
+
+Sizes
+~~~~~
+
+The lane size follows from its cell count.
+Taking one cell in six as a scan flop (``SDFHx1``, 0.365 um\ :sup:`2`) and the rest at about 0.085 um\ :sup:`2`, the mean cell is about 0.132 um\ :sup:`2`, and 25,000 cells take 3,300 um\ :sup:`2`.
+At 58% utilization the lane needs 5,700 um\ :sup:`2`, which is 74 by 77 um.
+These figures are estimates and are derived again from the first synthesis.
+
+The width follows from the lane row: eight lanes of 74 um, seven channels of 12 um and 7 um to each side edge make 690 um.
+The south half is 150 um high: 77 um of lane, a 12 um trunk channel, the 46.8 um SRAM band and a 14 um channel above it.
+A 64x256 SRAM is 33.25 by 46.8 um with its pins on one side on M4.
+A pair, one mirrored, is 66.5 um wide with a 7.5 um pin channel between them over the lane's north pins.
+The SRAMs obstruct M1 to M4 only, so buses cross the band over them on M5 to M7.
+
+================================  ==========  ==========================================
+Item                              Count       Area (um\ :sup:`2`)
+================================  ==========  ==========================================
+lane partitions                   8           45,600
+64x256 SRAMs                      16          24,900
+128x64 and 256x64 SRAMs           2           1,060
+top cells (estimate)              15,000      2,000
+outline                                       155,250
+================================  ==========  ==========================================
+
+The top's cells fill little of its area.
+Its size is set by the lane row and by the 1,298 fabric pins on the north edge west of the notch, about 0.53 um apart on each of M5 and M7.
+
+Lane pins
+~~~~~~~~~
+
+The lane's clocks, resets, PCS ports and scan ports are on its south edge, except ``clk_tx50`` and ``clk_tx25``, which enter at the middle of its north edge under the trunk.
+The north edge also carries ``ing_*``, ``egr_*``, ``cfg_*`` and ``sts_*``, 555 pins over 74 um on M5.
+The transmit launch flops and receive capture flops are placed near the south edge.
+
+Power grid
+----------
+
+The lane has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6.
+The top adds M7 straps, which join the lanes' M6 pins and are the block's supply pins, fed from the chip grid above.
+SRAMs get a macro grid on M5 and M6.
+The notch has no grid.
+
+The static drop limit of 2.5% per rail is shared between the levels, because a lane cell sees the top's drop at the lane's pins plus the drop inside the lane.
+
+=======  =======  =================  ==============================================================
+Level    Share    At 0.7 V           Carries
+=======  =======  =================  ==============================================================
+lane     0.7%     4.9 mV             lane cells, from M6 pins through M5 straps to M1 and M2 rails
+top      1.8%     12.6 mV            SRAMs, top cells and the current of all eight lanes
+=======  =======  =================  ==============================================================
+
+The top takes the larger share because it carries the current of all lanes and the SRAM load.
+The SRAMs are taken at 2.5 mW per 64x256 and 1.5 mW per descriptor SRAM, 43 mW in all, of which 40 mW sits in the SRAM band along the south half.
+Logic power is the sign-off power of the workload run, to be measured.
+
+Clock budgets
+-------------
+
+==================  ==================================================  ==================================================
+Tree                Target                                              Budget
+==================  ==================================================  ==================================================
+``clk_core``        insertion at most 600 ps to every flop and SRAM,    top to lane pins 350 ps, lane 200 ps,
+                    skew at most 100 ps across top and lanes            50 ps reserve, skew 40 ps in the lane
+                                                                        and 60 ps between lanes and top
+lane transmit       insertion at most 350 ps from the lane pin, mux     250 ps to the ``pcs_tx`` launch flops
+                    included, skew at most 80 ps at both rates
+transmit trunk      within the output budget                            160 ps from the pins to the lane pins
+lane receive        none beyond the port budget                         capture flops near the south edge
+==================  ==================================================  ==================================================
+
+The ``clk_core`` root is at the inner corner of the L.
+From there the farthest sinks (the lane pins at both ends of the row, and the north-west corner) are about 500 um away.
+The top's tree is balanced to each lane's ``clk_core`` pin less the insertion inside the lane, read from its view.
+The transmit trunk runs from the pins between lanes 3 and 4 to the middle of each lane's north edge, about 380 um to lanes 0 and 7, with equal branches for both clocks.
+At 0.4 ps/um that is about 150 ps, which leaves little of the 160 ps budget for the test mux.
+The two mux inputs get equal delay from the lane pins, so one tree meets skew at both rates.
+Insertion and skew of both trees are measured by ``scripts/clock_targets`` (to be measured).
+
+Port budgets
+------------
+
+Budgets are at SS, 0.63 V, 100 C, with setup uncertainty of 3% of the period and hold uncertainty of 8 ps.
+Input and output delays count from the mean clock arrival at the port registers, except the transmit outputs.
+
+=================  =========  ==============  ===========  ======================
+Interface          Period     External delay  Uncertainty  Left for the block
+=================  =========  ==============  ===========  ======================
+PCS receive, 50G   1,280 ps   576 ps          38 ps        666 ps
+PCS receive, 25G   2,560 ps   1,152 ps        77 ps        1,331 ps
+PCS transmit, 50G  1,280 ps   576 ps          38 ps        666 ps from the pin
+fabric             1,000 ps   400 ps          30 ps        570 ps
+AHB-Lite           4,000 ps   2,000 ps        120 ps       1,880 ps
+=================  =========  ==============  ===========  ======================
+
+The transmit outputs are referenced to the clock at the top's pin, so the top's trunk, the lane's mux and tree, clock to output and the wire to the pin share 666 ps.
+
+======================================================  ========
+Part                                                    Budget
+======================================================  ========
+top trunk, test mux included                            160 ps
+lane mux and tree to the ``pcs_tx`` launch flops        250 ps
+clock to output and wire to the pin                     100 ps
+5% derate on the 510 ps above                           26 ps
+margin                                                  130 ps
+======================================================  ========
+
+At 25G the same tree has 1,331 ps.
+The fabric and AHB budgets do not include ``clk_core`` or ``clk_ctl`` insertion, and the sign-off port skew rule keeps the port registers near the mean arrival.
+Paths through an SRAM rest on its typical-only model and carry a 10% derate, so their slack is an estimate.
+
+Threshold voltage
+-----------------
+
+Flops and clock buffers are LVT.
+Logic uses LVT, RVT and SLVT, with SLVT at most 35% of the cells of each level.
+SLVT is left to timing repair, on the paths that need it.
+The share is counted from cell names (``_SL``) in each level's final netlist, to be measured.
+
+Scan
+----
+
+Every flop but the reset synchronizers and the transmit clock mux flops is a scan flop.
+Each chain holds flops of one clock domain and one partition, at most 250.
+The planned counts are 24 chains a lane and 32 at the top, 224 in all, and are confirmed from the first synthesis.
+Scan is inserted by the project's odb scripts, swapping flops after floorplan and stitching by location after global placement.
+Scan ports are in the RTL with outputs tied low, so the lane's LEF and RTL agree.
+In ``scan_shift`` the reset synchronizers are held released by ``test_mode``.
+
+Verification
+------------
+
+The cell link (per-lane credits and the sideband, beat spacing and interleaving, order on a port, loss, duplicates, the window and its drain, ``rst_core_n`` alone) is model-checked in Murphi at the smallest size at which requests collide.
+A second model follows the egress pipeline cycle by cycle, with the descriptor RAM, the pending descriptors, the arrived masks, the free lists and playout, and only the stalls and bypasses given above.
+``make model`` runs both, outside CI.
+Each counterexample becomes a testbench case, and what the models leave out is recorded with their results.
+
+The top-level testbench is written from this specification and the Interface page.
+Its runs are selected by plusarg.
+
+==========================  ====================================================================================
+Run                         Checks
+==========================  ====================================================================================
+``test=workload``           eight lanes at 50G, ``FIGURE lane_gbps`` and ``FIGURE cell_latency_cycles``
+``test=rate25``             eight lanes at 25G
+``test=mixed``              lanes at both rates at once
+``test=rate_switch``        ``TX25`` changed under traffic
+``test=resets``             each reset alone in mid-traffic, an access in the first cycle after each
+``test=reset_min``          resets at 40 ns, alone and together, from a random state, in each cycle of a crossing
+``test=fabric_faults``      lost, duplicated, corrupted and misrouted cells, window moves
+``test=credits``            credit conservation at both ports, full ingress buffer
+``test=bursts``             back-to-back cells of one lane, eight cells completing together
+``test=rx_errors``          bad sync headers and block types, error counts
+``test=registers``          register map, error responses, counter reads
+``test=ppm``                plus and minus 100 ppm between receive and transmit clocks
+``make depths``             ``test=workload`` and ``test=ppm`` at depths 8, 16 and 24
+==========================  ====================================================================================
+
+Scripts of the project cover what the sign-off command does not measure.
+
+==============================  ====================================================================
+Script                          Checks
+==============================  ====================================================================
+``scripts/flat_timing``         flat timing across the hierarchy, including the transmit mux
+``scripts/clock_targets``       ``clk_core`` and lane transmit insertion and skew at both rates
+``scripts/scan_shift_sim``      shift through every chain of the scan-inserted netlist
+``scripts/four_state_sim``      no control output unknown after reset (Icarus), a cell loss just after
+``scripts/rate_switch_sim``     zero-delay netlist, each lane switched under traffic
+``scripts/check_floorplan``     utilization, keep-outs, pin sides and counts, macro orientation,
+                                chains and layers
+==============================  ====================================================================
+
+The sign-off command runs at each level, with the configurations ``signoff/sar_lane.toml`` and ``signoff/sicuani_sar.toml``, and its crossings, timing, sdc and clocks checks cover the budgets above.
+None of the runs above has been made yet.
+The design review and the tests that cover each of its findings are listed in the Design review page.

@@ -1,0 +1,82 @@
+LANE_BUILD := build/sar_lane
+LANE_FLOW := flow/sar_lane
+LANE_CONFIG := $(LANE_FLOW)/config.mk
+LANE_SDC := $(wildcard sdc/sar_lane/*.sdc)
+LANE_COMMON := $(wildcard flow/common/*.tcl)
+LANE_RTL = rtl/sar_pkg.sv rtl/sar_lane.sv $(filter-out rtl/sar_lane.sv,$(sort $(wildcard rtl/sar_lane_*.sv))) \
+           rtl/sar_tx_clock_mux.sv rtl/sar_sync.sv rtl/sar_reset_sync.sv
+
+# the platform overwrites DONT_USE_CELLS, so it is given on the command line
+# DFFHQx4 has no scan twin
+LANE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+LANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(abspath $(LANE_CONFIG)) \
+            WORK_HOME=$(abspath $(LANE_BUILD))/orfs \
+            NUM_CORES=4 \
+            DONT_USE_CELLS="$(LANE_DONT_USE)"
+LANE_ORFS_RESULTS := $(LANE_BUILD)/orfs/results/asap7/sar_lane/base
+
+LANE_OPENROAD = LANE_BUILD=$(LANE_BUILD) LANE_CONFIG=$(LANE_CONFIG) \
+                openroad -exit -no_init -no_splash -threads 4
+
+# A stage runs again only when the content of its inputs changes. Its stamp
+# holds a hash of the inputs, the previous stage's stamp among them.
+define lane_stage
+	@mkdir -p $(LANE_BUILD)
+	@hash=$$(cat $(2) | sha256sum | cut -c1-16); \
+	if [ -f $(LANE_BUILD)/$(1).odb ] && [ "$$(cat $(LANE_BUILD)/$(1).hash 2>/dev/null)" = "$$hash" ]; then \
+	  echo "sar_lane $(1): inputs unchanged"; \
+	else \
+	  rm -f $(LANE_BUILD)/$(1).hash; \
+	  echo "sar_lane $(1)"; \
+	  ( $(3) ) > $(LANE_BUILD)/$(1).log 2>&1 || { tail -20 $(LANE_BUILD)/$(1).log; exit 1; }; \
+	  echo $$hash > $(LANE_BUILD)/$(1).hash; \
+	fi
+endef
+
+lane_script = $(LANE_OPENROAD) $(LANE_FLOW)/$(1).tcl
+
+.PHONY: sar_lane-synth sar_lane-floorplan sar_lane-place-global sar_lane-place sar_lane-abstract \
+        sar_lane-check-floorplan sar_lane-check-floorplan-fails sar_lane-timing
+
+sar_lane-synth:
+	$(call lane_stage,1_synth,$(LANE_RTL) $(LANE_SDC) $(LANE_CONFIG) flow/sar_lane.mk,\
+	  rm -rf $(LANE_BUILD)/orfs && $(LANE_ORFS) synth && \
+	  cp $(LANE_ORFS_RESULTS)/1_synth.odb $(LANE_ORFS_RESULTS)/1_2_yosys.v $(LANE_BUILD)/ && \
+	  mv $(LANE_BUILD)/1_2_yosys.v $(LANE_BUILD)/1_synth.v && \
+	  cp $(LANE_BUILD)/orfs/reports/asap7/sar_lane/base/synth_stat.txt $(LANE_BUILD)/1_synth_stat.txt)
+
+sar_lane-floorplan: sar_lane-synth
+	$(call lane_stage,2_1_floorplan,$(LANE_BUILD)/1_synth.hash $(LANE_CONFIG) $(LANE_COMMON) $(LANE_FLOW)/floorplan.tcl,$(call lane_script,floorplan))
+	$(call lane_stage,2_2_pins,$(LANE_BUILD)/2_1_floorplan.hash $(LANE_FLOW)/pins.tcl,$(call lane_script,pins))
+	$(call lane_stage,2_3_scan_swap,$(LANE_BUILD)/2_2_pins.hash $(LANE_FLOW)/scan_swap.tcl,$(call lane_script,scan_swap))
+	$(call lane_stage,2_4_taps,$(LANE_BUILD)/2_3_scan_swap.hash $(LANE_FLOW)/taps.tcl,$(call lane_script,taps))
+	$(call lane_stage,2_5_pdn,$(LANE_BUILD)/2_4_taps.hash $(LANE_FLOW)/pdn.tcl,$(call lane_script,pdn))
+
+sar_lane-place-global: sar_lane-floorplan
+	$(call lane_stage,3_1_place_gp,$(LANE_BUILD)/2_5_pdn.hash $(LANE_SDC) $(LANE_FLOW)/global_place.tcl,$(call lane_script,global_place))
+
+sar_lane-place: sar_lane-place-global
+	$(call lane_stage,3_2_scan_stitch,$(LANE_BUILD)/3_1_place_gp.hash $(LANE_FLOW)/scan_stitch.tcl,$(call lane_script,scan_stitch))
+	$(call lane_stage,3_3_place_dp,$(LANE_BUILD)/3_2_scan_stitch.hash $(LANE_FLOW)/detail_place.tcl,$(call lane_script,detail_place))
+
+sar_lane-abstract: sar_lane-place
+	$(LANE_OPENROAD) $(LANE_FLOW)/abstract.tcl > $(LANE_BUILD)/abstract.log 2>&1 || { tail $(LANE_BUILD)/abstract.log; exit 1; }
+
+sar_lane-timing: sar_lane-place
+	for mode in func_50G func_25G scan_shift; do \
+	  LANE_MODE=$$mode $(LANE_OPENROAD) $(LANE_FLOW)/report_timing.tcl > $(LANE_BUILD)/timing_$$mode.log 2>&1 || exit 1; \
+	done
+	grep -h "^lane " $(LANE_BUILD)/timing_*.log
+
+sar_lane-check-floorplan: sar_lane-place
+	LANE_DB=$(LANE_BUILD)/3_3_place_dp.odb $(LANE_OPENROAD) scripts/check_floorplan.tcl
+
+# the check must fail on a database with a moved pin and on a configuration at 70%
+sar_lane-check-floorplan-fails: sar_lane-place
+	LANE_DB=$(LANE_BUILD)/3_3_place_dp.odb LANE_MOVE_PIN=egr_valid LANE_BAD_DB=$(LANE_BUILD)/moved_pin.odb \
+	  $(LANE_OPENROAD) tests/cases/move_pin.tcl
+	! LANE_DB=$(LANE_BUILD)/moved_pin.odb $(LANE_OPENROAD) scripts/check_floorplan.tcl
+	! LANE_DB=$(LANE_BUILD)/3_3_place_dp.odb LANE_CONFIG="$(LANE_CONFIG) tests/cases/floorplan_util70.mk" \
+	  openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl

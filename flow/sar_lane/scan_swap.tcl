@@ -1,0 +1,37 @@
+source flow/common/open.tcl
+set settings [read_config $env(LANE_CONFIG)]
+read_db $env(LANE_BUILD)/2_2_pins.odb
+set block [ord::get_db_block]
+set scan_enable [$block findNet scan_en]
+
+# DFFHQN and SDFH differ in pin count, which swapMaster refuses, so each flop is made anew under its own name
+set excluded [dict get $settings SCAN_EXCLUDE]
+set swapped 0
+set kept {}
+foreach inst [$block getInsts] {
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} continue
+  set name [$inst getName]
+  if {[llength [lmap pattern $excluded {if {[string match $pattern $name]} {set pattern} else continue}]]} {
+    lappend kept $name
+    continue
+  }
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+      lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$vt] $name]
+  foreach {pin net} $connections {
+    [$flop findITerm $pin] connect $net
+  }
+  [$flop findITerm SE] connect $scan_enable
+  incr swapped
+}
+puts "lane scan flops $swapped, plain flops kept [llength $kept]"
+foreach name [lsort $kept] {
+  puts "  kept $name"
+}
+
+write_db $env(LANE_BUILD)/2_3_scan_swap.odb

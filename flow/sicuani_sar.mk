@@ -1,0 +1,66 @@
+SAR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SAR_BUILD := $(SAR_ROOT)/build/sicuani_sar
+SAR_FLOW := $(SAR_ROOT)/flow/sicuani_sar
+SAR_SDC := $(SAR_ROOT)/sdc/sicuani_sar
+
+# lane abstract and timing view from the lane flow
+SAR_LANE_LEF ?= $(SAR_ROOT)/build/sar_lane/sar_lane.lef
+SAR_LANE_LIB ?= $(wildcard $(SAR_ROOT)/build/sar_lane/sar_lane.lib)
+SAR_LANE_STUB ?= $(SAR_BUILD)/sar_lane_stub.sv
+export SAR_BUILD SAR_LANE_LEF SAR_LANE_LIB
+
+SAR_RTL := $(SAR_ROOT)/rtl/sar_pkg.sv \
+  $(filter-out $(SAR_ROOT)/rtl/sar_pkg.sv $(wildcard $(SAR_ROOT)/rtl/sar_lane*.sv) $(SAR_ROOT)/rtl/sar_tx_clock_mux.sv, \
+    $(sort $(wildcard $(SAR_ROOT)/rtl/*.sv)))
+SAR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+SAR_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+
+# A stage reruns when the hash of its command and input files changes, never on dates.
+define sar_stage
+	@mkdir -p $(SAR_BUILD)/logs
+	@hash=$$( { echo '$(3)'; cat $(2); } | sha256sum | cut -c1-32 ); \
+	if [ -f $(SAR_BUILD)/$(1) ] && [ "$$hash" = "$$(cat $(SAR_BUILD)/$(1).hash 2>/dev/null)" ]; then \
+	  echo "sicuani_sar: $(1) is up to date"; \
+	else \
+	  rm -f $(SAR_BUILD)/$(1).hash; \
+	  echo "sicuani_sar: making $(1)"; \
+	  $(3) && echo "$$hash" > $(SAR_BUILD)/$(1).hash; \
+	fi
+endef
+
+# lane black box, its ports from the lane rtl
+SAR_CELL_LIBS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LR]VT_SS_nldm_2*.lib*))
+$(SAR_BUILD)/sar_lane_stub.sv: $(wildcard $(SAR_ROOT)/rtl/*.sv)
+	@mkdir -p $(SAR_BUILD)
+	yosys -q -p "read_liberty -lib $(SAR_CELL_LIBS); \
+	  read_slang $(SAR_ROOT)/rtl/sar_pkg.sv $(filter-out %/sar_pkg.sv %/sicuani_sar.sv,$(wildcard $(SAR_ROOT)/rtl/*.sv)) --top sar_lane; \
+	  blackbox sar_lane; delete =*_ASAP7_75t_*; write_verilog -blackboxes $@"
+
+# synthesis
+SAR_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(SAR_FLOW)/config.mk WORK_HOME=$(SAR_BUILD)/orfs NUM_CORES=4 \
+  SAR_LANE_STUB=$(SAR_LANE_STUB) SAR_LANE_LEF=$(SAR_LANE_LEF) DONT_USE_CELLS="$(SAR_DONT_USE)"
+SAR_SYNTH_RESULT := $(SAR_BUILD)/orfs/results/asap7/sicuani_sar/base/1_2_yosys.v
+
+.PHONY: sicuani_sar-synth sicuani_sar-floorplan sicuani_sar-place
+sicuani_sar-synth: $(SAR_LANE_STUB)
+	$(call sar_stage,synth.v,$(SAR_RTL) $(SAR_LANE_STUB) $(SAR_FLOW)/config.mk $(SAR_SDC)/*.sdc, \
+	  $(SAR_ORFS) clean_synth >/dev/null && $(SAR_ORFS) $(SAR_SYNTH_RESULT) && cp $(SAR_SYNTH_RESULT) $(SAR_BUILD)/synth.v)
+
+# floorplan stages
+SAR_VIEWS := $(SAR_LANE_LEF) $(SAR_LANE_LIB) $(SAR_FLOW)/setup.tcl $(SAR_SDC)/*.sdc
+define sar_openroad_stage
+	$(call sar_stage,$(1).odb,$(SAR_BUILD)/$(2) $(SAR_FLOW)/$(1).tcl $(SAR_VIEWS), \
+	  $(SAR_OPENROAD) $(SAR_FLOW)/$(1).tcl > $(SAR_BUILD)/logs/$(1).log 2>&1 || { tail -20 $(SAR_BUILD)/logs/$(1).log; false; })
+endef
+
+sicuani_sar-floorplan: sicuani_sar-synth
+	$(call sar_openroad_stage,2_1_floorplan,synth.v)
+	$(call sar_openroad_stage,2_2_macros,2_1_floorplan.odb)
+	$(call sar_openroad_stage,2_3_pins,2_2_macros.odb)
+	$(call sar_openroad_stage,2_4_taps,2_3_pins.odb)
+	$(call sar_openroad_stage,2_5_pdn,2_4_taps.odb)
+
+sicuani_sar-place: sicuani_sar-floorplan
+	$(call sar_openroad_stage,3_1_global_place,2_5_pdn.odb)
+	$(call sar_openroad_stage,3_2_detail_place,3_1_global_place.odb)

@@ -1,0 +1,115 @@
+module sar_ing_writer (
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic [255:0] ing_data,
+  input  logic [3:0] ing_ctrl,
+  input  logic ing_valid,
+  input  logic [7:0] cfg_flow,
+
+  input  logic read_enable,
+  input  logic [5:0] read_addr,
+  input  logic [6:0] read_count,
+  output logic [6:0] write_count,
+
+  output logic buf_ce,
+  output logic buf_we,
+  output logic [5:0] buf_addr,
+  output logic [255:0] buf_wdata,
+
+  output logic cell_done,
+  output logic [63:0] descriptor,
+  output logic desc_pending,
+  input  logic desc_taken,
+
+  output logic ev_drop
+);
+
+  logic [1:0] word;
+  logic discard;
+  logic room;
+  logic keep;
+  logic write;
+  logic last_write;
+  logic [15:0] cell_sequence;
+  logic [11:0] map_low;
+  logic [55:0] header_high;
+  logic [7:0] hec;
+  logic [39:0] desc_high;
+  logic [7:0] desc_hec;
+
+  // a cell needs its whole slot, so the reader one lap behind in this slot means full
+  assign room = !(read_count[5:2] == write_count[5:2] && read_count[6] != write_count[6]);
+  assign keep = (word == 2'd0) ? room : !discard;
+  assign write = ing_valid && keep;
+  assign last_write = write && word == 2'd3;
+
+  // buffer pins, lane writes win
+  assign buf_we = write;
+  assign buf_ce = write || read_enable;
+  assign buf_addr = write ? write_count[5:0] : read_addr;
+  assign buf_wdata = ing_data;
+
+  // cell grouping and drops
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word <= 2'd0;
+      discard <= 1'b0;
+      cell_sequence <= 16'd0;
+      write_count <= 7'd0;
+      cell_done <= 1'b0;
+      desc_pending <= 1'b0;
+      ev_drop <= 1'b0;
+    end else begin
+      cell_done <= last_write;
+      ev_drop <= ing_valid && word == 2'd0 && !room;
+      if (ing_valid) begin
+        word <= word + 2'd1;
+      end
+      if (ing_valid && word == 2'd0) begin
+        discard <= !room;
+      end
+      if (ing_valid && word == 2'd3) begin
+        cell_sequence <= cell_sequence + 16'd1;
+      end
+      if (write) begin
+        write_count <= write_count + 7'd1;
+      end
+      if (last_write) begin
+        desc_pending <= 1'b1;
+      end else if (desc_taken) begin
+        desc_pending <= 1'b0;
+      end
+    end
+  end
+
+  // type map and beat-0 header
+  always_ff @(posedge clk) begin
+    if (ing_valid && word == 2'd0) begin
+      map_low[3:0] <= ing_ctrl;
+    end
+    if (ing_valid && word == 2'd1) begin
+      map_low[7:4] <= ing_ctrl;
+    end
+    if (ing_valid && word == 2'd2) begin
+      map_low[11:8] <= ing_ctrl;
+    end
+  end
+
+  assign header_high = {cfg_flow, cell_sequence, ing_ctrl, map_low, 16'h0000};
+
+  sar_hec u_hec (
+    .header(header_high),
+    .hec(hec)
+  );
+
+  always_ff @(posedge clk) begin
+    if (last_write) begin
+      desc_high <= header_high[55:16];
+      desc_hec <= hec;
+    end
+  end
+
+  assign descriptor = {desc_high, 16'h0000, desc_hec};
+
+endmodule

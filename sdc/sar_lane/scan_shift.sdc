@@ -1,0 +1,40 @@
+# the top's test muxes put clk_scan on every lane clock pin
+create_clock -name clk_scan -period 10000 [get_ports {clk_core clk_rx clk_tx50 clk_tx25}]
+set_clock_uncertainty -setup 300 [get_clocks clk_scan]
+set_clock_uncertainty -hold 8 [get_clocks clk_scan]
+
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# test_mode forces the select to the clk_tx50 side ahead of the mux synchronizers, so that gate's enable holds 1 once shifting starts
+set_case_analysis 1 [get_pins u_tx_clock_mux.u_gate50/B]
+set_case_analysis 0 [get_pins u_tx_clock_mux.u_gate25/B]
+
+# port environment
+if {![info exists ::lane_views]} {
+  source sdc/sar_lane/drive.sdc
+}
+set_load 4 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+source /opt/signoff/sdc.tcl
+
+# shift and capture ports, 40% of the scan period each way
+set scan_outside [at_mean_arrival clk_scan]
+set scan_inputs [get_ports {pcs_rx_block* pcs_rx_valid egr_data* egr_ctrl* egr_valid egr_level* cfg_fill_low* cfg_fill_high* scan_in*}]
+set scan_outputs [all_outputs]
+set_input_delay {*}$scan_outside -max 4000 $scan_inputs
+set_input_delay {*}$scan_outside -min 0 $scan_inputs
+set_output_delay {*}$scan_outside -max 4000 $scan_outputs
+set_output_delay {*}$scan_outside -min 0 $scan_outputs
+
+# asynchronous inputs
+# resets and cfg_tx25 stay asynchronous to clk_scan, and test_mode already holds every synchronized reset released
+set async_inputs [get_ports {rst_core_n rst_rx_n rst_tx_n cfg_tx25}]
+set_max_delay -ignore_clock_latency 1000 -from $async_inputs
+set_false_path -hold -from $async_inputs
