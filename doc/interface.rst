@@ -323,7 +323,8 @@ Counters are 32 bits, wrap, and are not cleared by a read.
 A read returns the count of every event up to and including the ``clk_core`` cycle in which the request is taken, and events in later cycles are not lost.
 A write of ``LANE_CTRL``, ``LANE_FILL`` or ``ING_CREDITS`` reaches ``clk_core`` within 8 ``clk_core`` cycles after its data phase.
 Writes of ``TX25`` during a rate switch are followed in order, and the clock settles on the last value written.
-After ``rst_core_n`` the ``clk_core`` copies of the registers are loaded again from the registers, so a value written to ``ING_CREDITS`` holds across core resets.
+The ``clk_core`` copies of the registers are not cleared by ``rst_core_n``, so a value written to ``ING_CREDITS`` is the one loaded during every later core reset.
+Writes to ``ID``, ``STATUS`` and the counters are ignored with an OKAY response, and undefined bits read as 0.
 A counter read never hangs. If the core side is in reset when the read is taken, or enters reset during it, the read completes with data 0 and an OKAY response.
 
 Resets
@@ -342,7 +343,7 @@ Every reset must be held low for at least 40 ns, which covers four cycles of the
      - Seen at the ports
    * - ``rst_core_n``
      - the top's core logic, credit counters, arrived masks and sequence state, the core side of every lane
-     - ``fab_ingP_valid`` and ``fab_egrP_credit`` low, egress beats ignored, counters cleared, words in flight lost
+     - ``fab_ingP_valid`` and ``fab_egrP_credit`` low, egress beats ignored, counters cleared, words in flight lost, both lane FIFOs emptied, so ``pcs_txL_valid`` falls and transmit restarts once its FIFO is half full again
    * - ``rst_ctl_n``
      - the AHB slave and the registers
      - registers return to their reset values, which then reach ``clk_core``

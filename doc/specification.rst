@@ -116,7 +116,8 @@ Transmit clock mux
 ~~~~~~~~~~~~~~~~~~
 
 Each lane selects ``clk_tx50`` or ``clk_tx25`` with a glitch-free mux of library cells behind a wrapper.
-Each side has two negative-edge flops that synchronize the select, qualified by the other side's enable, and its enable gates its clock in an AND gate.
+Each side has a select flop and an enable flop, both on the falling edge, and its enable gates its clock in an AND gate.
+A side arms only while both flops of the other side are clear, so the enables never overlap, even when the select changes again during a switch.
 An OR gate joins the two sides and drives the lane's transmit tree.
 The select is ``cfg_tx25`` in ``clk_core``, which follows ``TX25`` of ``LANE_CTRL``.
 Because an enable changes only on a falling edge of its clock, each high phase at the output is a whole high phase of one input, and a handover adds only low time.
@@ -124,7 +125,7 @@ No output phase is therefore shorter than 640 ps, half the period of ``clk_tx50`
 After a switch under traffic, the lane's output must be error-free within 200 core cycles.
 
 The mux flops have no asynchronous reset.
-``rst_txL_n`` reaches each side through a synchronizer of two falling edges of that side's clock, and the enable is then cleared on the next falling edge.
+``rst_txL_n`` enters each side's select flop with the select, so the enable clears on the second falling edge of that side's clock.
 The transmit reset synchronizer is asserted at once, so the transmit logic sees at least one rising edge in reset before the mux stops the clock.
 This leaves ``pcs_txL_valid`` low and the FIFO read pointer at zero.
 An asynchronous clear of the mux flops could cut a clock pulse and stop the clock before the synchronous reset acted.
@@ -178,7 +179,7 @@ Reset           Longest chain                                                 Le
                 the counter read handshake
 ``rst_ctl_n``   four ``clk_ctl`` cycles                                       16 ns
 ``rst_rxL_n``   four ``clk_rx`` cycles at 25G, then three ``clk_core`` edges  13.2 ns
-``rst_txL_n``   three falling edges of ``clk_tx25`` at the mux, one rising    13.2 ns
+``rst_txL_n``   two falling edges of ``clk_tx25`` at the mux, one rising      13.2 ns
                 edge, then three ``clk_core`` edges
 ==============  ============================================================  =======
 

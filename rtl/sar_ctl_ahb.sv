@@ -108,7 +108,6 @@ module sar_ctl_ahb
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      data_write <= 1'b0;
       data_id <= 1'b0;
       data_status <= 1'b0;
       data_credits <= 1'b0;
@@ -121,7 +120,6 @@ module sar_ctl_ahb
       counter_request <= 1'b0;
     end else begin
       if (ahb_hready) begin
-        data_write <= start && mapped && ahb_hwrite;
         data_id <= start && mapped && is_id;
         data_status <= start && mapped && is_status;
         data_credits <= start && mapped && is_credits;
@@ -144,6 +142,7 @@ module sar_ctl_ahb
 
   always_ff @(posedge clk) begin
     if (ahb_hready) begin
+      data_write <= ahb_hwrite;
       data_lane <= {ahb_haddr[9], ahb_haddr[7:6]};
     end
     if (send) begin

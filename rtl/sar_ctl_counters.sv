@@ -41,45 +41,10 @@ module sar_ctl_counters
     port_event <= {ev_spacing_error, ev_flow_miss, ev_hec_error};
   end
 
-  // counters, indexed by register word offset
-  logic [31:0] lane_count [LANES][13:4];
-  logic [31:0] port_count [6];
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        lane_count[lane][4] <= '0;
-      end else begin
-        lane_count[lane][4] <= lane_count[lane][4] + 32'(error_add[lane]);
-      end
-    end
-
-    for (genvar offset = 5; offset <= 13; offset++) begin : g_event
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          lane_count[lane][offset] <= '0;
-        end else begin
-          lane_count[lane][offset] <= lane_count[lane][offset] + 32'(lane_event[lane][offset]);
-        end
-      end
-    end
-  end
-
-  for (genvar index = 0; index < 6; index++) begin : g_port
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        port_count[index] <= '0;
-      end else begin
-        port_count[index] <= port_count[index] + 32'(port_event[index]);
-      end
-    end
-  end
-
   // read request from clk_ctl
   logic request_sync;
   logic request_last;
   logic take;
-  logic [7:0] select;
   logic [1:0] capture;
 
   sar_sync u_request_sync (
@@ -89,23 +54,96 @@ module sar_ctl_counters
   );
 
   // A request that arrives during reset is dropped, because request_last
-  // follows the synchronizer in every cycle.
-  assign take = rst_n & (request_sync ^ request_last);
+  // follows the synchronizer in every cycle and capture is held clear.
+  assign take = request_sync ^ request_last;
 
   always_ff @(posedge clk) begin
     request_last <= request_sync;
-    if (take) begin
-      select <= counter_select;
+  end
+
+  // Each counter has its own registered pick bit, decoded from the select
+  // when the request is taken, so no select net fans out to every counter.
+  logic [31:0] lane_count [LANES][13:4];
+  logic [31:0] lane_term [LANES][13:4];
+  logic [31:0] port_count [6];
+  logic [31:0] port_term [6];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    for (genvar offset = 4; offset <= 13; offset++) begin : g_counter
+      logic pick;
+      logic [2:0] increment;
+
+      if (offset == 4) begin : g_errors
+        assign increment = error_add[lane];
+      end else begin : g_event
+        assign increment = {2'b00, lane_event[lane][offset]};
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          lane_count[lane][offset] <= '0;
+        end else begin
+          lane_count[lane][offset] <= lane_count[lane][offset] + 32'(increment);
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (take) begin
+          pick <= counter_select == {1'b0, 3'(lane), 4'(offset)};
+        end
+      end
+
+      assign lane_term[lane][offset] = pick ? lane_count[lane][offset] : '0;
     end
   end
 
+  for (genvar index = 0; index < 6; index++) begin : g_port
+    logic pick;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        port_count[index] <= '0;
+      end else begin
+        port_count[index] <= port_count[index] + 32'(port_event[index]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (take) begin
+        pick <= counter_select[7] && counter_select[2:0] == 3'(index);
+      end
+    end
+
+    assign port_term[index] = pick ? port_count[index] : '0;
+  end
+
   // selection, two stages
-  logic [2:0][31:0] group_value;
+  logic [31:0] low_next;
+  logic [31:0] high_next;
+  logic [31:0] port_next;
+  logic [31:0] low_value;
+  logic [31:0] high_value;
+  logic [31:0] port_value;
+
+  always_comb begin
+    low_next = '0;
+    high_next = '0;
+    port_next = '0;
+    for (int lane = 0; lane < LANES / 2; lane++) begin
+      for (int offset = 4; offset <= 13; offset++) begin
+        low_next = low_next | lane_term[lane][offset];
+        high_next = high_next | lane_term[lane + LANES / 2][offset];
+      end
+    end
+    for (int index = 0; index < 6; index++) begin
+      port_next = port_next | port_term[index];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    group_value[0] <= lane_count[{1'b0, select[5:4]}][select[3:0]];
-    group_value[1] <= lane_count[{1'b1, select[5:4]}][select[3:0]];
-    group_value[2] <= port_count[select[2:0]];
+    low_value <= low_next;
+    high_value <= high_next;
+    port_value <= port_next;
   end
 
   always_ff @(posedge clk) begin
@@ -117,7 +155,7 @@ module sar_ctl_counters
     end else begin
       capture <= {capture[0], take};
       if (capture[1]) begin
-        counter_hold <= select[7] ? group_value[2] : group_value[select[6]];
+        counter_hold <= low_value | high_value | port_value;
       end
       counter_ack <= counter_ack ^ capture[1];
       core_running <= 1'b1;

@@ -83,8 +83,9 @@ module sar_lane
     .rst_out_n(tx_reset_n)
   );
 
-  // Each fifo side is also held in reset by the other side's reset. Assertion passes through the
-  // synchronizers at once, so both sides are in reset before either pointer is cleared.
+  // each fifo side is also held in reset by the other side's reset pin. assertion passes through the
+  // synchronizers at once, so both sides are in reset before either pointer is cleared. the core side
+  // leaves a transmit reset before the transmit clock resumes, and its writes are kept
   logic rx_core_reset_n;
   logic core_rx_reset_n;
   logic core_tx_reset_n;
@@ -92,28 +93,28 @@ module sar_lane
 
   sar_reset_sync u_rx_core_reset_sync (
     .clk(clk_rx),
-    .rst_in_n(core_reset_n),
+    .rst_in_n(rst_core_n),
     .test_mode(test_mode),
     .rst_out_n(rx_core_reset_n)
   );
 
   sar_reset_sync u_core_rx_reset_sync (
     .clk(clk_core),
-    .rst_in_n(rx_reset_n),
+    .rst_in_n(rst_rx_n),
     .test_mode(test_mode),
     .rst_out_n(core_rx_reset_n)
   );
 
   sar_reset_sync u_core_tx_reset_sync (
     .clk(clk_core),
-    .rst_in_n(tx_reset_n),
+    .rst_in_n(rst_tx_n),
     .test_mode(test_mode),
     .rst_out_n(core_tx_reset_n)
   );
 
   sar_reset_sync u_tx_core_reset_sync (
     .clk(tx_clk),
-    .rst_in_n(core_reset_n),
+    .rst_in_n(rst_core_n),
     .test_mode(test_mode),
     .rst_out_n(tx_core_reset_n)
   );
@@ -148,6 +149,7 @@ module sar_lane
     .word_errors(word_errors)
   );
 
+  // a word that finds the fifo full is dropped and counted
   sar_lane_fifo #(
     .WIDTH(263),
     .DEPTH(WORD_DEPTH)
@@ -174,9 +176,11 @@ module sar_lane
     .dst_pulse(sts_rx_overflow)
   );
 
-  // ingress output register
+  // ingress output register, loaded only on a read so that no entry is sampled while it is written
   always_ff @(posedge clk_core) begin
-    {ing_errors, ing_ctrl, ing_data} <= rx_word;
+    if (!rx_empty) begin
+      {ing_errors, ing_ctrl, ing_data} <= rx_word;
+    end
   end
 
   always_ff @(posedge clk_core) begin

@@ -11,8 +11,8 @@ module sar_lane_fifo_pointer #(
   output logic [POINTER_WIDTH-1:0] gray
 );
 
-  // The pointer counts through 2 DEPTH values. For a depth that is not a power of two, the Gray code is
-  // taken from the middle of the code space, where the wrap also changes a single bit.
+  // the pointer counts through 2 DEPTH values. for a depth that is not a power of two the gray code is
+  // taken from the middle of the code space, where the wrap also changes a single bit
   localparam int OFFSET = ((1 << POINTER_WIDTH) - 2 * DEPTH) / 2;
 
   logic wrap;

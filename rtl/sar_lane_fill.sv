@@ -130,21 +130,17 @@ module sar_lane_fill
     assign block[k] = {head_ctrl[k], head_payload[k]};
   end
 
-  for (genvar j = 0; j < 5; j++) begin : g_edit
-    if (j == 0) begin : g_first
-      assign edited[j] = do_insert && insert_reach[0] ? {1'b1, PAYLOAD_IDLE} :
-                         do_delete && delete_reach[0] ? block[1] : block[0];
-    end else if (j < 3) begin : g_middle
-      assign edited[j] = do_insert && insert_reach[j-1] ? block[j-1] :
-                         do_insert && insert_reach[j] ? {1'b1, PAYLOAD_IDLE} :
-                         do_delete && delete_reach[j] ? block[j+1] : block[j];
-    end else if (j == 3) begin : g_last
-      assign edited[j] = do_insert && insert_reach[2] ? block[2] :
-                         do_insert && insert_reach[3] ? {1'b1, PAYLOAD_IDLE} : block[3];
-    end else begin : g_extra
-      assign edited[j] = insert_reach[3] ? block[3] : {1'b1, PAYLOAD_IDLE};
-    end
-  end
+  assign edited[0] = do_insert && insert_reach[0] ? {1'b1, PAYLOAD_IDLE} :
+                     do_delete && delete_reach[0] ? block[1] : block[0];
+  assign edited[1] = do_insert && insert_reach[0] ? block[0] :
+                     do_insert && insert_reach[1] ? {1'b1, PAYLOAD_IDLE} :
+                     do_delete && delete_reach[1] ? block[2] : block[1];
+  assign edited[2] = do_insert && insert_reach[1] ? block[1] :
+                     do_insert && insert_reach[2] ? {1'b1, PAYLOAD_IDLE} :
+                     do_delete && delete_reach[2] ? block[3] : block[2];
+  assign edited[3] = do_insert && insert_reach[2] ? block[2] :
+                     do_insert && insert_reach[3] ? {1'b1, PAYLOAD_IDLE} : block[3];
+  assign edited[4] = insert_reach[3] ? block[3] : {1'b1, PAYLOAD_IDLE};
 
   always_comb begin
     if (do_insert) begin

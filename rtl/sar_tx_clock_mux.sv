@@ -36,8 +36,10 @@ module sar_tx_clock_mux (
     .Y(run)
   );
 
-  // A side arms only while both flops of the other side are clear. Checking the other side's first
-  // stage as well as its enable keeps the two enables apart when the select changes again during a switch.
+  // a side arms only while both flops of the other side are clear. checking the other side's first
+  // stage as well as its enable keeps the two enables apart when the select changes again mid-switch.
+  // the flops have no asynchronous clear, because clearing an enable at once could cut a pulse and stop
+  // the clock before the transmit logic had a rising edge in reset
   logic arm_tx50;
   logic arm_tx25;
   logic stage_tx50_n;
