@@ -353,3 +353,68 @@ Every reset must be held low for at least 40 ns, which covers four cycles of the
    * - ``rst_txL_n``
      - lane L's transmit side and its transmit FIFO, whose core side is cleared through a synchronizer
      - ``pcs_txL_valid`` low from the next transmit clock edge, the transmit side restarts with an empty FIFO
+
+Lane partition ports
+--------------------
+
+Each lane is a hardened partition (``sar_lane``, instances ``u_lane0`` to ``u_lane7``).
+Its south edge carries the clock and reset pins and the PCS and scan ports, and its north edge the ports to the top's buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Description
+   * - ``clk_core``, ``clk_rx``
+     - in
+     -
+     - core clock and the lane's receive clock (south)
+   * - ``clk_tx50``, ``clk_tx25``
+     - in
+     -
+     - both transmit clocks (middle of the north edge)
+   * - ``rst_core_n``, ``rst_rx_n``, ``rst_tx_n``
+     - in
+     - asynchronous
+     - core reset from the top's synchronizer, the lane's receive and transmit reset pins
+   * - ``pcs_rx_block[65:0]``, ``pcs_rx_valid``, ``pcs_tx_block[65:0]``, ``pcs_tx_valid``
+     - in, out
+     - ``clk_rx``, transmit clock
+     - as the top's ``pcs_rxL_*`` and ``pcs_txL_*``
+   * - ``ing_data[255:0]``, ``ing_ctrl[3:0]``, ``ing_errors[2:0]``, ``ing_valid``
+     - out
+     - ``clk_core``
+     - one received word a cycle while valid is high: four payloads (block 0 in bits 63:0), their type bits, and the count of blocks replaced by the error block
+   * - ``egr_ready``
+     - out
+     - ``clk_core``
+     - one-cycle request for one egress word
+   * - ``egr_data[255:0]``, ``egr_ctrl[3:0]``, ``egr_level[6:0]``, ``egr_valid``
+     - in
+     - ``clk_core``
+     - the answer to a request: one word, its type bits and the lane's level
+   * - ``cfg_tx25``
+     - in
+     - ``clk_ctl``
+     - transmit clock select, synchronized inside the clock mux
+   * - ``cfg_fill_low[6:0]``, ``cfg_fill_high[6:0]``
+     - in
+     - ``clk_core``, static
+     - fill loop thresholds
+   * - ``sts_rx_overflow``, ``sts_idle_insert``, ``sts_idle_delete``, ``sts_tx_underrun``
+     - out
+     - ``clk_core``
+     - one-cycle event pulses
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - in, out
+     - ``clk_scan``
+     - scan, 24 chains
+
+The top answers every ``egr_ready`` request with exactly one ``egr_valid`` cycle, in request order, 2 to 5 ``clk_core`` cycles after the request.
+The lane never has more than two words requested or held.
+With continuous idle deletes a word carries only three blocks, and a longer answer would leave the transmit FIFO short of 0.78 blocks a cycle at 50G.
+
+The receive path takes 2 ``clk_rx`` cycles plus 1 to 2 ``clk_core`` cycles from the edge that captures a word's fourth block to the receive FIFO read of that word (cycle 0 of the ingress latency).
+``ing_valid`` is high in the next cycle.
