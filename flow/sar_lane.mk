@@ -2,7 +2,7 @@ LANE_BUILD := build/sar_lane
 LANE_FLOW := flow/sar_lane
 LANE_CONFIG := $(LANE_FLOW)/config.mk
 LANE_SDC := $(wildcard sdc/sar_lane/*.sdc)
-LANE_COMMON := $(wildcard flow/common/*.tcl)
+LANE_COMMON := $(LANE_CONFIG) $(wildcard flow/common/*.tcl)
 LANE_RTL = rtl/sar_pkg.sv rtl/sar_lane.sv $(filter-out rtl/sar_lane.sv,$(sort $(wildcard rtl/sar_lane_*.sv))) \
            rtl/sar_tx_clock_mux.sv rtl/sar_sync.sv rtl/sar_reset_sync.sv
 
@@ -44,22 +44,23 @@ sar_lane-synth:
 	$(call lane_stage,1_synth,$(LANE_RTL) $(LANE_SDC) $(LANE_CONFIG) flow/sar_lane.mk,\
 	  rm -rf $(LANE_BUILD)/orfs && $(LANE_ORFS) synth && \
 	  cp $(LANE_ORFS_RESULTS)/1_synth.odb $(LANE_ORFS_RESULTS)/1_2_yosys.v $(LANE_BUILD)/ && \
-	  mv $(LANE_BUILD)/1_2_yosys.v $(LANE_BUILD)/1_synth.v && \
+	  mv $(LANE_BUILD)/1_2_yosys.v $(LANE_BUILD)/synth.v && \
 	  cp $(LANE_BUILD)/orfs/reports/asap7/sar_lane/base/synth_stat.txt $(LANE_BUILD)/1_synth_stat.txt)
 
 sar_lane-floorplan: sar_lane-synth
-	$(call lane_stage,2_1_floorplan,$(LANE_BUILD)/1_synth.hash $(LANE_CONFIG) $(LANE_COMMON) $(LANE_FLOW)/floorplan.tcl,$(call lane_script,floorplan))
-	$(call lane_stage,2_2_pins,$(LANE_BUILD)/2_1_floorplan.hash $(LANE_FLOW)/pins.tcl,$(call lane_script,pins))
-	$(call lane_stage,2_3_scan_swap,$(LANE_BUILD)/2_2_pins.hash $(LANE_FLOW)/scan_swap.tcl,$(call lane_script,scan_swap))
-	$(call lane_stage,2_4_taps,$(LANE_BUILD)/2_3_scan_swap.hash $(LANE_FLOW)/taps.tcl,$(call lane_script,taps))
-	$(call lane_stage,2_5_pdn,$(LANE_BUILD)/2_4_taps.hash $(LANE_FLOW)/pdn.tcl,$(call lane_script,pdn))
+	$(call lane_stage,2_1_floorplan,$(LANE_BUILD)/1_synth.hash $(LANE_COMMON) $(LANE_FLOW)/floorplan.tcl,$(call lane_script,floorplan))
+	$(call lane_stage,2_2_pins,$(LANE_BUILD)/2_1_floorplan.hash $(LANE_COMMON) $(LANE_FLOW)/pins.tcl,$(call lane_script,pins))
+	$(call lane_stage,2_3_scan_swap,$(LANE_BUILD)/2_2_pins.hash $(LANE_COMMON) $(LANE_FLOW)/scan_swap.tcl,$(call lane_script,scan_swap))
+	$(call lane_stage,2_4_taps,$(LANE_BUILD)/2_3_scan_swap.hash $(LANE_COMMON) $(LANE_FLOW)/taps.tcl,$(call lane_script,taps))
+	$(call lane_stage,2_5_pdn,$(LANE_BUILD)/2_4_taps.hash $(LANE_COMMON) $(LANE_FLOW)/pdn.tcl,$(call lane_script,pdn))
 
 sar_lane-place-global: sar_lane-floorplan
-	$(call lane_stage,3_1_place_gp,$(LANE_BUILD)/2_5_pdn.hash $(LANE_SDC) $(LANE_FLOW)/global_place.tcl,$(call lane_script,global_place))
+	$(call lane_stage,3_1_place_gp,$(LANE_BUILD)/2_5_pdn.hash $(LANE_COMMON) $(LANE_SDC) $(LANE_FLOW)/global_place.tcl,$(call lane_script,global_place))
+	@! grep -E "WARNING STA-[0-9]+\] ([a-z]+ '.*' not found|no valid objects)" $(LANE_BUILD)/3_1_place_gp.log
 
 sar_lane-place: sar_lane-place-global
-	$(call lane_stage,3_2_scan_stitch,$(LANE_BUILD)/3_1_place_gp.hash $(LANE_FLOW)/scan_stitch.tcl,$(call lane_script,scan_stitch))
-	$(call lane_stage,3_3_place_dp,$(LANE_BUILD)/3_2_scan_stitch.hash $(LANE_FLOW)/detail_place.tcl,$(call lane_script,detail_place))
+	$(call lane_stage,3_2_scan_stitch,$(LANE_BUILD)/3_1_place_gp.hash $(LANE_COMMON) $(LANE_FLOW)/scan_stitch.tcl,$(call lane_script,scan_stitch))
+	$(call lane_stage,3_3_place_dp,$(LANE_BUILD)/3_2_scan_stitch.hash $(LANE_COMMON) $(LANE_SDC) $(LANE_FLOW)/detail_place.tcl,$(call lane_script,detail_place))
 
 sar_lane-abstract: sar_lane-place
 	$(LANE_OPENROAD) $(LANE_FLOW)/abstract.tcl > $(LANE_BUILD)/abstract.log 2>&1 || { tail $(LANE_BUILD)/abstract.log; exit 1; }

@@ -64,3 +64,12 @@ sicuani_sar-floorplan: sicuani_sar-synth
 sicuani_sar-place: sicuani_sar-floorplan
 	$(call sar_openroad_stage,3_1_global_place,2_5_pdn.odb)
 	$(call sar_openroad_stage,3_2_detail_place,3_1_global_place.odb)
+	$(foreach mode,func_50G func_25G scan_shift,$(call sar_report,$(mode)))
+
+# slack by clock, cells and utilization after placement, one report a mode
+define sar_report
+	@mkdir -p $(SAR_BUILD)/reports
+	$(call sar_stage,reports/place_$(1).txt,$(SAR_BUILD)/3_2_detail_place.odb $(SAR_FLOW)/report.tcl $(SAR_VIEWS), \
+	  SAR_MODE=$(1) $(SAR_OPENROAD) $(SAR_FLOW)/report.tcl > $(SAR_BUILD)/logs/report_$(1).log 2>&1)
+
+endef

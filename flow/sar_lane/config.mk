@@ -23,8 +23,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CORE_UTILIZATION = 58
 export CORE_ASPECT = 74 77
 export CORE_MARGIN = 1.08
-export EDGE_KEEPOUT = 2.16
-export EDGE_KEEPOUT_DENSITY = 50
+export EDGE_KEEPOUT = 1.08
 
 # pins and routing
 export PIN_LAYER = M5
@@ -38,6 +37,7 @@ export TAP_DISTANCE = 25
 # scan
 export SCAN_MAX_FLOPS = 250
 export SCAN_EXCLUDE = *reset_sync* *tx_clock_mux*
+export SCAN_SYNC_FIRST = *.stage1*
 
 # placement
 export PLACE_DENSITY = 0.66

@@ -2,6 +2,7 @@ source flow/common/open.tcl
 set settings [open_stage $env(LANE_BUILD)/1_synth.odb $env(LANE_CONFIG)]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+remove_buffers
 
 # core size from the synthesized area, with every flop that scan will swap counted at its scan twin's size
 set excluded [dict get $settings SCAN_EXCLUDE]
@@ -36,14 +37,15 @@ initialize_floorplan -site asap7sc7p5t \
 source $env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 
 # edge keep-outs
-# about 550 pins crowd the north edge and 190 the south one, so the rows under them are kept half empty for pin access
+# about 550 pins crowd the north edge and 190 the south one, so global placement leaves the rows under
+# them free for their wires to spread. the blockages are soft, because the detailed placer treats any
+# other kind as hard and would then find the endcaps there illegal
 set depth [dict get $settings EDGE_KEEPOUT]
-set density [dict get $settings EDGE_KEEPOUT_DENSITY]
 set core [$block getCoreArea]
 foreach {y1 y2} [list [$core yMin] [expr {[$core yMin] + round($depth * $dbu)}] \
                       [expr {[$core yMax] - round($depth * $dbu)}] [$core yMax]] {
   set keepout [odb::dbBlockage_create $block [$core xMin] $y1 [$core xMax] $y2]
-  $keepout setMaxDensity $density
+  $keepout setSoft
 }
 
 write_db $env(LANE_BUILD)/2_1_floorplan.odb

@@ -27,6 +27,9 @@ foreach inst [$block getInsts] {
     [$flop findITerm $pin] connect $net
   }
   [$flop findITerm SE] connect $scan_enable
+
+  # shares D until stitching, so that the pin is never an unconstrained endpoint
+  [$flop findITerm SI] connect [dict get $connections D]
   incr swapped
 }
 puts "lane scan flops $swapped, plain flops kept [llength $kept]"

@@ -12,3 +12,8 @@ create_clock -name clk_tx25 -period 2560 [get_ports clk_tx25]
 set_clock_uncertainty -setup 38.4 [get_clocks clk_tx50]
 set_clock_uncertainty -setup 76.8 [get_clocks clk_tx25]
 set_clock_uncertainty -hold 8 [get_clocks {clk_tx50 clk_tx25}]
+
+# the flow sources the constraints again once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}

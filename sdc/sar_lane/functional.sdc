@@ -37,27 +37,31 @@ set_output_delay {*}$core_outside -max 500 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # scan ports
-# chains are idle in functional modes and are given the core budget to stay constrained
+# chains are idle in functional modes and take the core budget, so receive and transmit chains
+# reach these ports under the crossing bounds below
 set_input_delay {*}$core_outside -max 500 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # asynchronous inputs
-# resets are released through synchronizers and cfg_tx25 through the mux's own, so only a bound on the wire is kept
+# resets are released through synchronizers and cfg_tx25 through the mux's own flops, so only the
+# wire keeps a bound
 set async_inputs [get_ports {rst_core_n rst_rx_n rst_tx_n cfg_tx25}]
 set_max_delay -ignore_clock_latency 1000 -from $async_inputs
 set_false_path -hold -from $async_inputs
 
-# receive fifo crossing
-# words are read two synchronizer stages after the gray write pointer moves, and the read pointer comes back only for the overflow flag
+# receive crossings
+# fifo words are read only after the gray write pointer has passed two synchronizer stages, and the
+# read pointer, the overflow toggle and the side resets cross the same way
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_rx] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_rx] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_core] -to [get_clocks clk_rx]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_rx]
 
-# transmit fifo crossing
-# blocks are read two synchronizer stages after the gray write pointer moves, and the read pointer returns the same way
+# transmit crossings
+# fifo blocks are read only after the gray write pointer has passed two synchronizer stages, and the
+# read pointer, the underrun toggle and the side resets cross the same way
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_core] -to [get_clocks $tx_clock]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks $tx_clock]
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks $tx_clock] -to [get_clocks clk_core]

@@ -2,13 +2,19 @@
 create_clock -name clk_scan -period 10000 [get_ports {clk_core clk_rx clk_tx50 clk_tx25}]
 set_clock_uncertainty -setup 300 [get_clocks clk_scan]
 set_clock_uncertainty -hold 8 [get_clocks clk_scan]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
+# shift mode with every synchronized reset released
 set_case_analysis 1 [get_ports test_mode]
+# flops take SI on every clk_scan edge
 set_case_analysis 1 [get_ports scan_en]
 
-# test_mode forces the select to the clk_tx50 side ahead of the mux synchronizers, so that gate's enable holds 1 once shifting starts
-set_case_analysis 1 [get_pins u_tx_clock_mux.u_gate50/B]
-set_case_analysis 0 [get_pins u_tx_clock_mux.u_gate25/B]
+# test_mode forces the select to the clk_tx50 side ahead of the mux synchronizers, so that gate's enable holds 1
+set_case_analysis 1 [get_pins u_tx_clock_mux.u_gate_tx50/B]
+# and the clk_tx25 gate's enable holds 0 once shifting starts
+set_case_analysis 0 [get_pins u_tx_clock_mux.u_gate_tx25/B]
 
 # port environment
 if {![info exists ::lane_views]} {

@@ -1,0 +1,36 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(SAR_BUILD)
+set sdc_dir [file normalize [file join [file dirname [info script]] ../../sdc/sicuani_sar]]
+set rams {fakeram7_64x256 fakeram7_128x64 fakeram_256x64}
+
+source $platform/liberty_suppressions.tcl
+
+# slow corner views
+foreach vt {LVT RVT SLVT} {
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
+    read_liberty $lib
+  }
+}
+foreach ram $rams {
+  read_liberty $platform/lib/NLDM/$ram.lib
+}
+if {$::env(SAR_LANE_LIB) ne ""} {
+  read_liberty $::env(SAR_LANE_LIB)
+}
+
+# physical views, only for a session that starts from the netlist
+if {![info exists from_netlist]} {
+  set from_netlist 0
+}
+if {$from_netlist} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach ram $rams {
+    read_lef $platform/lef/$ram.lef
+  }
+  read_lef $::env(SAR_LANE_LEF)
+}
+
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

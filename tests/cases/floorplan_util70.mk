@@ -1,0 +1,1 @@
+export CORE_UTILIZATION = 70
