@@ -17,8 +17,7 @@ module sar_ing_desc
   output logic idesc_ce,
   output logic idesc_we,
   output logic [6:0] idesc_addr,
-  output logic [63:0] idesc_wdata,
-  input  logic [63:0] idesc_rdata
+  output logic [63:0] idesc_wdata
 );
 
   logic writing;

@@ -9,13 +9,15 @@ module sar_ing_writer (
 
   input  logic read_enable,
   input  logic [5:0] read_addr,
-  input  logic [6:0] read_count,
+  input  logic [4:0] read_cell,
   output logic [6:0] write_count,
 
   output logic buf_ce,
   output logic buf_we,
   output logic [5:0] buf_addr,
   output logic [255:0] buf_wdata,
+
+  output logic hold_next,
 
   output logic cell_done,
   output logic [63:0] descriptor,
@@ -37,18 +39,37 @@ module sar_ing_writer (
   logic [7:0] hec;
   logic [39:0] desc_high;
   logic [7:0] desc_hec;
+  logic held;
+  logic [5:0] held_addr;
+  logic [255:0] held_data;
 
   // a cell needs its whole slot, so the reader one lap behind in this slot means full
-  assign room = !(read_count[5:2] == write_count[5:2] && read_count[6] != write_count[6]);
+  assign room = !(read_cell[3:0] == write_count[5:2] && read_cell[4] != write_count[6]);
   assign keep = (word == 2'd0) ? room : !discard;
   assign write = ing_valid && keep;
   assign last_write = write && word == 2'd3;
 
-  // buffer pins, lane writes win
-  assign buf_we = write;
-  assign buf_ce = write || read_enable;
-  assign buf_addr = write ? write_count[5:0] : read_addr;
-  assign buf_wdata = ing_data;
+  // port reads win, and a word that meets one waits a cycle in the hold register
+  assign hold_next = read_enable ? (held || write) : (held && write);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+    end else begin
+      held <= hold_next;
+    end
+  end
+
+  // the port never reads a lane while its hold register is full, so the hold register can load every cycle
+  always_ff @(posedge clk) begin
+    held_addr <= write_count[5:0];
+    held_data <= ing_data;
+  end
+
+  assign buf_we = !read_enable && (held || write);
+  assign buf_ce = read_enable || held || write;
+  assign buf_addr = read_enable ? read_addr : held ? held_addr : write_count[5:0];
+  assign buf_wdata = held ? held_data : ing_data;
 
   // cell grouping and drops
   always_ff @(posedge clk) begin

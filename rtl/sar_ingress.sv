@@ -32,7 +32,8 @@ module sar_ingress
 );
 
   logic [LANES-1:0][6:0] write_count;
-  logic [LANES-1:0][6:0] read_count;
+  logic [LANES-1:0][4:0] read_cell;
+  logic [LANES-1:0] hold_next;
   logic [LANES-1:0] cell_done;
   logic [LANES-1:0][63:0] descriptor;
   logic [LANES-1:0] desc_pending;
@@ -46,13 +47,7 @@ module sar_ingress
   logic [PORTS-1:0] read_valid;
   logic [PORTS-1:0][1:0] read_lane;
   logic [PORTS-1:0][5:0] read_addr;
-  logic [PORTS-1:0] near_valid;
-  logic [PORTS-1:0] near_ok;
-  logic [PORTS-1:0][1:0] near_lane;
   logic [PORTS-1:0][255:0] near_data;
-  logic [PORTS-1:0] return_valid;
-  logic [PORTS-1:0] return_ok;
-  logic [PORTS-1:0][1:0] return_lane;
   logic [PORTS-1:0][255:0] return_data;
 
   // lane writers
@@ -69,7 +64,7 @@ module sar_ingress
       .cfg_flow(cfg_ing_flow[lane]),
       .read_enable(read_valid[PORT] && read_lane[PORT] == 2'(PORT_LANE)),
       .read_addr(read_addr[PORT]),
-      .read_count(read_count[lane]),
+      .read_cell(read_cell[lane]),
       .write_count(write_count[lane]),
       .buf_ce(ibuf_ce[lane]),
       .buf_we(ibuf_we[lane]),
@@ -79,69 +74,54 @@ module sar_ingress
       .descriptor(descriptor[lane]),
       .desc_pending(desc_pending[lane]),
       .desc_taken(desc_taken[lane]),
+      .hold_next(hold_next[lane]),
       .ev_drop(ev_ing_drop[lane])
     );
 
     assign write_slot[lane] = write_count[lane][5:2];
   end
 
-  // read buses out of the buffer band
+  // one read bus a port out of the buffer band
   for (genvar port = 0; port < PORTS; port++) begin : g_gather
     sar_ing_gather u_gather (
       .clk(clk),
-      .rst_n(rst_n),
       .buf_rdata(ibuf_rdata[port*LANES_PER_PORT +: LANES_PER_PORT]),
-      .buf_we(ibuf_we[port*LANES_PER_PORT +: LANES_PER_PORT]),
-      .read_valid(read_valid[port]),
       .read_lane(read_lane[port]),
-      .return_valid(near_valid[port]),
-      .return_ok(near_ok[port]),
-      .return_lane(near_lane[port]),
       .return_data(near_data[port])
     );
   end
 
-  // port 0 sits over its lanes' buffers
-  assign return_valid[0] = near_valid[0];
-  assign return_ok[0] = near_ok[0];
-  assign return_lane[0] = near_lane[0];
   assign return_data[0] = near_data[0];
 
   // port 1 is too far from lanes 4 to 7 for one cycle, so its read bus takes a register in the channel
   sar_ing_route u_far_route (
     .clk(clk),
-    .rst_n(rst_n),
-    .near_valid(near_valid[1]),
-    .near_ok(near_ok[1]),
-    .near_lane(near_lane[1]),
     .near_data(near_data[1]),
-    .far_valid(return_valid[1]),
-    .far_ok(return_ok[1]),
-    .far_lane(return_lane[1]),
     .far_data(return_data[1])
   );
 
   // beat schedulers
   for (genvar port = 0; port < PORTS; port++) begin : g_port
-    sar_ing_port u_port (
+    sar_ing_port #(
+      .FAR(port)
+    ) u_port (
       .clk(clk),
       .rst_n(rst_n),
       .cell_done(cell_done[port*LANES_PER_PORT +: LANES_PER_PORT]),
       .descriptor(descriptor[port*LANES_PER_PORT +: LANES_PER_PORT]),
       .write_count(write_count[port*LANES_PER_PORT +: LANES_PER_PORT]),
-      .read_count(read_count[port*LANES_PER_PORT +: LANES_PER_PORT]),
+      .read_cell(read_cell[port*LANES_PER_PORT +: LANES_PER_PORT]),
+      .hold_next(hold_next[port*LANES_PER_PORT +: LANES_PER_PORT]),
       .read_valid(read_valid[port]),
       .read_lane(read_lane[port]),
       .read_addr(read_addr[port]),
-      .return_valid(return_valid[port]),
-      .return_ok(return_ok[port]),
-      .return_lane(return_lane[port]),
       .return_data(return_data[port]),
       .desc_request(desc_request[port*LANES_PER_PORT +: LANES_PER_PORT]),
       .desc_slot(desc_slot[port*LANES_PER_PORT +: LANES_PER_PORT]),
       .desc_grant(desc_grant[port*LANES_PER_PORT +: LANES_PER_PORT]),
       .desc_return(desc_return[port*LANES_PER_PORT +: LANES_PER_PORT]),
-      .desc_rdata(idesc_rdata),
+      .desc_header(idesc_rdata[63:24]),
+      .desc_hec(idesc_rdata[7:0]),
       .fab_data(fab_ing_data[port]),
       .fab_valid(fab_ing_valid[port]),
       .fab_credit(fab_ing_credit[port]),
@@ -165,8 +145,7 @@ module sar_ingress
     .idesc_ce(idesc_ce),
     .idesc_we(idesc_we),
     .idesc_addr(idesc_addr),
-    .idesc_wdata(idesc_wdata),
-    .idesc_rdata(idesc_rdata)
+    .idesc_wdata(idesc_wdata)
   );
 
 endmodule

@@ -1,5 +1,5 @@
 `ifndef SAR_LANE_FIFO_DEPTH
-`define SAR_LANE_FIFO_DEPTH 16
+`define SAR_LANE_FIFO_DEPTH 24
 `endif
 
 package sar_pkg;
