@@ -1,0 +1,44 @@
+Runs
+====
+
+Each row is one run of the flow from committed files.
+Slack is the worst clk_core setup slack at the slow corner and hold the worst hold slack at the fast corner, both in func_50G, from the flow's own timing report.
+Before the clock tree, clocks are ideal and slack rests on placement wire estimates.
+A dash marks a figure that the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+     - Record
+   * - lane-d16-place
+     - sar_lane
+     - detailed placement
+     - +82.2
+     - 0
+     - -9.1
+     - -
+     - -
+     - 17,371
+     - 59.5%
+     - :doc:`lane_depth`
+   * - lane-d24-place
+     - sar_lane
+     - detailed placement
+     - +39.1
+     - 0
+     - -9.1
+     - -
+     - -
+     - 22,757
+     - 59.6%
+     - :doc:`lane_depth`
