@@ -7,12 +7,18 @@
     "rtl/sar_ctl_config.sv",
     "rtl/sar_ctl_counters.sv",
     "rtl/sar_ctl_regs.sv",
+    "rtl/sar_egr_credit.sv",
+    "rtl/sar_egr_parser.sv",
+    "rtl/sar_egr_playout.sv",
+    "rtl/sar_egr_round_robin.sv",
+    "rtl/sar_egr_writer.sv",
+    "rtl/sar_egress.sv",
     "rtl/sar_hec.sv",
     "rtl/sar_ing_arbiter.sv",
     "rtl/sar_ing_desc.sv",
+    "rtl/sar_ing_far_route.sv",
     "rtl/sar_ing_gather.sv",
     "rtl/sar_ing_port.sv",
-    "rtl/sar_ing_route.sv",
     "rtl/sar_ing_writer.sv",
     "rtl/sar_ingress.sv",
     "rtl/sar_lane.sv",
