@@ -1,12 +1,12 @@
 -- cell link from an ingress port through the fabric to an egress port of the same block
 
+-- other lanes of the port only take port cycles, which the idle rule covers
 const
-  LANES: 2;
+  LANES: 1;
   CREDITS: 2;
   WINDOW: 4;
   SEQS: 8;
   BEATS: 2;
-  QUEUE: 2;
   PLAY_START_CELLS: 2;
 
 type
@@ -17,8 +17,6 @@ type
   seq_t: 0..SEQS-1;
   index_t: 0..WINDOW-1;
   beat_t: 0..BEATS-1;
-  queue_count_t: 0..QUEUE;
-  queue_index_t: 0..QUEUE-1;
   sync_t: enum { UNSET, RUN, DRAIN };
 
   sending_t: record
@@ -55,13 +53,12 @@ type
 
 var
   send_seq: array [lane_t] of seq_t;
-  fabric_queue: array [lane_t] of array [queue_index_t] of seq_t;
-  fabric_count: array [lane_t] of queue_count_t;
   fabric_credit: array [lane_t] of credit_t;
   sending: array [lane_t] of sending_t;
   last_sent_valid: array [lane_t] of boolean;
   last_sent: array [lane_t] of seq_t;
   last_lane: lane_or_none_t;
+  reset_spent: boolean;
   parser: array [lane_t] of parser_t;
   egress: array [lane_t] of egress_t;
   played_valid: array [lane_t] of boolean;
@@ -221,8 +218,6 @@ startstate
 begin
   for l: lane_t do
     send_seq[l] := 0;
-    undefine fabric_queue[l];
-    fabric_count[l] := 0;
     fabric_credit[l] := CREDITS;
     sending[l].valid := false;
     undefine sending[l].seq;
@@ -233,56 +228,32 @@ begin
     reset_egress(l);
   end;
   last_lane := LANES;
+  reset_spent := false;
 end;
 
--- ingress sends a cell into the fabric
+-- a cell lost before the fabric spends a credit on it, or dropped by ingress
 ruleset l: lane_t do
-  rule "ingress sends a cell"
-    fabric_count[l] < QUEUE
+  rule "cell lost ahead of the egress credit"
+    true
   ==>
   begin
-    fabric_queue[l][fabric_count[l]] := send_seq[l];
-    fabric_count[l] := fabric_count[l] + 1;
     send_seq[l] := (send_seq[l] + 1) % SEQS;
   end;
 end;
 
--- fabric loses the oldest queued cell of a lane before spending a credit on it
-ruleset l: lane_t do
-  rule "fabric loses a cell"
-    fabric_count[l] > 0
-  ==>
-  begin
-    for q: queue_index_t do
-      if q + 1 < fabric_count[l] then
-        fabric_queue[l][q] := fabric_queue[l][q + 1];
-      end;
-    end;
-    fabric_count[l] := fabric_count[l] - 1;
-    undefine fabric_queue[l][fabric_count[l]];
-  end;
-end;
-
--- beat 0 of a queued cell, or of a copy of the last cell sent
+-- beat 0 of the next cell from ingress, or of a copy of the last cell sent
 ruleset l: lane_t; duplicate: boolean; hec_bad: boolean; flow_bad: boolean do
   rule "fabric starts a cell"
     !sending[l].valid & fabric_credit[l] > 0 & last_lane != l
     & (duplicate -> last_sent_valid[l])
-    & (!duplicate -> fabric_count[l] > 0)
   ==>
   var seq: seq_t;
   begin
     if duplicate then
       seq := last_sent[l];
     else
-      seq := fabric_queue[l][0];
-      for q: queue_index_t do
-        if q + 1 < fabric_count[l] then
-          fabric_queue[l][q] := fabric_queue[l][q + 1];
-        end;
-      end;
-      fabric_count[l] := fabric_count[l] - 1;
-      undefine fabric_queue[l][fabric_count[l]];
+      seq := send_seq[l];
+      send_seq[l] := (send_seq[l] + 1) % SEQS;
     end;
     fabric_credit[l] := fabric_credit[l] - 1;
     last_sent_valid[l] := true;
@@ -316,7 +287,7 @@ ruleset l: lane_t; hec_bad: boolean do
   end;
 end;
 
-rule "fabric port idle for a cycle"
+rule "port cycle idle or taken by another lane"
   last_lane != LANES
 ==>
 begin
@@ -390,23 +361,29 @@ ruleset l: lane_t do
   end;
 end;
 
--- rst_core_n alone clears the block and both fabric credit ends, not the cells queued in the fabric
-rule "rst_core_n"
-  true
-==>
-begin
-  for l: lane_t do
-    send_seq[l] := 0;
-    fabric_credit[l] := CREDITS;
-    sending[l].valid := false;
-    undefine sending[l].seq;
-    undefine sending[l].beat;
-    undefine sending[l].flow_bad;
-    last_sent_valid[l] := false;
-    undefine last_sent[l];
-    reset_egress(l);
+-- rst_core_n alone clears the block and both fabric credit ends, and the sender may restart at 0.
+-- It is applied once in a trace, because a reset always reaches the liveness goals and would hide a lock-up.
+ruleset restart: boolean do
+  rule "rst_core_n"
+    !reset_spent
+  ==>
+  begin
+    for l: lane_t do
+      if restart then
+        send_seq[l] := 0;
+      end;
+      fabric_credit[l] := CREDITS;
+      sending[l].valid := false;
+      undefine sending[l].seq;
+      undefine sending[l].beat;
+      undefine sending[l].flow_bad;
+      last_sent_valid[l] := false;
+      undefine last_sent[l];
+      reset_egress(l);
+    end;
+    last_lane := LANES;
+    reset_spent := true;
   end;
-  last_lane := LANES;
 end;
 
 -- credit conservation and slot ownership
