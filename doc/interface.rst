@@ -219,6 +219,7 @@ A transfer of another size, or to an address not listed, gets an ERROR response 
 Register reads and writes complete with no wait state.
 Counter reads insert wait states while the value is fetched from ``clk_core``, at most 16 ``clk_ctl`` cycles.
 Bursts are taken as single transfers, and ``ahb_hprot`` is ignored.
+While the control side is in reset, which lasts two ``clk_ctl`` cycles beyond the rise of ``rst_ctl_n``, ``ahb_hreadyout`` is low, so a transfer started then waits and completes once the registers are out of reset.
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +344,7 @@ Every reset must be held low for at least 40 ns, which covers four cycles of the
      - Seen at the ports
    * - ``rst_core_n``
      - the top's core logic, credit counters, arrived masks and sequence state, the core side of every lane
-     - ``fab_ingP_valid`` and ``fab_egrP_credit`` low, egress beats ignored, counters cleared, words in flight lost, both lane FIFOs emptied, so ``pcs_txL_valid`` falls and transmit restarts once its FIFO is half full again
+     - ``fab_ingP_valid`` and ``fab_egrP_credit`` low, egress beats ignored, counters cleared, words in flight lost, both lane FIFOs emptied, so the transmit side sends error blocks with ``pcs_txL_valid`` still high until words arrive again
    * - ``rst_ctl_n``
      - the AHB slave and the registers
      - registers return to their reset values, which then reach ``clk_core``

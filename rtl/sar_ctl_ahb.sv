@@ -165,7 +165,8 @@ module sar_ctl_ahb
   assign write_fill = data_write && data_fill;
   assign write_lane = data_lane;
 
-  assign ahb_hreadyout = !(error_first || pending);
+  // a transfer that starts while the slave is still in reset waits for the release
+  assign ahb_hreadyout = rst_n && !(error_first || pending);
   assign ahb_hresp = error_first || error_second;
 
   // read data

@@ -241,7 +241,7 @@ module sar_lane
     .DEPTH(LANE_FIFO_DEPTH)
   ) u_tx (
     .clk(tx_clk),
-    .rst_n(transmit_rst_n),
+    .rst_n(tx_reset_n),
     .fifo_empty(tx_empty),
     .fifo_count(tx_count),
     .fifo_block(tx_read_block),
