@@ -124,10 +124,37 @@ module sar_ctl
   assign config_ctl = {ing_credits, ing_flow, egr_flow, fill_low, fill_high, play_start};
   assign {cfg_ing_credits, cfg_ing_flow, cfg_egr_flow, cfg_fill_low, cfg_fill_high, cfg_play_start} = config_core;
 
+  // register reset values, in the order of config_ctl
+  function automatic logic [CONFIG_WIDTH-1:0] config_reset();
+    logic [LANES-1:0][7:0] flow;
+    logic [LANES-1:0][6:0] low;
+    logic [LANES-1:0][6:0] high;
+    logic [LANES-1:0][6:0] start;
+    for (int lane = 0; lane < LANES; lane++) begin
+      flow[lane] = 8'(lane);
+      low[lane] = 7'h08;
+      high[lane] = 7'h18;
+      start[lane] = 7'h10;
+    end
+    return {16'h1010, flow, flow, low, high, start};
+  endfunction
+
+  // control reset carried into clk_core for the copies
+  logic ctl_reset_core_n;
+
+  sar_reset_sync u_ctl_reset_core_sync (
+    .clk(clk_core),
+    .rst_in_n(rst_ctl_n),
+    .test_mode(1'b0),
+    .rst_out_n(ctl_reset_core_n)
+  );
+
   sar_ctl_config #(
-    .WIDTH(CONFIG_WIDTH)
+    .WIDTH(CONFIG_WIDTH),
+    .RESET_VALUE(config_reset())
   ) u_config (
     .clk(clk_core),
+    .rst_n(ctl_reset_core_n),
     .config_toggle(config_toggle),
     .config_ctl(config_ctl),
     .config_core(config_core)

@@ -1,7 +1,9 @@
 module sar_ctl_config #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic clk,
+  input  logic rst_n,
   input  logic config_toggle,
   input  logic [WIDTH-1:0] config_ctl,
   output logic [WIDTH-1:0] config_core
@@ -16,11 +18,13 @@ module sar_ctl_config #(
     .q(toggle_sync)
   );
 
-  // The copies have no reset, so a core reset keeps the programmed values,
-  // which the ingress loads into its credit counters during that reset.
+  // The copies follow the control reset, not the core reset, so a core reset
+  // alone keeps the programmed values for the ingress credit counters to load.
   always_ff @(posedge clk) begin
     toggle_last <= toggle_sync;
-    if (toggle_sync != toggle_last) begin
+    if (!rst_n) begin
+      config_core <= RESET_VALUE;
+    end else if (toggle_sync != toggle_last) begin
       config_core <= config_ctl;
     end
   end

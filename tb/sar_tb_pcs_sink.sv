@@ -1,0 +1,77 @@
+`timescale 1ns / 1ps
+
+module sar_tb_pcs_sink
+  import sar_tb_pkg::*;
+#(
+  parameter int LANE = 0
+) (
+  input  logic clk_tx50,
+  input  logic clk_tx25,
+  input  logic rst_tx_n,
+  input  logic [65:0] pcs_tx_block,
+  input  logic pcs_tx_valid
+);
+
+  bit started = 1'b0;
+  realtime last_change = -100.0;
+  realtime shortest_gap = 1.0e9;
+  longint samples = 0;
+  longint valid_drops = 0;
+
+  // sample mid-cycle on the clock that the lane has selected
+  always @(negedge clk_tx50) begin
+    if (!lane_tx25[LANE]) begin
+      sample(PERIOD_50G);
+    end
+  end
+
+  always @(negedge clk_tx25) begin
+    if (lane_tx25[LANE]) begin
+      sample(PERIOD_25G);
+    end
+  end
+
+  function automatic void sample(input realtime period);
+    samples++;
+    if (!rst_tx_n) begin
+      if (pcs_tx_valid && tx_reset_at[LANE] > 0.0 && $realtime > tx_reset_at[LANE] + PERIOD_25G + 0.01) begin
+        fail($sformatf("pcs_tx%0d_valid high while rst_tx%0d_n is asserted", LANE, LANE));
+      end
+      started = 1'b0;
+      return;
+    end
+    if (!pcs_tx_valid) begin
+      if (started && $realtime > lane_tx_settled[LANE]) begin
+        valid_drops++;
+        if (valid_drops <= 3) begin
+          fail($sformatf("pcs_tx%0d_valid low after the transmit side started", LANE));
+        end
+      end
+      return;
+    end
+    started = 1'b1;
+    if (pcs_tx_block[1:0] != 2'b01 && pcs_tx_block[1:0] != 2'b10) begin
+      fail($sformatf("pcs_tx%0d_block sync header %02b", LANE, pcs_tx_block[1:0]));
+      return;
+    end
+    sar_ref_model::egress_block(LANE, '{ctrl: pcs_tx_block[1], payload: pcs_tx_block[65:2]}, $realtime, period);
+  endfunction
+
+  // a mux output phase under 640 ps would show as outputs closer than one 50G period
+  always @(pcs_tx_block or pcs_tx_valid) begin
+    if (!rst_tx_n || !started) begin
+      last_change = $realtime;
+    end else if ($realtime > last_change) begin
+      if ($realtime - last_change < shortest_gap) begin
+        shortest_gap = $realtime - last_change;
+      end
+      if ($realtime - last_change < PERIOD_50G - 0.0015) begin
+        fail($sformatf("pcs_tx%0d changed %0.3f ns after its previous change", LANE, $realtime - last_change));
+      end else if (lane_tx25[LANE] && last_change > lane_tx_settled[LANE] && $realtime - last_change < PERIOD_25G - 0.0015) begin
+        fail($sformatf("pcs_tx%0d changed %0.3f ns after its previous change with clk_tx25 selected", LANE, $realtime - last_change));
+      end
+      last_change = $realtime;
+    end
+  end
+
+endmodule

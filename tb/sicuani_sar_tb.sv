@@ -1,0 +1,1186 @@
+`timescale 1ns / 1ps
+
+module sicuani_sar_tb;
+
+  import sar_tb_pkg::*;
+
+  localparam int SCAN_WIDTH = sar_pkg::SCAN_CHAINS;
+  localparam realtime WATCHDOG_NS = 40000.0;
+  localparam realtime RESET_NS = 50.0;
+  localparam realtime RESET_MIN_NS = 40.0;
+  localparam realtime START_BOUND_NS = 2000.0;
+  localparam realtime CORE_RESET_BOUND_NS = 2000.0;
+  localparam realtime TX_RESET_BOUND_NS = 400.0;
+  localparam int SWITCH_BOUND_CYCLES = 200;
+  localparam realtime SWITCH_SETTLE_NS = 30.0;
+  localparam int COUNTER_WAIT_LIMIT = 16;
+
+  string test_name = "workload";
+  int seed = 1;
+
+  // clocks
+  logic clk_core = 1'b0;
+  logic clk_ctl = 1'b0;
+  logic clk_tx50 = 1'b0;
+  logic clk_tx25 = 1'b0;
+  logic clk_scan = 1'b0;
+  logic [LANES-1:0] clk_rx = '0;
+  real rx_ppm [LANES];
+  realtime rx_phase [LANES];
+
+  // resets
+  logic rst_core_n = 1'b0;
+  logic rst_ctl_n = 1'b0;
+  logic [LANES-1:0] rst_rx_n = '0;
+  logic [LANES-1:0] rst_tx_n = '0;
+
+  // pcs
+  logic [65:0] pcs_rx_block [LANES];
+  logic [LANES-1:0] pcs_rx_valid;
+  logic [65:0] pcs_tx_block [LANES];
+  logic [LANES-1:0] pcs_tx_valid;
+
+  // fabric
+  logic [319:0] fab_ing_data [PORTS];
+  logic [PORTS-1:0] fab_ing_valid;
+  logic [PORTS-1:0] fab_ing_credit;
+  logic [319:0] fab_egr_data [PORTS];
+  logic [PORTS-1:0] fab_egr_valid;
+  logic [1:0] fab_egr_lane [PORTS];
+  logic [3:0] fab_egr_credit [PORTS];
+
+  // ahb
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [2:0] ahb_hburst;
+  logic [3:0] ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+
+  // test
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [SCAN_WIDTH-1:0] scan_in = '0;
+  logic [SCAN_WIDTH-1:0] scan_out;
+
+  sicuani_sar dut (
+    .clk_core(clk_core),
+    .clk_ctl(clk_ctl),
+    .clk_rx0(clk_rx[0]),
+    .clk_rx1(clk_rx[1]),
+    .clk_rx2(clk_rx[2]),
+    .clk_rx3(clk_rx[3]),
+    .clk_rx4(clk_rx[4]),
+    .clk_rx5(clk_rx[5]),
+    .clk_rx6(clk_rx[6]),
+    .clk_rx7(clk_rx[7]),
+    .clk_tx50(clk_tx50),
+    .clk_tx25(clk_tx25),
+    .clk_scan(clk_scan),
+    .rst_core_n(rst_core_n),
+    .rst_ctl_n(rst_ctl_n),
+    .rst_rx0_n(rst_rx_n[0]),
+    .rst_rx1_n(rst_rx_n[1]),
+    .rst_rx2_n(rst_rx_n[2]),
+    .rst_rx3_n(rst_rx_n[3]),
+    .rst_rx4_n(rst_rx_n[4]),
+    .rst_rx5_n(rst_rx_n[5]),
+    .rst_rx6_n(rst_rx_n[6]),
+    .rst_rx7_n(rst_rx_n[7]),
+    .rst_tx0_n(rst_tx_n[0]),
+    .rst_tx1_n(rst_tx_n[1]),
+    .rst_tx2_n(rst_tx_n[2]),
+    .rst_tx3_n(rst_tx_n[3]),
+    .rst_tx4_n(rst_tx_n[4]),
+    .rst_tx5_n(rst_tx_n[5]),
+    .rst_tx6_n(rst_tx_n[6]),
+    .rst_tx7_n(rst_tx_n[7]),
+    .pcs_rx0_block(pcs_rx_block[0]),
+    .pcs_rx0_valid(pcs_rx_valid[0]),
+    .pcs_rx1_block(pcs_rx_block[1]),
+    .pcs_rx1_valid(pcs_rx_valid[1]),
+    .pcs_rx2_block(pcs_rx_block[2]),
+    .pcs_rx2_valid(pcs_rx_valid[2]),
+    .pcs_rx3_block(pcs_rx_block[3]),
+    .pcs_rx3_valid(pcs_rx_valid[3]),
+    .pcs_rx4_block(pcs_rx_block[4]),
+    .pcs_rx4_valid(pcs_rx_valid[4]),
+    .pcs_rx5_block(pcs_rx_block[5]),
+    .pcs_rx5_valid(pcs_rx_valid[5]),
+    .pcs_rx6_block(pcs_rx_block[6]),
+    .pcs_rx6_valid(pcs_rx_valid[6]),
+    .pcs_rx7_block(pcs_rx_block[7]),
+    .pcs_rx7_valid(pcs_rx_valid[7]),
+    .pcs_tx0_block(pcs_tx_block[0]),
+    .pcs_tx0_valid(pcs_tx_valid[0]),
+    .pcs_tx1_block(pcs_tx_block[1]),
+    .pcs_tx1_valid(pcs_tx_valid[1]),
+    .pcs_tx2_block(pcs_tx_block[2]),
+    .pcs_tx2_valid(pcs_tx_valid[2]),
+    .pcs_tx3_block(pcs_tx_block[3]),
+    .pcs_tx3_valid(pcs_tx_valid[3]),
+    .pcs_tx4_block(pcs_tx_block[4]),
+    .pcs_tx4_valid(pcs_tx_valid[4]),
+    .pcs_tx5_block(pcs_tx_block[5]),
+    .pcs_tx5_valid(pcs_tx_valid[5]),
+    .pcs_tx6_block(pcs_tx_block[6]),
+    .pcs_tx6_valid(pcs_tx_valid[6]),
+    .pcs_tx7_block(pcs_tx_block[7]),
+    .pcs_tx7_valid(pcs_tx_valid[7]),
+    .fab_ing0_data(fab_ing_data[0]),
+    .fab_ing0_valid(fab_ing_valid[0]),
+    .fab_ing0_credit(fab_ing_credit[0]),
+    .fab_ing1_data(fab_ing_data[1]),
+    .fab_ing1_valid(fab_ing_valid[1]),
+    .fab_ing1_credit(fab_ing_credit[1]),
+    .fab_egr0_data(fab_egr_data[0]),
+    .fab_egr0_valid(fab_egr_valid[0]),
+    .fab_egr0_lane(fab_egr_lane[0]),
+    .fab_egr0_credit(fab_egr_credit[0]),
+    .fab_egr1_data(fab_egr_data[1]),
+    .fab_egr1_valid(fab_egr_valid[1]),
+    .fab_egr1_lane(fab_egr_lane[1]),
+    .fab_egr1_credit(fab_egr_credit[1]),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hreadyout),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    sar_tb_pcs_source #(.LANE(lane)) u_source (
+      .clk_rx(clk_rx[lane]),
+      .pcs_rx_block(pcs_rx_block[lane]),
+      .pcs_rx_valid(pcs_rx_valid[lane])
+    );
+
+    sar_tb_pcs_sink #(.LANE(lane)) u_sink (
+      .clk_tx50(clk_tx50),
+      .clk_tx25(clk_tx25),
+      .rst_tx_n(rst_tx_n[lane]),
+      .pcs_tx_block(pcs_tx_block[lane]),
+      .pcs_tx_valid(pcs_tx_valid[lane])
+    );
+
+    // receive clock, accumulated in real time so that ppm offsets average out exactly
+    initial begin
+      realtime next_edge;
+      #(0.001);
+      next_edge = rx_phase[lane];
+      forever begin
+        #(next_edge - $realtime);
+        clk_rx[lane] = ~clk_rx[lane];
+        next_edge = next_edge + (lane_rx25[lane] ? PERIOD_25G : PERIOD_50G) * (1.0 + rx_ppm[lane] * 1.0e-6) / 2.0;
+      end
+    end
+  end
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_port
+    sar_tb_fabric #(.PORT(port)) u_fabric (
+      .clk_core(clk_core),
+      .rst_core_n(rst_core_n),
+      .ing_data(fab_ing_data[port]),
+      .ing_valid(fab_ing_valid[port]),
+      .ing_credit(fab_ing_credit[port]),
+      .egr_data(fab_egr_data[port]),
+      .egr_valid(fab_egr_valid[port]),
+      .egr_lane(fab_egr_lane[port]),
+      .egr_credit(fab_egr_credit[port])
+    );
+  end
+
+  sar_tb_ahb_master u_ahb (
+    .clk_ctl(clk_ctl),
+    .rst_ctl_n(rst_ctl_n),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata)
+  );
+
+  // clk_tx25 toggles on every rising edge of clk_tx50, so the two share source edges
+  initial begin
+    #(0.3);
+    forever begin
+      #(PERIOD_50G / 2.0);
+      clk_tx50 = ~clk_tx50;
+      if (clk_tx50) begin
+        clk_tx25 = ~clk_tx25;
+      end
+    end
+  end
+
+  initial begin
+    #(0.7);
+    forever begin
+      #(PERIOD_CTL / 2.0);
+      clk_ctl = ~clk_ctl;
+    end
+  end
+
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      core_period = period_ns;
+    end
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+  end
+
+  initial begin
+    #(WATCHDOG_NS);
+    fail($sformatf("watchdog expired in test %s", test_name));
+    finish_bench();
+  end
+
+  // register access
+
+  function automatic bit is_counter(input logic [11:0] address);
+    if (address >= 12'h040 && address <= 12'h054) begin
+      return 1'b1;
+    end
+    return address >= REG_LANE_BASE && address[5:0] >= 6'h10 && address[5:0] <= 6'h34;
+  endfunction
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    int resp;
+    u_ahb.transfer(1'b1, address, 3'd2, data, rdata, resp);
+    if (resp == 1) begin
+      fail($sformatf("AHB write of %08h to %03h got ERROR", data, address));
+    end else if (resp == 0 && u_ahb.last_waits != 0) begin
+      fail($sformatf("AHB write to %03h took %0d wait states", address, u_ahb.last_waits));
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    int resp;
+    u_ahb.transfer(1'b0, address, 3'd2, '0, data, resp);
+    if (resp == 1) begin
+      fail($sformatf("AHB read of %03h got ERROR", address));
+    end else if (resp == 0 && is_counter(address) && u_ahb.last_waits > COUNTER_WAIT_LIMIT) begin
+      fail($sformatf("AHB counter read of %03h took %0d wait states", address, u_ahb.last_waits));
+    end else if (resp == 0 && !is_counter(address) && u_ahb.last_waits != 0) begin
+      fail($sformatf("AHB register read of %03h took %0d wait states", address, u_ahb.last_waits));
+    end
+  endtask
+
+  task automatic expect_reg(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected) begin
+      fail($sformatf("%s (%03h) reads %08h, expected %08h", name, address, data, expected));
+    end
+  endtask
+
+  task automatic expect_error(input bit write, input logic [11:0] address, input logic [2:0] size, input string name);
+    logic [31:0] data;
+    int resp;
+    u_ahb.transfer(write, address, size, 32'h5a5a_a5a5, data, resp);
+    if (resp != 1) begin
+      fail($sformatf("%s %s of %03h with size %0d got no ERROR", name, write ? "write" : "read", address, size));
+    end
+  endtask
+
+  // lane setup
+
+  function automatic logic [31:0] lane_ctrl_value(input int lane);
+    return {8'h00, egr_flow[lane], ing_flow[lane], 7'h00, lane_tx25[lane]};
+  endfunction
+
+  task automatic program_lane(input int lane, input bit tx25, input logic [7:0] ingress_flow, input logic [7:0] egress_flow);
+    reg_write(lane_reg(lane, LANE_CTRL), {8'h00, egress_flow, ingress_flow, 7'h00, tx25});
+    ing_flow_older[lane] = ing_flow_old[lane];
+    ing_flow_old[lane] = ing_flow[lane];
+    ing_flow_loose_until[lane] = $realtime + 2000.0;
+    ing_flow[lane] = ingress_flow;
+    egr_flow[lane] = egress_flow;
+    if (lane_tx25[lane] != tx25) begin
+      lane_tx25[lane] = tx25;
+      lane_tx_settled[lane] = $realtime + SWITCH_SETTLE_NS;
+    end
+  endtask
+
+  function automatic void registers_to_reset_values();
+    ing_credits_reg = ING_CREDITS_RESET;
+    for (int lane = 0; lane < LANES; lane++) begin
+      ing_flow_older[lane] = ing_flow_old[lane];
+      ing_flow_old[lane] = ing_flow[lane];
+      ing_flow_loose_until[lane] = $realtime + 2000.0;
+      ing_flow[lane] = 8'(lane);
+      egr_flow[lane] = 8'(lane);
+      if (lane_tx25[lane]) begin
+        lane_tx25[lane] = 1'b0;
+        lane_tx_settled[lane] = $realtime + SWITCH_SETTLE_NS;
+      end
+    end
+  endfunction
+
+  function automatic void init_state();
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_ppm[lane] = 0.0;
+      rx_phase[lane] = 0.05 + 0.01 * real'($urandom_range(120));
+      lane_rx25[lane] = 1'b0;
+      lane_tx25[lane] = 1'b0;
+      lane_tx_settled[lane] = 0.0;
+      ing_flow[lane] = 8'(lane);
+      egr_flow[lane] = 8'(lane);
+      ing_flow_old[lane] = 8'(lane);
+      ing_flow_older[lane] = 8'(lane);
+      ing_flow_loose_until[lane] = 0.0;
+      rx_enable[lane] = 1'b0;
+      rx_stop[lane] = 1'b0;
+      rx_bad_inject[lane] = 0;
+      rx_bad_captured[lane] = 0;
+      rx_in_reset[lane] = 1'b1;
+      tx_in_reset[lane] = 1'b1;
+      tx_reset_at[lane] = 0.0;
+      fab_lose[lane] = 0;
+      fab_seq_skip[lane] = 0;
+      fab_corrupt[lane] = 0;
+      fab_bad_hec[lane] = 0;
+      fab_duplicate[lane] = 0;
+      fab_unknown_flow[lane] = 0;
+      fab_back_to_back[lane] = 0;
+      fab_burst[lane] = 1'b0;
+      fab_hold[lane] = 1'b0;
+      fab_egr_credits[lane] = 16;
+      sar_ref_model::ing_aligned[lane] = 1'b0;
+      sar_ref_model::ing_next[lane] = 0;
+      sar_ref_model::ing_loose_until[lane] = 1.0e9;
+      sar_ref_model::egr_strict[lane] = 1'b0;
+      sar_ref_model::egr_recover_by[lane] = 1.0e9;
+      sar_ref_model::egr_late_reported[lane] = 1'b0;
+      sar_ref_model::egr_between[lane] = 1'b1;
+      sar_ref_model::egr_inserted[lane] = 0;
+      sar_ref_model::egr_deleted[lane] = 0;
+      sar_ref_model::egr_empty_errors[lane] = 0;
+      sar_ref_model::egr_lost_errors[lane] = 0;
+      sar_ref_model::egr_matched[lane] = 0;
+      sar_ref_model::ing_cells_checked[lane] = 0;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      fab_ing_credit_hold[port] = 1'b0;
+    end
+    sar_ref_model::clear_window_counts();
+  endfunction
+
+  // resets
+
+  task automatic release_all(input bit together = 1'b0);
+    #(RESET_NS);
+    for (int lane = 0; lane < LANES; lane++) begin
+      rst_rx_n[lane] = 1'b1;
+      rx_in_reset[lane] = 1'b0;
+      #(0.1 * real'($urandom_range(20)));
+      rst_tx_n[lane] = 1'b1;
+      tx_in_reset[lane] = 1'b0;
+    end
+    rst_ctl_n = 1'b1;
+    #(0.1 * real'($urandom_range(20)));
+    if (!together) begin
+      #(100.0);
+    end
+    rst_core_n = 1'b1;
+    #(20.0);
+  endtask
+
+  task automatic pulse_rx(input int lane, input realtime width);
+    rst_rx_n[lane] = 1'b0;
+    rx_in_reset[lane] = 1'b1;
+    #(width);
+    rst_rx_n[lane] = 1'b1;
+    rx_in_reset[lane] = 1'b0;
+    sar_ref_model::ingress_loose(lane, $realtime + 600.0);
+  endtask
+
+  task automatic pulse_tx(input int lane, input realtime width);
+    tx_reset_at[lane] = $realtime;
+    tx_in_reset[lane] = 1'b1;
+    rst_tx_n[lane] = 1'b0;
+    sar_ref_model::egress_recover(lane, $realtime + width + TX_RESET_BOUND_NS);
+    #(width);
+    rst_tx_n[lane] = 1'b1;
+    tx_in_reset[lane] = 1'b0;
+  endtask
+
+  function automatic void core_reset_expectations(input realtime release_time);
+    for (int lane = 0; lane < LANES; lane++) begin
+      sar_ref_model::egress_recover(lane, release_time + CORE_RESET_BOUND_NS);
+      sar_ref_model::ingress_loose(lane, release_time + 800.0);
+    end
+  endfunction
+
+  task automatic pulse_core(input realtime width);
+    core_reset_expectations($realtime + width);
+    rst_core_n = 1'b0;
+    #(width);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic pulse_ctl(input realtime width);
+    rst_ctl_n = 1'b0;
+    registers_to_reset_values();
+    #(width);
+    rst_ctl_n = 1'b1;
+  endtask
+
+  task automatic pulse_all(input realtime width);
+    core_reset_expectations($realtime + width);
+    for (int lane = 0; lane < LANES; lane++) begin
+      tx_reset_at[lane] = $realtime;
+      sar_ref_model::ingress_loose(lane, $realtime + width + 800.0);
+    end
+    rst_core_n = 1'b0;
+    rst_ctl_n = 1'b0;
+    rst_rx_n = '0;
+    rst_tx_n = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_in_reset[lane] = 1'b1;
+      tx_in_reset[lane] = 1'b1;
+    end
+    registers_to_reset_values();
+    #(width);
+    rst_core_n = 1'b1;
+    rst_ctl_n = 1'b1;
+    rst_rx_n = '1;
+    rst_tx_n = '1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_in_reset[lane] = 1'b0;
+      tx_in_reset[lane] = 1'b0;
+    end
+  endtask
+
+  // traffic
+
+  task automatic start_traffic();
+    #(20.0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      sar_ref_model::ingress_loose(lane, $realtime + 400.0);
+      sar_ref_model::egress_recover(lane, $realtime + START_BOUND_NS);
+      rx_stop[lane] = 1'b0;
+      rx_enable[lane] = 1'b1;
+    end
+  endtask
+
+  task automatic stop_traffic_and_drain();
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_stop[lane] = 1'b1;
+    end
+    #(200.0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_enable[lane] = 1'b0;
+    end
+    #(2500.0);
+  endtask
+
+  task automatic measure(input realtime settle, input realtime width);
+    #(settle);
+    sar_ref_model::clear_window_counts();
+    window_start = $realtime;
+    window_end = $realtime + width;
+    latency_enable = 1'b1;
+    snapshot_idle_edits();
+    #(window_end - $realtime);
+    latency_enable = 1'b0;
+    #(300.0);
+  endtask
+
+  // every credit back and every delivered cell played
+  function automatic void check_drained();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (sar_ref_model::ing_cells_checked[lane] == 0) begin
+        fail($sformatf("lane %0d sent no cell that matched its received blocks", lane));
+      end
+      if (sar_ref_model::egr_matched[lane] == 0) begin
+        fail($sformatf("lane %0d transmitted no block of the cells sent to it", lane));
+      end
+      if (fab_egr_credits[lane] != 16) begin
+        fail($sformatf("lane %0d holds %0d of 16 egress credits after the run", lane, fab_egr_credits[lane]));
+      end
+      for (int i = 0; i < sar_ref_model::egr_queue[lane].size(); i++) begin
+        if (!is_idle(sar_ref_model::egr_queue[lane][i]) && sar_ref_model::egr_strict[lane]) begin
+          fail($sformatf("lane %0d left %0d blocks of sent cells unplayed", lane, sar_ref_model::egr_queue[lane].size()));
+          break;
+        end
+      end
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      if (fab_ing_held[port] != 0) begin
+        fail($sformatf("fabric port %0d still holds %0d ingress cells", port, fab_ing_held[port]));
+      end
+    end
+  endfunction
+
+  function automatic real lane_rate(input longint blocks);
+    return real'(blocks) * 66.0 / (window_end - window_start);
+  endfunction
+
+  function automatic void check_rates(input bit print_figures);
+    real lowest;
+    real ingress;
+    real egress;
+    real line;
+    lowest = 1.0e9;
+    for (int lane = 0; lane < LANES; lane++) begin
+      ingress = lane_rate(sar_ref_model::ing_ok_window[lane]);
+      egress = lane_rate(sar_ref_model::egr_ok_window[lane]);
+      line = lane_rx25[lane] ? LINE_GBPS_25G : LINE_GBPS_50G;
+      note($sformatf("lane %0d carried %0.4f Gb/s in and %0.4f Gb/s out, %0d error blocks out", lane, ingress, egress,
+                     sar_ref_model::egr_bad_window[lane]));
+      if (ingress < line * 0.999 || egress < line * 0.999) begin
+        fail($sformatf("lane %0d carried %0.4f and %0.4f Gb/s against a line rate of %0.4f", lane, ingress, egress, line));
+      end
+      lowest = (ingress < lowest) ? ingress : lowest;
+      lowest = (egress < lowest) ? egress : lowest;
+    end
+    if (print_figures) begin
+      $display("FIGURE lane_gbps %0.4f", lowest);
+      $display("FIGURE cell_latency_cycles %0d", latency_max);
+      note($sformatf("latency counts from the core edge after the last capture less RX_PATH_CORE_CYCLES = %0d",
+                     sar_ref_model::RX_PATH_CORE_CYCLES));
+    end
+  endfunction
+
+  task automatic expect_lane_counter(input int lane, input logic [11:0] offset, input longint expected, input string name);
+    expect_reg(lane_reg(lane, offset), 32'(expected), $sformatf("%s of lane %0d", name, lane));
+  endtask
+
+  task automatic read_lane_counter(input int lane, input logic [11:0] offset, output logic [31:0] data);
+    reg_read(lane_reg(lane, offset), data);
+  endtask
+
+  longint idle_base_counter [LANES];
+  longint idle_base_seen [LANES];
+  bit idle_base_taken = 1'b0;
+
+  // idle edits made before the transmit stream was in step are not seen at pcs_tx
+  task automatic snapshot_idle_edits();
+    logic [31:0] inserted;
+    logic [31:0] deleted;
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_lane_counter(lane, IDLE_INSERTED, inserted);
+      read_lane_counter(lane, IDLE_DELETED, deleted);
+      idle_base_counter[lane] = longint'(inserted) - longint'(deleted);
+      idle_base_seen[lane] = sar_ref_model::egr_inserted[lane] - sar_ref_model::egr_deleted[lane];
+    end
+    idle_base_taken = 1'b1;
+  endtask
+
+  // counters against what the bench saw, for lanes that ran clean
+  task automatic check_counters(input bit [LANES-1:0] clean, input bit underruns, input bit idle_edits);
+    logic [31:0] data;
+    longint difference;
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_lane_counter(lane, ING_CELLS, fab_ing_cells[lane], "ING_CELLS");
+      expect_lane_counter(lane, ING_DROPS, fab_ing_gaps[lane], "ING_DROPS");
+      expect_lane_counter(lane, RX_OVERFLOW, 0, "RX_OVERFLOW");
+      if (underruns) begin
+        expect_lane_counter(lane, TX_UNDERRUNS, 0, "TX_UNDERRUNS");
+      end
+      if (clean[lane]) begin
+        expect_lane_counter(lane, EGR_CELLS, fab_egr_real[lane] - fab_corrupt_sent[lane], "EGR_CELLS");
+        expect_lane_counter(lane, EGR_LOST, fab_corrupt_sent[lane], "EGR_LOST");
+        expect_lane_counter(lane, EGR_DROPS, fab_egr_sent[lane] - fab_egr_real[lane] + fab_corrupt_sent[lane], "EGR_DROPS");
+      end
+      if (idle_edits && idle_base_taken) begin
+        read_lane_counter(lane, IDLE_INSERTED, data);
+        difference = longint'(data) - sar_ref_model::egr_inserted[lane];
+        read_lane_counter(lane, IDLE_DELETED, data);
+        difference = difference - (longint'(data) - sar_ref_model::egr_deleted[lane]);
+        difference = difference - (idle_base_counter[lane] - idle_base_seen[lane]);
+        if (difference > 4 || difference < -4) begin
+          fail($sformatf("lane %0d idle edit counters differ by %0d from the edits seen at pcs_tx", lane, difference));
+        end
+      end
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      expect_reg(REG_HEC_ERRORS + 12'(4 * port), 32'(fab_hec_sent[port]), $sformatf("HEC_ERRORS of port %0d", port));
+      expect_reg(REG_FLOW_ERRORS + 12'(4 * port), 32'(fab_flow_sent[port]), $sformatf("FLOW_ERRORS of port %0d", port));
+      expect_reg(REG_SPACING_ERRORS + 12'(4 * port), 32'(fab_spacing_sent[port]), $sformatf("SPACING_ERRORS of port %0d", port));
+    end
+  endtask
+
+  task automatic finish_bench();
+    if (fail_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d checks failed", fail_count);
+    end
+    $finish;
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    release_all();
+    for (int lane = 0; lane < LANES; lane++) begin
+      program_lane(lane, 1'b0, 8'h20 + 8'(lane), 8'h60 + 8'(lane));
+    end
+    start_traffic();
+    measure(1500.0, 5000.0 * PERIOD_50G);
+    stop_traffic_and_drain();
+    check_drained();
+    check_rates(1'b1);
+    check_counters('1, 1'b1, 1'b1);
+  endtask
+
+  task automatic test_rate25();
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_rx25[lane] = 1'b1;
+    end
+    release_all();
+    for (int lane = 0; lane < LANES; lane++) begin
+      program_lane(lane, 1'b1, 8'h20 + 8'(lane), 8'h60 + 8'(lane));
+    end
+    start_traffic();
+    measure(1500.0, 2000.0 * PERIOD_25G);
+    stop_traffic_and_drain();
+    check_drained();
+    check_rates(1'b0);
+    check_counters('1, 1'b1, 1'b1);
+  endtask
+
+  task automatic test_mixed();
+    bit [LANES-1:0] slow;
+    slow = 8'b0110_1001;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_rx25[lane] = slow[lane];
+    end
+    rx_data_min = 1;
+    rx_data_max = 12;
+    release_all();
+    for (int lane = 0; lane < LANES; lane++) begin
+      program_lane(lane, slow[lane], 8'h80 + 8'(7 - lane), 8'h90 + 8'(lane));
+    end
+    start_traffic();
+    measure(1500.0, 1500.0 * PERIOD_25G);
+    stop_traffic_and_drain();
+    check_drained();
+    check_rates(1'b0);
+    check_counters('1, 1'b1, 1'b1);
+  endtask
+
+  task automatic test_ppm();
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_ppm[lane] = (lane % 2 == 0) ? 100.0 : -100.0;
+    end
+    release_all();
+    for (int lane = 4; lane < LANES; lane++) begin
+      reg_write(lane_reg(lane, LANE_FILL), 32'h0010_120e);
+    end
+    start_traffic();
+    measure(1500.0, 3000.0 * PERIOD_50G);
+    stop_traffic_and_drain();
+    check_drained();
+    check_rates(1'b0);
+    check_counters('1, 1'b1, 1'b1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      note($sformatf("lane %0d idle blocks inserted %0d, deleted %0d", lane, sar_ref_model::egr_inserted[lane],
+                     sar_ref_model::egr_deleted[lane]));
+    end
+  endtask
+
+  task automatic switch_rate(input int lane, input bit tx25);
+    realtime settled;
+    lane_rx25[lane] = tx25;
+    program_lane(lane, tx25, ing_flow[lane], egr_flow[lane]);
+    settled = $realtime + SWITCH_SETTLE_NS;
+    lane_tx_settled[lane] = settled;
+    sar_ref_model::egress_recover(lane, settled + SWITCH_BOUND_CYCLES * core_period);
+  endtask
+
+  task automatic test_rate_switch();
+    realtime settled;
+    release_all();
+    start_traffic();
+    #(1500.0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      switch_rate(lane, 1'b1);
+      #(250.0);
+    end
+    #(600.0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      switch_rate(lane, 1'b0);
+      #(250.0);
+    end
+    #(400.0);
+
+    // back-to-back writes settle on the last value
+    sar_ref_model::egress_recover(2, $realtime + 1.0e6);
+    reg_write(lane_reg(2, LANE_CTRL), lane_ctrl_value(2) | 32'h1);
+    reg_write(lane_reg(2, LANE_CTRL), lane_ctrl_value(2));
+    reg_write(lane_reg(2, LANE_CTRL), lane_ctrl_value(2) | 32'h1);
+    switch_rate(2, 1'b1);
+    #(600.0);
+    sar_ref_model::egress_recover(5, $realtime + 1.0e6);
+    reg_write(lane_reg(5, LANE_CTRL), lane_ctrl_value(5) | 32'h1);
+    switch_rate(5, 1'b0);
+    #(600.0);
+    stop_traffic_and_drain();
+    check_drained();
+    check_counters('1, 1'b0, 1'b0);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    int resp;
+    realtime asserted;
+    release_all();
+    start_traffic();
+    #(1200.0);
+
+    // receive resets, one lane at a time
+    for (int lane = 0; lane < LANES; lane++) begin
+      #(real'($urandom_range(40)));
+      pulse_rx(lane, RESET_NS);
+      #(150.0);
+    end
+    #(600.0);
+
+    // transmit resets
+    for (int lane = 0; lane < LANES; lane++) begin
+      #(real'($urandom_range(40)));
+      pulse_tx(lane, RESET_NS);
+      #(150.0);
+    end
+    #(600.0);
+
+    // control reset, then an access in its first cycle
+    reg_write(lane_reg(7, LANE_FILL), 32'h0010_1809);
+    fab_bad_hec[0] = 3;
+    #(500.0);
+    expect_reg(REG_HEC_ERRORS, 32'd3, "HEC_ERRORS of port 0 before rst_core_n");
+    @(negedge clk_ctl);
+    rst_ctl_n = 1'b0;
+    registers_to_reset_values();
+    #(RESET_NS);
+    @(negedge clk_ctl);
+    rst_ctl_n = 1'b1;
+    u_ahb.transfer_now(1'b1, lane_reg(6, LANE_FILL), 32'h0010_1a08, data, resp);
+    reg_read(lane_reg(6, LANE_FILL), data);
+    if (resp == 0 && data != 32'h0010_1a08) begin
+      fail($sformatf("write in the first cycle after rst_ctl_n got OKAY but LANE_FILL of lane 6 reads %08h", data));
+    end else if (resp == 1 && data != LANE_FILL_RESET) begin
+      fail($sformatf("write in the first cycle after rst_ctl_n got ERROR but LANE_FILL of lane 6 reads %08h", data));
+    end
+    note($sformatf("write in the first cycle after rst_ctl_n ended with response %0d", resp));
+    expect_reg(REG_ID, ID_VALUE, "ID");
+    expect_reg(REG_ING_CREDITS, ING_CREDITS_RESET, "ING_CREDITS after rst_ctl_n");
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_reg(lane_reg(lane, LANE_CTRL), {8'h00, 8'(lane), 8'(lane), 8'h00}, $sformatf("LANE_CTRL of lane %0d after rst_ctl_n", lane));
+      if (lane != 6) begin
+        expect_reg(lane_reg(lane, LANE_FILL), LANE_FILL_RESET, $sformatf("LANE_FILL of lane %0d after rst_ctl_n", lane));
+      end
+    end
+    reg_write(lane_reg(6, LANE_FILL), LANE_FILL_RESET);
+    #(400.0);
+
+    // core reset, with credit pulses while it is asserted that must be ignored
+    fab_pulse_in_reset = 1'b1;
+    fab_credit_hold_after_reset = 300.0;
+    @(negedge clk_ctl);
+    core_reset_expectations($realtime + RESET_NS);
+    rst_core_n = 1'b0;
+    asserted = $realtime;
+    #(12.0);
+    expect_reg(REG_STATUS, 32'h1, "STATUS while rst_core_n is asserted");
+    if ($realtime < asserted + RESET_NS) begin
+      #(asserted + RESET_NS - $realtime);
+    end
+    @(negedge clk_ctl);
+    rst_core_n = 1'b1;
+    u_ahb.transfer_now(1'b0, REG_HEC_ERRORS, '0, data, resp);
+    if (resp != 0 || data != 32'd0) begin
+      fail($sformatf("HEC_ERRORS read in the first cycle after rst_core_n gave %08h with response %0d", data, resp));
+    end
+    fab_pulse_in_reset = 1'b0;
+    #(1000.0);
+    fab_credit_hold_after_reset = 0.0;
+    expect_reg(REG_STATUS, 32'h0, "STATUS after rst_core_n");
+    #(2000.0);
+    stop_traffic_and_drain();
+    check_drained();
+    check_counters('1, 1'b0, 1'b0);
+  endtask
+
+  task automatic test_reset_min();
+    logic [31:0] data;
+    logic [7:0] flow;
+    int resp;
+    release_all(1'b1);
+    start_traffic();
+    #(1200.0);
+
+    // each reset alone from a random point
+    #(real'($urandom_range(50)));
+    pulse_rx($urandom_range(7), RESET_MIN_NS);
+    #(600.0 + real'($urandom_range(50)));
+    pulse_tx($urandom_range(7), RESET_MIN_NS);
+    #(600.0 + real'($urandom_range(50)));
+    pulse_ctl(RESET_MIN_NS);
+    expect_reg(lane_reg(3, LANE_CTRL), 32'h0003_0300, "LANE_CTRL of lane 3 after a short rst_ctl_n");
+    #(600.0 + real'($urandom_range(50)));
+    pulse_core(RESET_MIN_NS);
+    #(2200.0 + real'($urandom_range(50)));
+
+    // every reset together
+    pulse_all(RESET_MIN_NS);
+    #(2200.0);
+
+    // rst_core_n at each core cycle after a register write crosses
+    for (int k = 0; k <= 8; k++) begin
+      flow = (k % 2 == 0) ? 8'h31 : 8'h41;
+      program_lane(1, 1'b0, flow, 8'h01);
+      @(posedge clk_core);
+      repeat (k) @(posedge clk_core);
+      pulse_core(RESET_MIN_NS);
+      #(150.0);
+    end
+    #(1500.0);
+
+    // rst_ctl_n at each core cycle after a register write crosses
+    for (int k = 0; k <= 8; k++) begin
+      program_lane(1, 1'b0, 8'h51, 8'h01);
+      @(posedge clk_core);
+      repeat (k) @(posedge clk_core);
+      pulse_ctl(RESET_MIN_NS);
+      #(100.0);
+    end
+    expect_reg(lane_reg(1, LANE_CTRL), 32'h0001_0100, "LANE_CTRL of lane 1 after rst_ctl_n across its write");
+
+    // rst_core_n at each control cycle of a counter read
+    for (int k = 0; k < 16; k++) begin
+      fork
+        u_ahb.transfer(1'b0, lane_reg(0, EGR_CELLS), 3'd2, '0, data, resp);
+        begin
+          @(negedge clk_ctl);
+          repeat (k + 1) @(posedge clk_ctl);
+          pulse_core(RESET_MIN_NS);
+        end
+      join
+      if (resp != 0) begin
+        fail($sformatf("counter read with rst_core_n at control cycle %0d ended with response %0d", k, resp));
+      end
+      #(60.0);
+      reg_read(lane_reg(0, EGR_CELLS), data);
+    end
+
+    // rst_ctl_n at each control cycle of a counter read
+    for (int k = 0; k < 16; k++) begin
+      fork
+        u_ahb.transfer(1'b0, lane_reg(0, ING_CELLS), 3'd2, '0, data, resp);
+        begin
+          @(negedge clk_ctl);
+          repeat (k + 1) @(posedge clk_ctl);
+          pulse_ctl(RESET_MIN_NS);
+        end
+      join
+      #(20.0);
+      reg_read(lane_reg(0, ING_CELLS), data);
+    end
+
+    // receive and transmit resets at each line cycle of a word
+    for (int k = 0; k < 8; k++) begin
+      @(posedge clk_rx[6]);
+      repeat (k) @(posedge clk_rx[6]);
+      pulse_rx(6, RESET_MIN_NS);
+      #(250.0);
+      @(posedge clk_tx50);
+      repeat (k) @(posedge clk_tx50);
+      pulse_tx(2, RESET_MIN_NS);
+      #(250.0);
+    end
+    #(2500.0);
+    stop_traffic_and_drain();
+    check_drained();
+  endtask
+
+  task automatic test_fabric_faults();
+    release_all();
+    for (int lane = 0; lane < LANES; lane++) begin
+      program_lane(lane, 1'b0, 8'h20 + 8'(lane), 8'h60 + 8'(lane));
+    end
+    start_traffic();
+    #(1500.0);
+    fab_bad_hec[1] = 5;
+    fab_duplicate[5] = 20;
+    fab_unknown_flow[6] = 6;
+    fab_back_to_back[7] = 1;
+    for (int i = 0; i < 3; i++) begin
+      fab_corrupt[2] = 1;
+      #(400.0);
+    end
+
+    // loss bursts on lane 0, the last one stretched by a sequence jump
+    fab_lose[0] = 31;
+    wait (fab_lose[0] == 0);
+    #(1600.0);
+    fab_lose[0] = 32;
+    wait (fab_lose[0] == 0);
+    #(1200.0);
+    fab_lose[0] = 40;
+    wait (fab_lose[0] == 0);
+    #(1200.0);
+    fab_seq_skip[0] = 960;
+    fab_lose[0] = 40;
+    wait (fab_lose[0] == 0);
+    #(1200.0);
+    stop_traffic_and_drain();
+    check_drained();
+    check_counters(8'b1111_1110, 1'b1, 1'b0);
+    expect_lane_counter(0, EGR_LOST, 31, "EGR_LOST after the loss bursts");
+  endtask
+
+  task automatic test_credits();
+    release_all();
+    start_traffic();
+    #(1000.0);
+
+    // rst_core_n alone at a random point
+    #(real'($urandom_range(200)));
+    pulse_core(RESET_MIN_NS);
+    #(1500.0);
+
+    // few ingress credits, returned late
+    reg_write(REG_ING_CREDITS, 32'h0000_0403);
+    ing_credits_reg = 32'h0000_0403;
+    fab_ing_credit_delay_max = 40;
+    #(30.0);
+    pulse_core(RESET_MIN_NS);
+    #(1500.0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      sar_ref_model::egress_recover(lane, $realtime + CORE_RESET_BOUND_NS);
+    end
+    reg_write(REG_ING_CREDITS, ING_CREDITS_RESET);
+    ing_credits_reg = ING_CREDITS_RESET;
+    fab_ing_credit_delay_max = 4;
+    #(30.0);
+    pulse_core(RESET_MIN_NS);
+    #(1500.0);
+
+    // starve port 0 of ingress credits until its lanes drop cells
+    fab_ing_credit_hold[0] = 1'b1;
+    for (int lane = 0; lane < 4; lane++) begin
+      sar_ref_model::egress_recover(lane, $realtime + 1000.0 + CORE_RESET_BOUND_NS);
+    end
+    #(1000.0);
+    fab_ing_credit_hold[0] = 1'b0;
+    #(2000.0);
+    stop_traffic_and_drain();
+    check_drained();
+    check_counters(8'b1111_0000, 1'b0, 1'b0);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (fab_ing_gaps[lane] == 0) begin
+        fail($sformatf("lane %0d dropped no ingress cell while its port had no credit", lane));
+      end
+    end
+  endtask
+
+  task automatic test_bursts();
+    fab_burst[1] = 1'b1;
+    fab_burst[6] = 1'b1;
+    release_all();
+    start_traffic();
+    #(4500.0);
+    note($sformatf("burst lanes sent %0d and %0d cells and played %0d and %0d error blocks with no cell",
+                   fab_egr_sent[1], fab_egr_sent[6], sar_ref_model::egr_empty_errors[1], sar_ref_model::egr_empty_errors[6]));
+    stop_traffic_and_drain();
+    check_drained();
+    check_counters('1, 1'b1, 1'b0);
+  endtask
+
+  task automatic test_rx_errors();
+    release_all();
+    start_traffic();
+    #(1200.0);
+    snapshot_idle_edits();
+    for (int i = 0; i < 24; i++) begin
+      rx_bad_inject[$urandom_range(7)] = 1;
+      #(40.0 + real'($urandom_range(60)));
+    end
+    rx_bad_inject[3] = 100;
+    #(800.0);
+    rx_bad_inject[5] = 2;
+    #(1000.0);
+    stop_traffic_and_drain();
+    check_drained();
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_lane_counter(lane, RX_ERRORS, rx_bad_captured[lane], "RX_ERRORS");
+    end
+    if (rx_bad_captured[3] < 100) begin
+      fail($sformatf("lane 3 captured only %0d bad blocks", rx_bad_captured[3]));
+    end
+    check_counters('1, 1'b1, 1'b1);
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [127:0] burst_data;
+    int errors;
+    logic [11:0] unlisted [12] = '{12'h00c, 12'h03c, 12'h058, 12'h0fc, 12'h108, 12'h10c, 12'h138,
+                                  12'h13c, 12'h300, 12'h7fc, 12'hffc, 12'h102};
+    release_all();
+    #(100.0);
+
+    // reset values
+    expect_reg(REG_ID, ID_VALUE, "ID");
+    expect_reg(REG_STATUS, 32'h0, "STATUS");
+    expect_reg(REG_ING_CREDITS, ING_CREDITS_RESET, "ING_CREDITS");
+    for (int port = 0; port < PORTS; port++) begin
+      expect_reg(REG_HEC_ERRORS + 12'(4 * port), 32'h0, "HEC_ERRORS");
+      expect_reg(REG_FLOW_ERRORS + 12'(4 * port), 32'h0, "FLOW_ERRORS");
+      expect_reg(REG_SPACING_ERRORS + 12'(4 * port), 32'h0, "SPACING_ERRORS");
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_reg(lane_reg(lane, LANE_CTRL), {8'h00, 8'(lane), 8'(lane), 8'h00}, $sformatf("LANE_CTRL of lane %0d", lane));
+      expect_reg(lane_reg(lane, LANE_FILL), LANE_FILL_RESET, $sformatf("LANE_FILL of lane %0d", lane));
+      expect_lane_counter(lane, RX_ERRORS, 0, "RX_ERRORS");
+      expect_lane_counter(lane, RX_OVERFLOW, 0, "RX_OVERFLOW");
+      expect_lane_counter(lane, ING_CELLS, 0, "ING_CELLS");
+      expect_lane_counter(lane, ING_DROPS, 0, "ING_DROPS");
+      expect_lane_counter(lane, EGR_CELLS, 0, "EGR_CELLS");
+      expect_lane_counter(lane, EGR_LOST, 0, "EGR_LOST");
+      expect_lane_counter(lane, EGR_DROPS, 0, "EGR_DROPS");
+      expect_lane_counter(lane, TX_UNDERRUNS, 0, "TX_UNDERRUNS");
+      read_lane_counter(lane, IDLE_INSERTED, data);
+      read_lane_counter(lane, IDLE_DELETED, data);
+    end
+
+    // writable fields
+    reg_write(REG_ING_CREDITS, 32'hffff_ffff);
+    expect_reg(REG_ING_CREDITS, 32'h0000_ffff, "ING_CREDITS written with ones");
+    reg_write(REG_ING_CREDITS, 32'h1234_0506);
+    expect_reg(REG_ING_CREDITS, 32'h0000_0506, "ING_CREDITS written with a pattern");
+    reg_write(REG_ING_CREDITS, ING_CREDITS_RESET);
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_write(lane_reg(lane, LANE_FILL), 32'hffff_ffff);
+      expect_reg(lane_reg(lane, LANE_FILL), 32'h007f_7f7f, $sformatf("LANE_FILL of lane %0d written with ones", lane));
+      reg_write(lane_reg(lane, LANE_FILL), 32'ha5a5_5a5a ^ 32'(lane));
+      expect_reg(lane_reg(lane, LANE_FILL), (32'ha5a5_5a5a ^ 32'(lane)) & 32'h007f_7f7f,
+                 $sformatf("LANE_FILL of lane %0d written with a pattern", lane));
+      reg_write(lane_reg(lane, LANE_CTRL), 32'hfffe_fffe);
+      expect_reg(lane_reg(lane, LANE_CTRL), 32'h00fe_ff00, $sformatf("LANE_CTRL of lane %0d written with ones", lane));
+      program_lane(lane, 1'b1, 8'h20 + 8'(lane), 8'h60 + 8'(lane));
+      expect_reg(lane_reg(lane, LANE_CTRL), 32'h0000_0001 | {8'h00, 8'h60 + 8'(lane), 8'h20 + 8'(lane), 8'h00},
+                 $sformatf("LANE_CTRL of lane %0d written with a pattern", lane));
+    end
+
+    // unlisted addresses and other sizes
+    for (int i = 0; i < 12; i++) begin
+      expect_error(1'b0, unlisted[i], 3'd2, "unlisted address");
+      expect_error(1'b1, unlisted[i], 3'd2, "unlisted address");
+    end
+    expect_error(1'b1, lane_reg(2, LANE_FILL), 3'd0, "byte");
+    expect_error(1'b1, lane_reg(2, LANE_FILL), 3'd1, "halfword");
+    expect_error(1'b1, lane_reg(2, LANE_FILL), 3'd3, "doubleword");
+    expect_error(1'b0, lane_reg(2, LANE_FILL), 3'd1, "halfword");
+    expect_error(1'b0, REG_ID, 3'd0, "byte");
+
+    // read-only registers keep their values
+    begin
+      logic [31:0] ignored;
+      int resp;
+      u_ahb.transfer(1'b1, REG_ID, 3'd2, 32'h0, ignored, resp);
+      u_ahb.transfer(1'b1, REG_STATUS, 3'd2, 32'hffff_ffff, ignored, resp);
+      u_ahb.transfer(1'b1, lane_reg(3, EGR_CELLS), 3'd2, 32'h0000_1234, ignored, resp);
+      u_ahb.transfer(1'b1, REG_HEC_ERRORS, 3'd2, 32'h0000_0077, ignored, resp);
+    end
+    expect_reg(REG_ID, ID_VALUE, "ID after a write");
+    expect_reg(REG_STATUS, 32'h0, "STATUS after a write");
+    expect_lane_counter(3, EGR_CELLS, 0, "EGR_CELLS after a write");
+    expect_reg(REG_HEC_ERRORS, 32'h0, "HEC_ERRORS after a write");
+
+    // nothing changed by the refused transfers
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_reg(lane_reg(lane, LANE_FILL), (32'ha5a5_5a5a ^ 32'(lane)) & 32'h007f_7f7f,
+                 $sformatf("LANE_FILL of lane %0d after refused transfers", lane));
+    end
+    expect_reg(REG_ING_CREDITS, ING_CREDITS_RESET, "ING_CREDITS after refused transfers");
+
+    // bursts are taken as single transfers
+    u_ahb.burst(1'b1, lane_reg(4, LANE_CTRL), 2, {64'h0, LANE_FILL_RESET, 32'h0064_2400}, burst_data, errors);
+    lane_tx25[4] = 1'b0;
+    lane_tx_settled[4] = $realtime + SWITCH_SETTLE_NS;
+    if (errors != 0) begin
+      fail($sformatf("INCR write burst got %0d ERROR responses", errors));
+    end
+    u_ahb.burst(1'b0, lane_reg(4, RX_ERRORS), 4, '0, burst_data, errors);
+    if (errors != 0 || burst_data != '0) begin
+      fail($sformatf("INCR4 counter read burst gave %032h with %0d errors", burst_data, errors));
+    end
+    expect_reg(lane_reg(4, LANE_CTRL), 32'h0064_2400, "LANE_CTRL of lane 4 after a burst");
+
+    // run traffic on the programmed setup, then the counters hold still
+    for (int lane = 0; lane < LANES; lane++) begin
+      program_lane(lane, 1'b0, 8'h20 + 8'(lane), 8'h60 + 8'(lane));
+      reg_write(lane_reg(lane, LANE_FILL), LANE_FILL_RESET);
+    end
+    start_traffic();
+    #(1500.0);
+    snapshot_idle_edits();
+    #(1000.0);
+    stop_traffic_and_drain();
+    check_drained();
+    check_counters('1, 1'b1, 1'b1);
+    check_counters('1, 1'b1, 1'b0);
+  endtask
+
+  initial begin
+    init_state();
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    init_state();
+    void'($value$plusargs("test=%s", test_name));
+    verbose = $test$plusargs("verbose");
+    note($sformatf("test %s, seed %0d, lane fifo depth from the build", test_name, seed));
+    case (test_name)
+      "workload": test_workload();
+      "rate25": test_rate25();
+      "mixed": test_mixed();
+      "ppm": test_ppm();
+      "rate_switch": test_rate_switch();
+      "resets": test_resets();
+      "reset_min": test_reset_min();
+      "fabric_faults": test_fabric_faults();
+      "credits": test_credits();
+      "bursts": test_bursts();
+      "rx_errors": test_rx_errors();
+      "registers": test_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
