@@ -62,6 +62,7 @@
       "rtl/sar_ctl_counters.sv",
       "rtl/sar_ctl_regs.sv",
       "rtl/sar_egr_credit.sv",
+      "rtl/sar_egr_far_route.sv",
       "rtl/sar_egr_parser.sv",
       "rtl/sar_egr_playout.sv",
       "rtl/sar_egr_round_robin.sv",

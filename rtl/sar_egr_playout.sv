@@ -26,10 +26,13 @@ module sar_egr_playout
   input  logic head_grant,
   input  logic head_load,
   input  logic [63:0] head_data,
+  input  logic [7:0] store_address,
+  input  logic [63:0] store_data,
 
   output logic [15:0] expected,
   output logic expected_moved,
   output logic [4:0] head_index,
+  output logic [4:0] fetch_index,
   output logic head_request,
   output logic play_start,
   output logic play_release,
@@ -45,8 +48,11 @@ module sar_egr_playout
   logic started;
   logic head_valid;
   logic head_inflight;
+  logic [1:0] queued;
   logic [3:0] head_slot;
   logic [15:0] head_map;
+  logic [3:0] next_slot;
+  logic [15:0] next_map;
   logic playing;
   logic losing;
   logic [1:0] word;
@@ -71,6 +77,7 @@ module sar_egr_playout
   assign any_arrived = arrived != '0;
   assign last_word = word == 2'd3;
 
+  // a cell starts only from the head register, so no answer waits for the descriptor ram
   always_comb begin
     stall = 1'b0;
     read = 1'b0;
@@ -84,14 +91,14 @@ module sar_egr_playout
         stall = write_busy;
         read = !write_busy;
         ctrl = play_map[4 * word +: 4];
-      end else if (!losing && at_expected) begin
-        stall = write_busy || !head_valid;
-        read = !stall;
+      end else if (!losing && head_valid) begin
+        stall = write_busy;
+        read = !write_busy;
         read_addr = {head_slot, 2'd0};
         ctrl = head_map[3:0];
-        advance = !stall;
-        play_start = !stall;
-      end else if (!losing && any_arrived) begin
+        advance = !write_busy;
+        play_start = !write_busy;
+      end else if (!losing && !at_expected && any_arrived) begin
         advance = 1'b1;
         lost = 1'b1;
       end
@@ -169,49 +176,60 @@ module sar_egr_playout
     end
   end
 
-  // head descriptor, read while the cell before it plays
-  logic head_valid_next;
+  // descriptor queue of E and E+1, so the read for a cell has the play time of two cells before it
+  // a descriptor written at the fetch index is taken from the write, so a cell that arrives while
+  // its lane waits costs no read
+  logic fill;
+  logic push;
+  logic [1:0] queued_next;
   logic head_inflight_next;
+  logic [4:0] fetch_next;
+  logic [3:0] push_slot;
+  logic [15:0] push_map;
+
+  assign head_valid = queued != '0;
+  assign fill = stored && store_address[4:0] == fetch_index && queued != 2'd2;
+  assign push = fill || (head_load && head_inflight);
+  assign push_slot = fill ? store_data[19:16] : head_data[19:16];
+  assign push_map = fill ? store_data[35:20] : head_data[35:20];
 
   always_comb begin
-    head_valid_next = head_valid;
-    head_inflight_next = head_inflight;
-    if (head_grant) begin
-      head_inflight_next = 1'b1;
-    end
-    if (head_load && head_inflight) begin
-      head_valid_next = 1'b1;
-      head_inflight_next = 1'b0;
-    end
-    if (play_start) begin
-      head_valid_next = 1'b0;
+    queued_next = queued + 2'(push) - 2'(play_start);
+    head_inflight_next = head_grant || (head_inflight && !head_load);
+    fetch_next = fetch_index + 5'(push || lost);
+    if (expected_load) begin
+      fetch_next = expected_value[4:0];
     end
     if (!window_set) begin
-      head_valid_next = 1'b0;
+      queued_next = '0;
       head_inflight_next = 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
+      queued <= '0;
       head_inflight <= 1'b0;
       head_request <= 1'b0;
     end else begin
-      head_valid <= head_valid_next;
+      queued <= queued_next;
       head_inflight <= head_inflight_next;
-      head_request <= window_set && !head_valid_next && !head_inflight_next && arrived[expected_next[4:0]];
+      head_request <= window_set && queued_next != 2'd2 && !head_inflight_next && arrived[fetch_next];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_load && head_inflight) begin
-      // a descriptor is read only under its arrived bit, so it always holds E
-      if (rst_n && window_set) begin
-        assert (head_data[15:0] == expected && head_data[63:36] == '0);
-      end
-      head_slot <= head_data[19:16];
-      head_map <= head_data[35:20];
+    fetch_index <= fetch_next;
+    if (push && (queued == 2'd0 || (queued == 2'd1 && play_start))) begin
+      head_slot <= push_slot;
+      head_map <= push_map;
+    end else if (play_start) begin
+      head_slot <= next_slot;
+      head_map <= next_map;
+    end
+    if (push && queued == 2'd1 + 2'(play_start)) begin
+      next_slot <= push_slot;
+      next_map <= push_map;
     end
   end
 

@@ -26,6 +26,7 @@ module sar_egr_writer
 
   input  logic [LANES-1:0] expected_moved,
   input  logic [LANES-1:0][4:0] head_index,
+  input  logic [LANES-1:0][4:0] fetch_index,
   input  logic [LANES-1:0] head_request,
   input  logic [LANES-1:0] play_start,
   input  logic [LANES-1:0] play_release,
@@ -112,43 +113,24 @@ module sar_egr_writer
     assign window_move[port] = outside[port] && candidate_valid[lane] && beat_seq[port] == candidate_next[lane];
   end
 
-  // buffer write bus, with a pipeline register on the route to lanes 4 to 7
-  logic [PORTS-1:0] write_valid;
-  logic [PORTS-1:0][1:0] write_lane;
-  logic [PORTS-1:0][5:0] write_addr;
-  logic [PORTS-1:0][255:0] write_data;
-  logic relay_valid;
-  logic [1:0] relay_lane;
-  logic [5:0] relay_addr;
-  logic [255:0] relay_data;
-
+  // buffer write bus
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_valid <= '0;
-      relay_valid <= 1'b0;
+      bus_valid <= '0;
     end else begin
       for (int port = 0; port < PORTS; port++) begin
-        write_valid[port] <= beat_valid[port] && has_slot[port];
+        bus_valid[port] <= beat_valid[port] && has_slot[port];
       end
-      relay_valid <= write_valid[1];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < PORTS; port++) begin
-      write_lane[port] <= beat_lane[port];
-      write_addr[port] <= {slot_now[port], beat_word[port]};
-      write_data[port] <= beat_data[port];
+      bus_lane[port] <= beat_lane[port];
+      bus_addr[port] <= {slot_now[port], beat_word[port]};
+      bus_data[port] <= beat_data[port];
     end
-    relay_lane <= write_lane[1];
-    relay_addr <= write_addr[1];
-    relay_data <= write_data[1];
   end
-
-  assign bus_valid = {relay_valid, write_valid[0]};
-  assign bus_lane = {relay_lane, write_lane[0]};
-  assign bus_addr = {relay_addr, write_addr[0]};
-  assign bus_data = {relay_data, write_data[0]};
 
   // descriptor ram: pending writes first, then head reads, both round robin
   logic [LANES-1:0] write_request;
@@ -221,7 +203,7 @@ module sar_egr_writer
 
   always_ff @(posedge clk) begin
     command_lane <= write_any ? write_lane_pick : read_lane_pick;
-    edesc_addr <= write_any ? {write_lane_pick, write_pick_seq[4:0]} : {read_lane_pick, head_index[read_lane_pick]};
+    edesc_addr <= write_any ? {write_lane_pick, write_pick_seq[4:0]} : {read_lane_pick, fetch_index[read_lane_pick]};
     edesc_wdata <= {28'd0, pending_map[write_lane_pick], pending_slot[write_lane_pick], write_pick_seq};
     read_return_lane <= command_lane;
   end

@@ -48,6 +48,10 @@ module sar_egress
   logic [PORTS-1:0] beat_hec_bad;
   logic [PORTS-1:0] beat_flow_bad;
 
+  logic [PORTS-1:0] write_valid;
+  logic [PORTS-1:0][1:0] write_lane;
+  logic [PORTS-1:0][5:0] write_addr;
+  logic [PORTS-1:0][255:0] write_data;
   logic [PORTS-1:0] bus_valid;
   logic [PORTS-1:0][1:0] bus_lane;
   logic [PORTS-1:0][5:0] bus_addr;
@@ -56,6 +60,7 @@ module sar_egress
   logic [LANES-1:0][15:0] expected;
   logic [LANES-1:0] expected_moved;
   logic [LANES-1:0][4:0] head_index;
+  logic [LANES-1:0][4:0] fetch_index;
   logic [LANES-1:0] head_request;
   logic [LANES-1:0] play_start;
   logic [LANES-1:0] play_release;
@@ -113,16 +118,17 @@ module sar_egress
     .beat_offset(beat_offset),
     .beat_hec_bad(beat_hec_bad),
     .beat_flow_bad(beat_flow_bad),
-    .bus_valid(bus_valid),
-    .bus_lane(bus_lane),
-    .bus_addr(bus_addr),
-    .bus_data(bus_data),
+    .bus_valid(write_valid),
+    .bus_lane(write_lane),
+    .bus_addr(write_addr),
+    .bus_data(write_data),
     .edesc_ce(edesc_ce),
     .edesc_we(edesc_we),
     .edesc_addr(edesc_addr),
     .edesc_wdata(edesc_wdata),
     .expected_moved(expected_moved),
     .head_index(head_index),
+    .fetch_index(fetch_index),
     .head_request(head_request),
     .play_start(play_start),
     .play_release(play_release),
@@ -141,6 +147,20 @@ module sar_egress
     .ev_egr_drop(ev_egr_drop),
     .ev_hec_error(ev_hec_error),
     .ev_flow_miss(ev_flow_miss)
+  );
+
+  // lanes 4 to 7 get one register on their write route, placed in the channel above the buffers
+  assign bus_valid[0] = write_valid[0];
+  assign bus_lane[0] = write_lane[0];
+  assign bus_addr[0] = write_addr[0];
+  assign bus_data[0] = write_data[0];
+
+  sar_egr_far_route #(
+    .WIDTH(1 + 2 + 6 + 256)
+  ) u_far_route (
+    .clk(clk),
+    .near({write_valid[1], write_lane[1], write_addr[1], write_data[1]}),
+    .far({bus_valid[1], bus_lane[1], bus_addr[1], bus_data[1]})
   );
 
   // lane buffers, playout and credits
@@ -176,9 +196,12 @@ module sar_egress
       .head_grant(head_grant[lane]),
       .head_load(head_load[lane]),
       .head_data(edesc_rdata),
+      .store_address(edesc_addr),
+      .store_data(edesc_wdata),
       .expected(expected[lane]),
       .expected_moved(expected_moved[lane]),
       .head_index(head_index[lane]),
+      .fetch_index(fetch_index[lane]),
       .head_request(head_request[lane]),
       .play_start(play_start[lane]),
       .play_release(play_release[lane]),

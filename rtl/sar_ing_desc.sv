@@ -4,10 +4,9 @@ module sar_ing_desc
   input  logic clk,
   input  logic rst_n,
 
-  input  logic [LANES-1:0] write_request,
-  input  logic [LANES-1:0][63:0] descriptor,
+  input  logic [LANES-1:0] cell_done,
+  input  logic [LANES-1:0][39:0] descriptor,
   input  logic [LANES-1:0][3:0] write_slot,
-  output logic [LANES-1:0] write_grant,
 
   input  logic [LANES-1:0] read_request,
   input  logic [LANES-1:0][3:0] read_slot,
@@ -20,19 +19,29 @@ module sar_ing_desc
   output logic [63:0] idesc_wdata
 );
 
+  logic [LANES-1:0] pending;
+  logic [LANES-1:0] write_grant;
   logic writing;
   logic [LANES-1:0] read_eligible;
   logic [2:0] write_lane;
   logic [2:0] read_lane;
   logic [3:0] slot;
-  logic [63:0] write_data;
+  logic [39:0] write_data;
   logic return_valid;
   logic [2:0] return_lane;
-  logic [39:0] wdata_high;
-  logic [7:0] wdata_hec;
+  logic [39:0] wdata;
+
+  // one pending descriptor a lane, held by its writer until the lane's next cell completes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else begin
+      pending <= (pending & ~write_grant) | cell_done;
+    end
+  end
 
   // pending writes go before reads, so a read never finds its entry unwritten
-  assign writing = |write_request;
+  assign writing = |pending;
   assign read_eligible = read_request & {LANES{!writing}};
 
   sar_ing_arbiter #(
@@ -40,7 +49,7 @@ module sar_ing_desc
   ) u_write_arbiter (
     .clk(clk),
     .rst_n(rst_n),
-    .request(write_request),
+    .request(pending),
     .grant(write_grant)
   );
 
@@ -64,7 +73,7 @@ module sar_ing_desc
       if (read_grant[lane]) begin
         read_lane = 3'(lane);
       end
-      write_data = write_data | (descriptor[lane] & {64{write_grant[lane]}});
+      write_data = write_data | (descriptor[lane] & {40{write_grant[lane]}});
     end
   end
 
@@ -87,13 +96,13 @@ module sar_ing_desc
 
   always_ff @(posedge clk) begin
     if (writing) begin
-      wdata_high <= write_data[63:24];
-      wdata_hec <= write_data[7:0];
+      wdata <= write_data;
     end
     return_lane <= idesc_addr[6:4];
   end
 
-  assign idesc_wdata = {wdata_high, 16'h0000, wdata_hec};
+  // sequence, map and hec in their header positions, with no flow
+  assign idesc_wdata = {8'h00, wdata[39:8], 16'h0000, wdata[7:0]};
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_return
     assign read_return[lane] = return_valid && return_lane == 3'(lane);

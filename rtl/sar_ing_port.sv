@@ -1,15 +1,14 @@
 module sar_ing_port #(
-  parameter int FAR = 0
+  parameter bit FAR = 1'b0
 ) (
   input  logic clk,
   input  logic rst_n,
 
   input  logic [3:0] cell_done,
-  input  logic [3:0][63:0] descriptor,
+  input  logic [3:0][39:0] descriptor,
   input  logic [3:0][6:0] write_count,
   output logic [3:0][4:0] read_cell,
 
-  input  logic [3:0] hold_next,
   output logic read_valid,
   output logic [1:0] read_lane,
   output logic [5:0] read_addr,
@@ -19,226 +18,184 @@ module sar_ing_port #(
   output logic [3:0][3:0] desc_slot,
   input  logic [3:0] desc_grant,
   input  logic [3:0] desc_return,
-  input  logic [39:0] desc_header,
-  input  logic [7:0] desc_hec,
+  input  logic [39:0] desc_rdata,
 
   output logic [319:0] fab_data,
   output logic fab_valid,
   input  logic fab_credit,
+  input  logic [3:0][7:0] cfg_flow,
   input  logic [7:0] cfg_credits,
   output logic [3:0] ev_cell
 );
 
-  // reads land in the beat output register this many cycles after they are chosen
-  localparam int DEPTH = 2 + FAR;
+  // Every port cycle belongs to one lane in turn, so a ready lane waits at most three beats and
+  // each read is issued exactly DEPTH cycles before its slot. A lane's beat 0 is decided two
+  // cycles before its slot and beats 1 to 3 follow in the lane's next three slots.
+  localparam int DEPTH = FAR ? 6 : 3;
+  localparam int LAND = DEPTH - 1;
+  localparam logic [1:0] READ_OFFSET = 2'(DEPTH - 2);
 
-  logic [DEPTH:1] stage_valid;
-  logic [DEPTH:1][1:0] stage_lane;
-  logic [DEPTH:1][1:0] stage_word;
-  logic land_valid;
-  logic [1:0] land_lane;
-  logic [1:0] land_word;
-  logic land_first;
-  logic land_beat;
-  logic land_last;
+  logic [1:0] phase;
+  logic [1:0] out_lane;
+  logic [1:0] issue_lane;
 
-  logic [3:0] first_valid;
-  logic [3:0][255:0] first_data;
-  logic [3:0] first_fetch;
-  logic [3:0][4:0] first_cell;
   logic [3:0] sending;
-  logic [3:0][1:0] next_word;
-  logic [3:0] header_valid;
-  logic [3:0][39:0] header_high;
-  logic [3:0][7:0] header_hec;
-  logic [3:0] next_valid;
-  logic [3:0][39:0] next_high;
-  logic [3:0][7:0] next_hec;
+  logic [3:0][1:0] next_beat;
+  logic [3:0] head_valid;
+  logic [3:0][39:0] head;
+  logic [3:0][39:0] send;
   logic [3:0][4:0] backlog;
   logic [3:0] desc_wait;
   logic [7:0] credits;
-  logic last_valid;
-  logic [1:0] last_lane;
 
-  logic [3:0] in_flight;
-  logic [3:0] bypass;
-  logic [3:0] head_present;
-  logic [3:0][39:0] head_high;
-  logic [3:0][7:0] head_hec;
-  logic [3:0] want_first;
-  logic [3:0] ready_first;
-  logic [3:0] grant;
-  logic start;
-  logic [1:0] grant_lane;
-  logic first_waiting;
-  logic [3:0] beat_request;
-  logic [3:0] urgent;
-  logic [3:0] fetch_request;
-  logic [3:0] beat_pick;
-  logic [3:0] fetch_pick;
-  logic [3:0] pick;
-  logic [1:0] pick_lane;
-  logic [5:0] pick_addr;
   logic [3:0] fast;
-  logic [7:0] land_hec;
-  logic [63:0] land_header;
-  logic [63:0] first_header;
-  logic [255:0] first_word;
+  logic [3:0] head_present;
+  logic [3:0][39:0] head_next;
+  logic start;
+  logic [3:0] start_lane;
+  logic start_sent;
 
-  // read pipeline
+  logic [3:0][6:0] filled;
+  logic [3:0] peek_ready;
+  logic peek_due;
+  logic beat_read;
+  logic [1:0] beat_word;
+  logic peek_read;
+  logic [3:0] last_read;
+
+  logic [LAND:1] stage_valid;
+  logic [LAND:1] stage_peek;
+  logic [LAND:1][1:0] stage_word;
+  logic land_beat;
+
+  logic [1:0] out_beat;
+  logic [39:0] out_desc;
+  logic [7:0] flow_hec;
+
+  // slot owner
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= 2'd0;
+    end else begin
+      phase <= phase + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_lane <= phase;
+  end
+
+  assign issue_lane = phase + READ_OFFSET;
+
+  // next header, straight from the writer when none is queued
+  for (genvar lane = 0; lane < 4; lane++) begin : g_head
+    assign fast[lane] = cell_done[lane] && !head_valid[lane] && backlog[lane] == 5'd0 && !desc_wait[lane];
+    assign head_present[lane] = head_valid[lane] || fast[lane];
+    assign head_next[lane] = head_valid[lane] ? head[lane] : descriptor[lane];
+  end
+
+  // beat 0 decision, with word 0 already read for this slot
+  assign peek_due = stage_valid[DEPTH-2] && stage_peek[DEPTH-2];
+  assign start = peek_due && head_present[phase] && !sending[phase] && credits != 8'd0;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_start
+    assign start_lane[lane] = start && phase == 2'(lane);
+  end
+
+  // Word 0 of a lane's next cell is read in each idle slot once three of its words are in the
+  // buffer, so that the slot in which the cell is found complete can send it without a wait.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_peek
+    assign filled[lane] = write_count[lane] - {read_cell[lane], 2'b00};
+    assign peek_ready[lane] = filled[lane] > 7'd2;
+  end
+
+  // buffer read for the slot DEPTH cycles ahead
+  if (FAR) begin : g_far_issue
+    // the read for the slot after the one decided now, so the decision feeds it directly
+    assign beat_read = start || (sending[phase] && next_beat[phase] != 2'd3);
+    assign beat_word = start ? 2'd1 : next_beat[phase] + 2'd1;
+  end else begin : g_near_issue
+    assign beat_read = sending[issue_lane];
+    assign beat_word = next_beat[issue_lane];
+  end
+
+  assign peek_read = !beat_read && peek_ready[issue_lane];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_issue
+    assign last_read[lane] = issue_lane == 2'(lane) && beat_read && beat_word == 2'd3;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= beat_read || peek_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_lane <= issue_lane;
+    read_addr <= {read_cell[issue_lane][3:0], beat_read ? beat_word : 2'd0};
+  end
+
+  // read pipeline to the landing cycle
   assign stage_valid[1] = read_valid;
-  assign stage_lane[1] = read_lane;
   assign stage_word[1] = read_addr[1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage_valid[DEPTH:2] <= '0;
+      stage_peek[1] <= 1'b0;
     end else begin
-      stage_valid[2] <= read_valid;
-      for (int stage = 3; stage <= DEPTH; stage++) begin
+      stage_peek[1] <= peek_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid[LAND:2] <= '0;
+    end else begin
+      for (int stage = 2; stage <= LAND; stage++) begin
         stage_valid[stage] <= stage_valid[stage-1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int stage = 2; stage <= DEPTH; stage++) begin
-      stage_lane[stage] <= stage_lane[stage-1];
+    for (int stage = 2; stage <= LAND; stage++) begin
+      stage_peek[stage] <= stage_peek[stage-1];
       stage_word[stage] <= stage_word[stage-1];
     end
   end
 
-  assign land_valid = stage_valid[DEPTH];
-  assign land_lane = stage_lane[DEPTH];
-  assign land_word = stage_word[DEPTH];
-  assign land_first = land_valid && land_word == 2'd0;
-  assign land_beat = land_valid && land_word != 2'd0;
-  assign land_last = land_valid && land_word == 2'd3;
-
-  always_comb begin
-    in_flight = '0;
-    for (int stage = 1; stage <= DEPTH; stage++) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        if (stage_valid[stage] && stage_lane[stage] == 2'(lane) && stage_word[stage] != 2'd0) begin
-          in_flight[lane] = 1'b1;
-        end
-      end
-    end
-  end
-
-  // beat 0 from the first-word registers
-  for (genvar lane = 0; lane < 4; lane++) begin : g_first
-    assign bypass[lane] = cell_done[lane] && !header_valid[lane] && backlog[lane] == 5'd0 && !desc_wait[lane];
-    assign head_present[lane] = header_valid[lane] || bypass[lane];
-    assign head_high[lane] = header_valid[lane] ? header_high[lane] : descriptor[lane][63:24];
-    assign head_hec[lane] = header_valid[lane] ? header_hec[lane] : descriptor[lane][7:0];
-    assign want_first[lane] = first_valid[lane] && head_present[lane] && !sending[lane] && !in_flight[lane] && credits != 8'd0;
-    assign ready_first[lane] = want_first[lane] && !land_beat && !(last_valid && last_lane == 2'(lane));
-  end
-
-  sar_ing_arbiter #(
-    .WIDTH(4)
-  ) u_first_arbiter (
-    .clk(clk),
-    .rst_n(rst_n),
-    .request(ready_first),
-    .grant(grant)
-  );
-
-  assign start = |grant;
-  assign first_waiting = |(want_first & ~grant);
-
-  // buffer reads, first words before beats 1 to 3, none into a held lane write
-  for (genvar lane = 0; lane < 4; lane++) begin : g_request
-    assign beat_request[lane] = sending[lane] && !hold_next[lane] && !(read_valid && read_lane == 2'(lane)) && (!first_waiting || next_valid[lane]);
-    assign urgent[lane] = beat_request[lane] && next_valid[lane];
-    assign fetch_request[lane] = !first_valid[lane] && !first_fetch[lane] && !hold_next[lane] && write_count[lane] != {first_cell[lane], 2'b00} && !(|beat_request);
-  end
-
-  sar_ing_arbiter #(
-    .WIDTH(4)
-  ) u_beat_arbiter (
-    .clk(clk),
-    .rst_n(rst_n),
-    .request(|urgent ? urgent : beat_request),
-    .grant(beat_pick)
-  );
-
-  sar_ing_arbiter #(
-    .WIDTH(4)
-  ) u_fetch_arbiter (
-    .clk(clk),
-    .rst_n(rst_n),
-    .request(fetch_request),
-    .grant(fetch_pick)
-  );
-
-  assign pick = beat_pick | fetch_pick;
-
-  always_comb begin
-    pick_lane = 2'd0;
-    pick_addr = 6'd0;
-    for (int lane = 0; lane < 4; lane++) begin
-      if (beat_pick[lane]) begin
-        pick_lane = 2'(lane);
-        pick_addr = {read_cell[lane][3:0], next_word[lane]};
-      end
-      if (fetch_pick[lane]) begin
-        pick_lane = 2'(lane);
-        pick_addr = {first_cell[lane][3:0], 2'b00};
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_valid <= 1'b0;
-      read_lane <= 2'd0;
-      read_addr <= 6'd0;
-    end else begin
-      read_valid <= |pick;
-      read_lane <= pick_lane;
-      read_addr <= pick_addr;
-    end
-  end
+  assign land_beat = stage_valid[LAND] && !stage_peek[LAND];
 
   // beat output register
-  sar_hec u_land_hec (
-    .header({54'd0, land_word}),
-    .hec(land_hec)
-  );
-
-  assign land_header = {header_high[land_lane], 14'd0, land_word, header_hec[land_lane] ^ land_hec};
-
-  always_comb begin
-    grant_lane = 2'd0;
-    first_header = '0;
-    first_word = '0;
-    for (int lane = 0; lane < 4; lane++) begin
-      if (grant[lane]) begin
-        grant_lane = 2'(lane);
-      end
-      first_header = first_header | ({head_high[lane], 16'd0, head_hec[lane]} & {64{grant[lane]}});
-      first_word = first_word | (first_data[lane] & {256{grant[lane]}});
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      start_sent <= 1'b0;
       fab_valid <= 1'b0;
       ev_cell <= 4'd0;
-      last_valid <= 1'b0;
-      last_lane <= 2'd0;
     end else begin
-      fab_valid <= land_beat || start;
-      ev_cell <= grant;
-      last_valid <= land_beat || start;
-      last_lane <= land_beat ? land_lane : grant_lane;
+      start_sent <= start;
+      fab_valid <= start_sent || land_beat;
+      for (int lane = 0; lane < 4; lane++) begin
+        ev_cell[lane] <= start_sent && out_lane == 2'(lane);
+      end
     end
   end
 
+  assign out_beat = start_sent ? 2'd0 : stage_word[LAND];
+  assign out_desc = send[out_lane];
+
+  // the writer's hec leaves out the flow and the beat index
+  sar_hec u_flow_hec (
+    .header({cfg_flow[out_lane], 46'd0, out_beat}),
+    .hec(flow_hec)
+  );
+
   always_ff @(posedge clk) begin
-    fab_data <= land_beat ? {land_header, return_data} : {first_header, first_word};
+    fab_data[319:256] <= {cfg_flow[out_lane], out_desc[39:8], 14'd0, out_beat, out_desc[7:0] ^ flow_hec};
+    fab_data[255:0] <= return_data;
   end
 
   // cell credits
@@ -254,77 +211,42 @@ module sar_ing_port #(
 
   // per-lane state
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic landed;
-    logic pop;
-    logic arriving;
-    logic to_header;
-    logic [39:0] arriving_high;
-    logic [7:0] arriving_hec;
+    logic decided;
 
-    assign landed = land_first && land_lane == 2'(lane);
-    assign pop = land_last && land_lane == 2'(lane);
+    assign decided = phase == 2'(lane);
 
-    // a cell that completes with room in the header registers skips the descriptor ram
-    assign fast[lane] = cell_done[lane] && (!next_valid[lane] || pop) && backlog[lane] == 5'd0 && !desc_wait[lane];
-
-    assign desc_request[lane] = backlog[lane] != 5'd0 && !next_valid[lane] && !desc_wait[lane];
-
-    assign arriving = fast[lane] || desc_return[lane];
-    assign arriving_high = desc_return[lane] ? desc_header : descriptor[lane][63:24];
-    assign arriving_hec = desc_return[lane] ? desc_hec : descriptor[lane][7:0];
-    assign to_header = pop ? !next_valid[lane] : !header_valid[lane];
+    assign desc_request[lane] = backlog[lane] != 5'd0 && !head_valid[lane] && !desc_wait[lane];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        first_valid[lane] <= 1'b0;
-        first_fetch[lane] <= 1'b0;
-        first_cell[lane] <= 5'd0;
         sending[lane] <= 1'b0;
-        next_word[lane] <= 2'd1;
+        next_beat[lane] <= 2'd0;
         read_cell[lane] <= 5'd0;
-        header_valid[lane] <= 1'b0;
-        next_valid[lane] <= 1'b0;
+        head_valid[lane] <= 1'b0;
         backlog[lane] <= 5'd0;
         desc_wait[lane] <= 1'b0;
         desc_slot[lane] <= 4'd0;
       end else begin
-        if (landed) begin
-          first_valid[lane] <= 1'b1;
-        end else if (grant[lane]) begin
-          first_valid[lane] <= 1'b0;
-        end
-
-        if (fetch_pick[lane]) begin
-          first_fetch[lane] <= 1'b1;
-        end else if (landed) begin
-          first_fetch[lane] <= 1'b0;
-        end
-
-        if (grant[lane]) begin
-          first_cell[lane] <= first_cell[lane] + 5'd1;
+        if (start_lane[lane]) begin
           sending[lane] <= 1'b1;
-        end else if (beat_pick[lane] && next_word[lane] == 2'd3) begin
+        end else if (decided && next_beat[lane] == 2'd3) begin
           sending[lane] <= 1'b0;
         end
 
-        if (beat_pick[lane]) begin
-          next_word[lane] <= next_word[lane] == 2'd3 ? 2'd1 : next_word[lane] + 2'd1;
+        if (start_lane[lane]) begin
+          next_beat[lane] <= 2'd1;
+        end else if (decided && sending[lane]) begin
+          next_beat[lane] <= next_beat[lane] + 2'd1;
         end
 
-        if (beat_pick[lane] && next_word[lane] == 2'd3) begin
+        if (last_read[lane]) begin
           read_cell[lane] <= read_cell[lane] + 5'd1;
         end
 
-        if (arriving && to_header) begin
-          header_valid[lane] <= 1'b1;
-        end else if (pop) begin
-          header_valid[lane] <= next_valid[lane];
-        end
-
-        if (arriving && !to_header) begin
-          next_valid[lane] <= 1'b1;
-        end else if (pop) begin
-          next_valid[lane] <= 1'b0;
+        if (start_lane[lane]) begin
+          head_valid[lane] <= 1'b0;
+        end else if (fast[lane] || desc_return[lane]) begin
+          head_valid[lane] <= 1'b1;
         end
 
         if (cell_done[lane] && !fast[lane] && !desc_grant[lane]) begin
@@ -346,21 +268,14 @@ module sar_ing_port #(
     end
 
     always_ff @(posedge clk) begin
-      if (landed) begin
-        first_data[lane] <= return_data;
+      if (start_lane[lane]) begin
+        send[lane] <= head_next[lane];
       end
 
-      if (arriving && to_header) begin
-        header_high[lane] <= arriving_high;
-        header_hec[lane] <= arriving_hec;
-      end else if (pop) begin
-        header_high[lane] <= next_high[lane];
-        header_hec[lane] <= next_hec[lane];
-      end
-
-      if (arriving && !to_header) begin
-        next_high[lane] <= arriving_high;
-        next_hec[lane] <= arriving_hec;
+      if (fast[lane]) begin
+        head[lane] <= descriptor[lane];
+      end else if (desc_return[lane]) begin
+        head[lane] <= desc_rdata;
       end
     end
   end

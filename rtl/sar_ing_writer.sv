@@ -5,7 +5,6 @@ module sar_ing_writer (
   input  logic [255:0] ing_data,
   input  logic [3:0] ing_ctrl,
   input  logic ing_valid,
-  input  logic [7:0] cfg_flow,
 
   input  logic read_enable,
   input  logic [5:0] read_addr,
@@ -17,12 +16,8 @@ module sar_ing_writer (
   output logic [5:0] buf_addr,
   output logic [255:0] buf_wdata,
 
-  output logic hold_next,
-
   output logic cell_done,
-  output logic [63:0] descriptor,
-  output logic desc_pending,
-  input  logic desc_taken,
+  output logic [39:0] descriptor,
 
   output logic ev_drop
 );
@@ -33,15 +28,17 @@ module sar_ing_writer (
   logic keep;
   logic write;
   logic last_write;
-  logic [15:0] cell_sequence;
-  logic [11:0] map_low;
-  logic [55:0] header_high;
-  logic [7:0] hec;
-  logic [39:0] desc_high;
-  logic [7:0] desc_hec;
+  logic hold_next;
   logic held;
   logic [5:0] held_addr;
   logic [255:0] held_data;
+  logic [15:0] cell_sequence;
+  logic [11:0] map_low;
+  logic [15:0] map_word;
+  logic [15:0] sequence_term;
+  logic [7:0] hec_term;
+  logic [7:0] hec_sum;
+  logic [7:0] hec_next;
 
   // a cell needs its whole slot, so the reader one lap behind in this slot means full
   assign room = !(read_cell[3:0] == write_count[5:2] && read_cell[4] != write_count[6]);
@@ -60,10 +57,13 @@ module sar_ing_writer (
     end
   end
 
-  // the port never reads a lane while its hold register is full, so the hold register can load every cycle
+  // A held word stays while a read meets it. A port reads a lane at most once in four cycles,
+  // so only five words in consecutive cycles could overrun the hold register.
   always_ff @(posedge clk) begin
-    held_addr <= write_count[5:0];
-    held_data <= ing_data;
+    if (!(held && read_enable)) begin
+      held_addr <= write_count[5:0];
+      held_data <= ing_data;
+    end
   end
 
   assign buf_we = !read_enable && (held || write);
@@ -79,7 +79,6 @@ module sar_ing_writer (
       cell_sequence <= 16'd0;
       write_count <= 7'd0;
       cell_done <= 1'b0;
-      desc_pending <= 1'b0;
       ev_drop <= 1'b0;
     end else begin
       cell_done <= last_write;
@@ -96,15 +95,10 @@ module sar_ing_writer (
       if (write) begin
         write_count <= write_count + 7'd1;
       end
-      if (last_write) begin
-        desc_pending <= 1'b1;
-      end else if (desc_taken) begin
-        desc_pending <= 1'b0;
-      end
     end
   end
 
-  // type map and beat-0 header
+  // type map
   always_ff @(posedge clk) begin
     if (ing_valid && word == 2'd0) begin
       map_low[3:0] <= ing_ctrl;
@@ -117,20 +111,30 @@ module sar_ing_writer (
     end
   end
 
-  assign header_high = {cfg_flow, cell_sequence, ing_ctrl, map_low, 16'h0000};
+  // hec built word by word
+  // The crc is linear, so each word adds the hec of its own type bits, and the sequence is
+  // added with word 0. The flow is left out here and added at the port.
+  assign map_word = 16'(ing_ctrl) << (4 * word);
+  assign sequence_term = (word == 2'd0) ? cell_sequence : 16'd0;
 
   sar_hec u_hec (
-    .header(header_high),
-    .hec(hec)
+    .header({8'd0, sequence_term, map_word, 16'd0}),
+    .hec(hec_term)
   );
 
+  assign hec_next = hec_term ^ ((word == 2'd0) ? 8'd0 : hec_sum);
+
   always_ff @(posedge clk) begin
-    if (last_write) begin
-      desc_high <= header_high[55:16];
-      desc_hec <= hec;
+    if (ing_valid) begin
+      hec_sum <= hec_next;
     end
   end
 
-  assign descriptor = {desc_high, 16'h0000, desc_hec};
+  // descriptor of the last completed cell
+  always_ff @(posedge clk) begin
+    if (last_write) begin
+      descriptor <= {cell_sequence, ing_ctrl, map_low, hec_next};
+    end
+  end
 
 endmodule

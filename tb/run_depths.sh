@@ -22,7 +22,7 @@ for depth in 8 16 24; do
     continue
   fi
 
-  for test in workload ppm; do
+  for test in workload ppm bursts; do
     "$work/obj/sim" +test=$test +period_ns=1.0 > "$work/$test.log" 2>&1
     if grep -q "BENCH FAIL" "$work/$test.log" || ! grep -q "^BENCH PASS$" "$work/$test.log"; then
       echo "depth $depth: $test FAIL"

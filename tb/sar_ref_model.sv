@@ -39,6 +39,22 @@ package sar_ref_model;
   longint egr_lost_errors [LANES];
   longint egr_matched [LANES];
 
+  // first non-idle block of a cell that must reach pcs_tx exactly once
+  block_t watch_block [LANES][$];
+  int watch_seen [LANES][$];
+
+  function automatic void watch_cell(input int lane, input logic [1023:0] payload, input logic [15:0] map);
+    block_t block;
+    for (int i = 0; i < 16; i++) begin
+      block = '{ctrl: map[i], payload: payload[64 * i +: 64]};
+      if (!is_idle(block)) begin
+        watch_block[lane].push_back(block);
+        watch_seen[lane].push_back(0);
+        return;
+      end
+    end
+  endfunction
+
   function automatic void rx_push(input int lane, input block_t block, input realtime capture);
     rx_stream[lane].push_back(block);
     rx_time[lane].push_back(capture);
@@ -149,6 +165,13 @@ package sar_ref_model;
     egr_recover_by[lane] = deadline;
   endfunction
 
+  // keeps a longer tolerance already granted
+  function automatic void egress_recover_extend(input int lane, input realtime deadline);
+    if (egr_strict[lane] || egr_recover_by[lane] < deadline) begin
+      egress_recover(lane, deadline);
+    end
+  endfunction
+
   function automatic void egress_count(input int lane, input block_t block, input realtime t);
     if (in_window(t)) begin
       if (is_error(block)) begin
@@ -175,6 +198,12 @@ package sar_ref_model;
 
   function automatic void egress_block(input int lane, input block_t block, input realtime t, input realtime period);
     int position;
+
+    for (int i = 0; i < watch_block[lane].size(); i++) begin
+      if (watch_block[lane][i] == block) begin
+        watch_seen[lane][i]++;
+      end
+    end
 
     // resynchronize on the next data block found in the expectation
     if (!egr_strict[lane]) begin

@@ -50,6 +50,11 @@ module sar_tb_fabric
   bit burst_primed [4];
   int burst_size [4];
   int burst_left [4];
+  longint egr_next_start [4];
+  logic [15:0] egr_prev_seq [4];
+  bit egr_prev_valid [4];
+  longint egr_done [$];
+  bit first_beat_pending = 1'b0;
   int round_robin = 0;
   bit trace = 1'b0;
   int traced = 0;
@@ -80,6 +85,9 @@ module sar_tb_fabric
       burst_primed[l] = 1'b0;
       burst_size[l] = 1;
       burst_left[l] = 0;
+      egr_next_start[l] = 0;
+      egr_prev_seq[l] = '0;
+      egr_prev_valid[l] = 1'b0;
     end
   end
 
@@ -104,10 +112,14 @@ module sar_tb_fabric
       ing_beat[l] = 0;
       ing_next_seq[l] = '0;
       ing_last_beat[l] = -10;
-      egr_cells[l].delete();
+      if (!fab_keep_queue) begin
+        egr_cells[l].delete();
+      end
       egr_extras[l].delete();
       egr_active[l] = 1'b0;
       egr_last_beat[l] = -10;
+      egr_next_start[l] = 0;
+      egr_prev_valid[l] = 1'b0;
       burst_primed[l] = 1'b0;
       burst_left[l] = 0;
       fab_egr_credits[PORT * 4 + l] = EGRESS_CREDITS;
@@ -116,11 +128,14 @@ module sar_tb_fabric
       fab_egr_sent[PORT * 4 + l] = 0;
       fab_egr_real[PORT * 4 + l] = 0;
       fab_corrupt_sent[PORT * 4 + l] = 0;
+      fab_egr_lost[PORT * 4 + l] = 0;
       sar_ref_model::egress_flush(PORT * 4 + l);
     end
     fab_hec_sent[PORT] = 0;
     fab_flow_sent[PORT] = 0;
     fab_spacing_sent[PORT] = 0;
+    egr_done.delete();
+    first_beat_pending = 1'b1;
   endfunction
 
   // ingress beat checks
@@ -207,7 +222,8 @@ module sar_tb_fabric
   function automatic bit can_start(input int l);
     int lane;
     lane = PORT * 4 + l;
-    if (egr_active[l] || cycle - egr_last_beat[l] < 2 || fab_egr_credits[lane] == 0 || fab_hold[lane]) begin
+    if (egr_active[l] || cycle - egr_last_beat[l] < 2 || cycle < egr_next_start[l] || fab_egr_credits[lane] == 0 ||
+        (fab_hold[lane] && fab_release[lane] == 0)) begin
       return 1'b0;
     end
     if (egr_extras[l].size() > 0) begin
@@ -233,8 +249,14 @@ module sar_tb_fabric
     int lane;
     cell_t entry;
     logic [15:0] seq;
+    logic [15:0] gap;
+    logic [7:0] flow;
     int bad_beat;
     lane = PORT * 4 + l;
+    if (fab_hold[lane] && fab_release[lane] > 0) begin
+      fab_release[lane]--;
+    end
+    egr_next_start[l] = cycle + 8 + longint'(fab_start_gap[lane]);
     if (egr_extras[l].size() > 0) begin
       egr_beats[l] = egr_extras[l].pop_front();
       egr_tight[l] = 1'b0;
@@ -243,10 +265,29 @@ module sar_tb_fabric
       if (fab_burst[lane]) begin
         if (burst_left[l] == 0) begin
           burst_left[l] = burst_size[l];
+          if (burst_size[l] > fab_burst_largest[lane]) begin
+            fab_burst_largest[lane] = burst_size[l];
+          end
           burst_size[l] = burst_size[l] % 16 + 1;
         end
         burst_left[l]--;
       end
+
+      // sequence gaps left by ingress drops, which playout fills with error blocks
+      if (egr_prev_valid[l]) begin
+        gap = entry.seq - egr_prev_seq[l] - 16'd1;
+        if (gap != '0 && gap <= 16'd16) begin
+          for (int k = 0; k < int'(gap); k++) begin
+            sar_ref_model::egress_push_lost(lane, $realtime);
+          end
+          fab_egr_lost[lane] += longint'(gap);
+        end else if (gap != '0) begin
+          sar_ref_model::egress_recover_extend(lane, $realtime + fab_loss_bound);
+        end
+      end
+      egr_prev_seq[l] = entry.seq;
+      egr_prev_valid[l] = 1'b1;
+
       if (fab_lose[lane] > 0) begin
         fab_lose[lane]--;
         if (fab_lose[lane] == 0) begin
@@ -264,18 +305,41 @@ module sar_tb_fabric
         sar_ref_model::egress_recover(lane, $realtime + fab_loss_bound);
         egr_after_loss[l] = 1'b0;
       end
+      if (fab_seq_jump[lane] != 0) begin
+        egr_seq_offset[l] += 16'(fab_seq_jump[lane]);
+        fab_seq_jump[lane] = 0;
+        sar_ref_model::egress_recover_extend(lane, $realtime + fab_loss_bound);
+      end
       seq = entry.seq + egr_seq_offset[l];
+      for (int i = 0; i < fab_lose_seq[lane].size(); i++) begin
+        if (fab_lose_seq[lane][i] == int'(seq)) begin
+          fab_lose_seq[lane].delete(i);
+          fab_egr_lost[lane]++;
+          sar_ref_model::egress_push_lost(lane, $realtime);
+          return 1'b0;
+        end
+      end
+
       bad_beat = -1;
+      flow = fab_flow_pinned[lane] ? fab_flow_pin[lane] : egr_flow[lane];
       if (fab_corrupt[lane] > 0) begin
         fab_corrupt[lane]--;
-        bad_beat = $urandom_range(3);
+        bad_beat = (fab_corrupt_beat >= 0) ? fab_corrupt_beat : $urandom_range(3);
         fab_hec_sent[PORT]++;
+        fab_corrupt_sent[lane]++;
+        sar_ref_model::egress_push_lost(lane, $realtime);
+      end else if (flow != egr_flow[lane]) begin
+        fab_flow_sent[PORT]++;
         fab_corrupt_sent[lane]++;
         sar_ref_model::egress_push_lost(lane, $realtime);
       end else begin
         sar_ref_model::egress_push_cell(lane, entry.payload, entry.map, $realtime + 20.0 * core_period);
+        if (fab_watch[lane] > 0) begin
+          fab_watch[lane]--;
+          sar_ref_model::watch_cell(lane, entry.payload, entry.map);
+        end
       end
-      egr_beats[l] = build_cell(lane, egr_flow[lane], seq, entry.map, entry.payload, bad_beat);
+      egr_beats[l] = build_cell(lane, flow, seq, entry.map, entry.payload, bad_beat);
       egr_tight[l] = 1'b0;
       if (fab_back_to_back[lane] > 0) begin
         fab_back_to_back[lane]--;
@@ -285,6 +349,10 @@ module sar_tb_fabric
       fab_egr_real[lane]++;
 
       // copies that follow this cell
+      for (int k = 0; k < fab_repeat[lane]; k++) begin
+        egr_extras[l].push_back(egr_beats[l]);
+      end
+      fab_repeat[lane] = 0;
       if (fab_duplicate[lane] > 0) begin
         fab_duplicate[lane]--;
         egr_extras[l].push_back(egr_beats[l]);
@@ -310,10 +378,27 @@ module sar_tb_fabric
   // one beat a cycle, open cells first, lanes in burst runs ahead of the rest
   function automatic int pick_lane();
     int l;
+    bit ahead;
+
+    // strict rotation, so the cells of all four lanes end in consecutive cycles
+    if (fab_interleave[PORT]) begin
+      for (int i = 0; i < 4; i++) begin
+        l = (round_robin + i) % 4;
+        if ((egr_active[l] && cycle - egr_last_beat[l] >= 2) || can_start(l)) begin
+          return l;
+        end
+      end
+      return -1;
+    end
+
     for (int pass = 0; pass < 3; pass++) begin
       for (int i = 0; i < 4; i++) begin
         l = (round_robin + i) % 4;
-        if (pass == 0 && egr_active[l] && (egr_tight[l] || (fab_burst[PORT * 4 + l] && cycle - egr_last_beat[l] >= 2))) begin
+        ahead = fab_burst[PORT * 4 + l] || fab_urgent[PORT * 4 + l];
+        if (pass == 0 && egr_active[l] && (egr_tight[l] || (ahead && cycle - egr_last_beat[l] >= 2))) begin
+          return l;
+        end
+        if (pass == 0 && fab_urgent[PORT * 4 + l] && can_start(l)) begin
           return l;
         end
         if (pass == 1 && egr_active[l] && (cycle - egr_last_beat[l] >= 2 || egr_tight[l])) begin
@@ -356,8 +441,19 @@ module sar_tb_fabric
     egr_data = egr_beats[l][320 * egr_beat[l] +: 320];
     egr_last_beat[l] = cycle;
     egr_beat[l]++;
+    if (first_beat_pending) begin
+      fab_first_beat_at[PORT] = $realtime + core_period / 2.0;
+      first_beat_pending = 1'b0;
+    end
     if (egr_beat[l] == 4) begin
       egr_active[l] = 1'b0;
+      egr_done.push_back(cycle);
+      if (egr_done.size() > 4) begin
+        void'(egr_done.pop_front());
+      end
+      if (egr_done.size() == 4 && cycle - egr_done[0] == 3) begin
+        fab_quad_at[PORT].push_back(core_cycle);
+      end
     end
   endfunction
 
@@ -379,6 +475,13 @@ module sar_tb_fabric
       quiet_cycles = 16;
       if (fab_pulse_in_reset && reset_cycles % 3 == 0) begin
         ing_credit = 1'b1;
+      end
+
+      // well-formed beats that the block must ignore, kept clear of the release
+      if (fab_pulse_in_reset && reset_cycles >= 3 && reset_cycles <= 30 && reset_cycles % 3 == 0) begin
+        egr_valid = 1'b1;
+        egr_lane = 2'(reset_cycles % 4);
+        egr_data = {make_header(egr_flow[PORT * 4 + reset_cycles % 4], '0, '1, 2'd0), {4{PAYLOAD_ERROR}}};
       end
     end else begin
       if (reset_cycles > 0) begin

@@ -34,7 +34,7 @@ module sar_tb_pcs_sink
   function automatic void sample(input realtime period);
     samples++;
     if (!rst_tx_n) begin
-      if (pcs_tx_valid && tx_reset_at[LANE] > 0.0 && $realtime > tx_reset_at[LANE] + PERIOD_25G + 0.01) begin
+      if (pcs_tx_valid && tx_reset_at[LANE] > 0.0 && $realtime > tx_reset_at[LANE] + period + 0.01) begin
         fail($sformatf("pcs_tx%0d_valid high while rst_tx%0d_n is asserted", LANE, LANE));
       end
       started = 1'b0;

@@ -103,17 +103,35 @@ package sar_tb_pkg;
   bit fab_pulse_in_reset = 1'b0;
   realtime fab_credit_hold_after_reset = 0.0;
 
+  // directed egress cases, by lane unless named by port
+  int fab_release [LANES];
+  bit fab_urgent [LANES];
+  int fab_start_gap [LANES];
+  int fab_corrupt_beat = -1;
+  int fab_repeat [LANES];
+  int fab_seq_jump [LANES];
+  int fab_watch [LANES];
+  int fab_lose_seq [LANES][$];
+  bit fab_flow_pinned [LANES];
+  logic [7:0] fab_flow_pin [LANES];
+  bit fab_interleave [PORTS];
+  bit fab_keep_queue = 1'b0;
+
   // fabric observations, by lane unless named by port
   longint fab_ing_cells [LANES];
   longint fab_ing_gaps [LANES];
   longint fab_egr_sent [LANES];
   longint fab_egr_real [LANES];
   longint fab_corrupt_sent [LANES];
+  longint fab_egr_lost [LANES];
   int fab_egr_credits [LANES];
   int fab_ing_held [PORTS];
   longint fab_hec_sent [PORTS];
   longint fab_flow_sent [PORTS];
   longint fab_spacing_sent [PORTS];
+  longint fab_quad_at [PORTS][$];
+  realtime fab_first_beat_at [PORTS];
+  int fab_burst_largest [LANES];
 
   // measurement window
   realtime window_start = 0.0;

@@ -375,6 +375,19 @@ module sicuani_sar_tb;
       fab_burst[lane] = 1'b0;
       fab_hold[lane] = 1'b0;
       fab_egr_credits[lane] = 16;
+      fab_release[lane] = 0;
+      fab_urgent[lane] = 1'b0;
+      fab_start_gap[lane] = 0;
+      fab_repeat[lane] = 0;
+      fab_seq_jump[lane] = 0;
+      fab_watch[lane] = 0;
+      fab_lose_seq[lane].delete();
+      fab_flow_pinned[lane] = 1'b0;
+      fab_flow_pin[lane] = '0;
+      fab_burst_largest[lane] = 0;
+      fab_egr_lost[lane] = 0;
+      sar_ref_model::watch_block[lane].delete();
+      sar_ref_model::watch_seen[lane].delete();
       sar_ref_model::ing_aligned[lane] = 1'b0;
       sar_ref_model::ing_next[lane] = 0;
       sar_ref_model::ing_loose_until[lane] = 1.0e9;
@@ -391,6 +404,8 @@ module sicuani_sar_tb;
     end
     for (int port = 0; port < PORTS; port++) begin
       fab_ing_credit_hold[port] = 1'b0;
+      fab_interleave[port] = 1'b0;
+      fab_quad_at[port].delete();
     end
     sar_ref_model::clear_window_counts();
   endfunction
@@ -580,6 +595,37 @@ module sicuani_sar_tb;
     reg_read(lane_reg(lane, offset), data);
   endtask
 
+  // watched cells played once each
+  function automatic void check_watched(input int lane, input string name);
+    if (sar_ref_model::watch_block[lane].size() == 0) begin
+      fail($sformatf("%s: no cell of lane %0d was watched", name, lane));
+    end
+    for (int i = 0; i < sar_ref_model::watch_block[lane].size(); i++) begin
+      if (sar_ref_model::watch_seen[lane][i] != 1) begin
+        fail($sformatf("%s: watched cell %0d of lane %0d reached pcs_tx %0d times", name, i, lane,
+                       sar_ref_model::watch_seen[lane][i]));
+      end
+    end
+    sar_ref_model::watch_block[lane].delete();
+    sar_ref_model::watch_seen[lane].delete();
+  endfunction
+
+  task automatic wait_credits(input int lane, input realtime limit, input string name);
+    realtime deadline;
+    deadline = $realtime + limit;
+    while (fab_egr_credits[lane] != 16 && $realtime < deadline) begin
+      @(posedge clk_core);
+    end
+    if (fab_egr_credits[lane] != 16) begin
+      fail($sformatf("%s: lane %0d holds %0d of 16 egress credits", name, lane, fab_egr_credits[lane]));
+    end
+  endtask
+
+  task automatic expect_lane_delta(input int lane, input logic [11:0] offset, input logic [31:0] start_value,
+                                   input longint delta, input string name);
+    expect_reg(lane_reg(lane, offset), start_value + 32'(delta), $sformatf("%s of lane %0d", name, lane));
+  endtask
+
   longint idle_base_counter [LANES];
   longint idle_base_seen [LANES];
   bit idle_base_taken = 1'b0;
@@ -610,8 +656,15 @@ module sicuani_sar_tb;
       end
       if (clean[lane]) begin
         expect_lane_counter(lane, EGR_CELLS, fab_egr_real[lane] - fab_corrupt_sent[lane], "EGR_CELLS");
-        expect_lane_counter(lane, EGR_LOST, fab_corrupt_sent[lane], "EGR_LOST");
+        expect_lane_counter(lane, EGR_LOST, fab_corrupt_sent[lane] + fab_egr_lost[lane], "EGR_LOST");
         expect_lane_counter(lane, EGR_DROPS, fab_egr_sent[lane] - fab_egr_real[lane] + fab_corrupt_sent[lane], "EGR_DROPS");
+      end else begin
+        logic [31:0] cells;
+        read_lane_counter(lane, EGR_CELLS, cells);
+        read_lane_counter(lane, EGR_DROPS, data);
+        if (longint'(cells) + longint'(data) != fab_egr_sent[lane]) begin
+          fail($sformatf("lane %0d stored %0d and dropped %0d egress cells of %0d sent", lane, cells, data, fab_egr_sent[lane]));
+        end
       end
       if (idle_edits && idle_base_taken) begin
         read_lane_counter(lane, IDLE_INSERTED, data);
@@ -643,6 +696,10 @@ module sicuani_sar_tb;
   // tests
 
   task automatic test_workload();
+    // every lane in one phase, so the four lanes of a port end their cells in the same core cycle
+    for (int lane = 1; lane < LANES; lane++) begin
+      rx_phase[lane] = rx_phase[0];
+    end
     release_all();
     for (int lane = 0; lane < LANES; lane++) begin
       program_lane(lane, 1'b0, 8'h20 + 8'(lane), 8'h60 + 8'(lane));
@@ -729,7 +786,12 @@ module sicuani_sar_tb;
       switch_rate(lane, 1'b1);
       #(250.0);
     end
-    #(600.0);
+    #(300.0);
+
+    // transmit reset on a lane running from clk_tx25
+    note("case tx_reset_25g: rst_tx3_n pulsed while lane 3 runs at 25G");
+    pulse_tx(3, RESET_MIN_NS);
+    #(300.0);
     for (int lane = 0; lane < LANES; lane++) begin
       switch_rate(lane, 1'b0);
       #(250.0);
@@ -756,6 +818,10 @@ module sicuani_sar_tb;
     logic [31:0] data;
     int resp;
     realtime asserted;
+    int flow_lanes [2] = '{2, 5};
+    logic [31:0] flow_before [2];
+    logic [31:0] drops_before [2];
+    longint lost_blocks;
     release_all();
     start_traffic();
     #(1200.0);
@@ -806,9 +872,56 @@ module sicuani_sar_tb;
     reg_write(lane_reg(6, LANE_FILL), LANE_FILL_RESET);
     #(400.0);
 
-    // core reset, with credit pulses while it is asserted that must be ignored
+    // cells of a flow that rst_ctl_n alone has made unknown
+    note("case flow_after_ctl_reset: lanes 2 and 5 get 8 cells each with the flow written before rst_ctl_n");
+    fab_hold[2] = 1'b1;
+    fab_hold[5] = 1'b1;
+    program_lane(2, 1'b0, 8'h22, 8'h62);
+    program_lane(5, 1'b0, 8'h25, 8'h65);
+    #(20.0);
+    fab_hold[2] = 1'b0;
+    fab_hold[5] = 1'b0;
+    #(800.0);
+    foreach (flow_lanes[i]) begin
+      fab_flow_pin[flow_lanes[i]] = egr_flow[flow_lanes[i]];
+      fab_flow_pinned[flow_lanes[i]] = 1'b1;
+      fab_hold[flow_lanes[i]] = 1'b1;
+      sar_ref_model::egress_recover(flow_lanes[i], $realtime + 1.0e6);
+    end
+    pulse_ctl(RESET_NS);
+    #(100.0);
+    reg_read(REG_FLOW_ERRORS, flow_before[0]);
+    reg_read(REG_FLOW_ERRORS + 12'h4, flow_before[1]);
+    foreach (flow_lanes[i]) begin
+      read_lane_counter(flow_lanes[i], EGR_DROPS, drops_before[i]);
+      fab_release[flow_lanes[i]] = 8;
+    end
+    wait (fab_release[2] == 0 && fab_release[5] == 0);
+    #(300.0);
+    expect_reg(REG_FLOW_ERRORS, flow_before[0] + 32'd8, "flow_after_ctl_reset: FLOW_ERRORS of port 0");
+    expect_reg(REG_FLOW_ERRORS + 12'h4, flow_before[1] + 32'd8, "flow_after_ctl_reset: FLOW_ERRORS of port 1");
+    foreach (flow_lanes[i]) begin
+      expect_lane_delta(flow_lanes[i], EGR_DROPS, drops_before[i], 8, "flow_after_ctl_reset: EGR_DROPS");
+      wait_credits(flow_lanes[i], 100.0, "flow_after_ctl_reset");
+    end
+    program_lane(2, 1'b0, 8'h22, 8'h62);
+    program_lane(5, 1'b0, 8'h25, 8'h65);
+    #(50.0);
+    foreach (flow_lanes[i]) begin
+      fab_flow_pinned[flow_lanes[i]] = 1'b0;
+      fab_hold[flow_lanes[i]] = 1'b0;
+      sar_ref_model::egress_recover(flow_lanes[i], $realtime + 2000.0);
+    end
+    #(1500.0);
+
+    // core reset, with credit pulses and egress beats while it is asserted that must be ignored
+    note("case beats_in_reset: credit pulses and egress beats while rst_core_n is asserted");
     fab_pulse_in_reset = 1'b1;
     fab_credit_hold_after_reset = 300.0;
+    note("case stale_descriptor: cells 5 and 37 of lane 4 lost after rst_core_n in traffic");
+    fab_lose_seq[4].push_back(5);
+    fab_lose_seq[4].push_back(37);
+    lost_blocks = sar_ref_model::egr_lost_errors[4];
     @(negedge clk_ctl);
     core_reset_expectations($realtime + RESET_NS);
     rst_core_n = 1'b0;
@@ -825,6 +938,7 @@ module sicuani_sar_tb;
       fail($sformatf("HEC_ERRORS read in the first cycle after rst_core_n gave %08h with response %0d", data, resp));
     end
     fab_pulse_in_reset = 1'b0;
+    sar_ref_model::egress_recover(4, $realtime + 700.0);
     #(1000.0);
     fab_credit_hold_after_reset = 0.0;
     expect_reg(REG_STATUS, 32'h0, "STATUS after rst_core_n");
@@ -832,6 +946,13 @@ module sicuani_sar_tb;
     stop_traffic_and_drain();
     check_drained();
     check_counters('1, 1'b0, 1'b0);
+    if (fab_lose_seq[4].size() != 0 || fab_egr_lost[4] != 2) begin
+      fail($sformatf("stale_descriptor: the fabric lost %0d of cells 5 and 37 of lane 4", fab_egr_lost[4]));
+    end
+    if (sar_ref_model::egr_lost_errors[4] - lost_blocks != 32) begin
+      fail($sformatf("stale_descriptor: lane 4 played %0d error blocks in place of cells 5 and 37, expected 32",
+                     sar_ref_model::egr_lost_errors[4] - lost_blocks));
+    end
   endtask
 
   task automatic test_reset_min();
@@ -927,6 +1048,9 @@ module sicuani_sar_tb;
   endtask
 
   task automatic test_fabric_faults();
+    logic [31:0] hec_before;
+    logic [31:0] drops_before;
+    logic [31:0] lost_before;
     release_all();
     for (int lane = 0; lane < LANES; lane++) begin
       program_lane(lane, 1'b0, 8'h20 + 8'(lane), 8'h60 + 8'(lane));
@@ -956,13 +1080,105 @@ module sicuani_sar_tb;
     fab_lose[0] = 40;
     wait (fab_lose[0] == 0);
     #(1200.0);
+
+    // window move with cells held
+    note("case window_held: lane 0 jumps 100 sequence numbers while it holds three watched cells");
+    fab_watch[0] = 3;
+    wait (fab_watch[0] == 0);
+    fab_seq_jump[0] = 100;
+    #(1500.0);
+    check_watched(0, "window_held");
+
+    // bad HEC on beat 3, then a good cell at minimum spacing
+    note("case hec_beat3: lane 5 cell with a bad HEC on beat 3, then a good cell two cycles after its last beat");
+    wait (fab_duplicate[5] == 0);
+    #(300.0);
+    reg_read(REG_HEC_ERRORS + 12'h4, hec_before);
+    read_lane_counter(5, EGR_DROPS, drops_before);
+    read_lane_counter(5, EGR_LOST, lost_before);
+    fab_urgent[5] = 1'b1;
+    fab_hold[5] = 1'b1;
+    while (g_port[1].u_fabric.egr_cells[1].size() < 2) begin
+      @(posedge clk_core);
+    end
+    fab_corrupt_beat = 3;
+    fab_corrupt[5] = 1;
+    fab_watch[5] = 1;
+    fab_hold[5] = 1'b0;
+    wait (fab_watch[5] == 0);
+    #(400.0);
+    fab_urgent[5] = 1'b0;
+    fab_corrupt_beat = -1;
+    expect_reg(REG_HEC_ERRORS + 12'h4, hec_before + 32'd1, "hec_beat3: HEC_ERRORS of port 1");
+    expect_lane_delta(5, EGR_DROPS, drops_before, 1, "hec_beat3: EGR_DROPS");
+    expect_lane_delta(5, EGR_LOST, lost_before, 1, "hec_beat3: EGR_LOST");
+    check_watched(5, "hec_beat3");
+
+    // duplicated descriptor read
+    note("case descriptor_read: lane 4 runs dry, then gets two cells 8, 9 and 10 cycles apart");
+    fab_urgent[4] = 1'b1;
+    fab_hold[4] = 1'b1;
+    wait_credits(4, 1000.0, "descriptor_read before the cells");
+    #(100.0);
+    for (int gap = 0; gap < 3; gap++) begin
+      fab_start_gap[4] = gap;
+      fab_watch[4] = 2;
+      fab_release[4] = 2;
+      wait (fab_release[4] == 0);
+      wait_credits(4, 500.0, "descriptor_read");
+      #(150.0);
+    end
+    check_watched(4, "descriptor_read");
+    fab_start_gap[4] = 0;
+    fab_urgent[4] = 1'b0;
+    fab_hold[4] = 1'b0;
+
+    // duplicate decided as playout starts the cell
+    note("case offset_race: lane 7 runs dry, then gets a cell and a copy whose last beat follows 8 to 27 cycles later");
+    fab_urgent[7] = 1'b1;
+    fab_hold[7] = 1'b1;
+    wait_credits(7, 1000.0, "offset_race before the cells");
+    read_lane_counter(7, EGR_DROPS, drops_before);
+    for (int delay = 0; delay < 20; delay++) begin
+      fab_start_gap[7] = delay;
+      fab_repeat[7] = 1;
+      fab_watch[7] = 1;
+      fab_release[7] = 2;
+      wait (fab_release[7] == 0);
+      wait_credits(7, 500.0, $sformatf("offset_race with the copy %0d cycles late", delay));
+      #(60.0);
+    end
+    #(100.0);
+    expect_lane_delta(7, EGR_DROPS, drops_before, 20, "offset_race: EGR_DROPS");
+    check_watched(7, "offset_race");
+    fab_start_gap[7] = 0;
+    fab_urgent[7] = 1'b0;
+    fab_hold[7] = 1'b0;
+
+    // one cell duplicated 20 times
+    note("case repeat_20: one cell of lane 2 followed by 20 copies at the minimum spacing");
+    read_lane_counter(2, EGR_DROPS, drops_before);
+    fab_urgent[2] = 1'b1;
+    fab_watch[2] = 1;
+    fab_repeat[2] = 20;
+    wait (fab_repeat[2] == 0);
+    #(600.0);
+    fab_urgent[2] = 1'b0;
+    expect_lane_delta(2, EGR_DROPS, drops_before, 20, "repeat_20: EGR_DROPS");
+    check_watched(2, "repeat_20");
+    #(2000.0);
+
     stop_traffic_and_drain();
+    #(2000.0);
     check_drained();
     check_counters(8'b1111_1110, 1'b1, 1'b0);
     expect_lane_counter(0, EGR_LOST, 31, "EGR_LOST after the loss bursts");
   endtask
 
   task automatic test_credits();
+    realtime released;
+    real cycles;
+    longint lost_blocks [LANES];
     release_all();
     start_traffic();
     #(1000.0);
@@ -989,6 +1205,59 @@ module sicuani_sar_tb;
     pulse_core(RESET_MIN_NS);
     #(1500.0);
 
+    // fabric sending in the first cycle allowed after rst_core_n
+    note("case first_send: the fabric keeps its queued cells over rst_core_n and sends them 16 cycles after release");
+    for (int lane = 0; lane < LANES; lane++) begin
+      fab_hold[lane] = 1'b1;
+    end
+    #(60.0);
+    fab_keep_queue = 1'b1;
+    core_reset_expectations($realtime + RESET_MIN_NS);
+    rst_core_n = 1'b0;
+    #(RESET_MIN_NS / 2.0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      fab_hold[lane] = 1'b0;
+    end
+    #(RESET_MIN_NS / 2.0);
+    rst_core_n = 1'b1;
+    released = $realtime;
+    #(40.0);
+    fab_keep_queue = 1'b0;
+    for (int port = 0; port < PORTS; port++) begin
+      cycles = (fab_first_beat_at[port] - released) / core_period;
+      note($sformatf("first_send: port %0d took its first beat %0.2f cycles after rst_core_n rose", port, cycles));
+      if (fab_first_beat_at[port] < released || cycles > 17.01) begin
+        fail($sformatf("first_send: port %0d sent no beat in the first cycle allowed after rst_core_n", port));
+      end
+    end
+    #(1500.0);
+
+    // window move below PLAY_START after rst_core_n
+    note("case window_after_reset: after rst_core_n lane 2 holds one cell, then gets cells 40 and 41 beyond it");
+    fab_hold[2] = 1'b1;
+    pulse_core(RESET_MIN_NS);
+    #(300.0);
+    fab_watch[2] = 1;
+    fab_release[2] = 1;
+    wait (fab_release[2] == 0);
+    #(100.0);
+    if (fab_egr_credits[2] != 15) begin
+      fail($sformatf("window_after_reset: lane 2 holds %0d egress credits with one cell held", fab_egr_credits[2]));
+    end
+    fab_lose[2] = 1;
+    fab_seq_skip[2] = 38;
+    fab_release[2] = 3;
+    wait (fab_release[2] == 0);
+    sar_ref_model::egress_recover(2, $realtime + 1.0e6);
+    wait_credits(2, 1000.0, "window_after_reset");
+    #(100.0);
+    check_watched(2, "window_after_reset");
+    expect_lane_counter(2, EGR_CELLS, 1, "window_after_reset: EGR_CELLS");
+    expect_lane_counter(2, EGR_DROPS, 2, "window_after_reset: EGR_DROPS");
+    fab_hold[2] = 1'b0;
+    sar_ref_model::egress_recover(2, $realtime + CORE_RESET_BOUND_NS);
+    #(1500.0);
+
     // starve port 0 of ingress credits until its lanes drop cells
     fab_ing_credit_hold[0] = 1'b1;
     for (int lane = 0; lane < 4; lane++) begin
@@ -997,17 +1266,37 @@ module sicuani_sar_tb;
     #(1000.0);
     fab_ing_credit_hold[0] = 1'b0;
     #(2000.0);
+
+    // a few cells dropped on ingress, which the far end replaces with error blocks
+    note("case ingress_full: port 1 gets no ingress credit for 500 ns");
+    for (int lane = 4; lane < LANES; lane++) begin
+      lost_blocks[lane] = sar_ref_model::egr_lost_errors[lane];
+    end
+    fab_ing_credit_hold[1] = 1'b1;
+    #(500.0);
+    fab_ing_credit_hold[1] = 1'b0;
+    #(2000.0);
+
     stop_traffic_and_drain();
     check_drained();
     check_counters(8'b1111_0000, 1'b0, 1'b0);
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       if (fab_ing_gaps[lane] == 0) begin
         fail($sformatf("lane %0d dropped no ingress cell while its port had no credit", lane));
+      end
+    end
+    for (int lane = 4; lane < LANES; lane++) begin
+      note($sformatf("ingress_full: lane %0d dropped %0d cells, and %0d cells were played as error blocks", lane,
+                     fab_ing_gaps[lane], fab_egr_lost[lane]));
+      if (sar_ref_model::egr_lost_errors[lane] - lost_blocks[lane] != 16 * fab_ing_gaps[lane]) begin
+        fail($sformatf("ingress_full: lane %0d played %0d error blocks in place of %0d dropped cells", lane,
+                       sar_ref_model::egr_lost_errors[lane] - lost_blocks[lane], fab_ing_gaps[lane]));
       end
     end
   endtask
 
   task automatic test_bursts();
+    int quads;
     fab_burst[1] = 1'b1;
     fab_burst[6] = 1'b1;
     release_all();
@@ -1015,6 +1304,44 @@ module sicuani_sar_tb;
     #(4500.0);
     note($sformatf("burst lanes sent %0d and %0d cells and played %0d and %0d error blocks with no cell",
                    fab_egr_sent[1], fab_egr_sent[6], sar_ref_model::egr_empty_errors[1], sar_ref_model::egr_empty_errors[6]));
+    for (int lane = 1; lane < LANES; lane += 5) begin
+      if (fab_burst_largest[lane] < 16) begin
+        fail($sformatf("lane %0d sent bursts of at most %0d cells", lane, fab_burst_largest[lane]));
+      end
+    end
+
+    // eight cells ending in four cycles
+    note("case eight_cells: every lane held, then released together with the beats of both ports in strict rotation");
+    fab_burst[1] = 1'b0;
+    fab_burst[6] = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      fab_hold[lane] = 1'b1;
+    end
+    #(150.0);
+    for (int port = 0; port < PORTS; port++) begin
+      fab_quad_at[port].delete();
+      fab_interleave[port] = 1'b1;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      fab_hold[lane] = 1'b0;
+    end
+    #(400.0);
+    for (int port = 0; port < PORTS; port++) begin
+      fab_interleave[port] = 1'b0;
+    end
+    quads = 0;
+    foreach (fab_quad_at[0][i]) begin
+      foreach (fab_quad_at[1][j]) begin
+        if (fab_quad_at[0][i] == fab_quad_at[1][j]) begin
+          quads++;
+        end
+      end
+    end
+    note($sformatf("eight_cells: eight cells ended in four cycles %0d times", quads));
+    if (quads == 0) begin
+      fail("eight_cells: no four cycles in which both ports ended four cells");
+    end
+    #(1500.0);
     stop_traffic_and_drain();
     check_drained();
     check_counters('1, 1'b1, 1'b0);
