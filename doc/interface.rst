@@ -211,6 +211,46 @@ Edits are made only between packets, at most one in a word.
 The transmit side starts once its FIFO holds half its depth, and from then on sends one block on every transmit clock with ``pcs_txL_valid`` high.
 If its FIFO is empty, it sends an error block and ``TX_UNDERRUNS`` counts it.
 
+Requests that meet
+------------------
+
+Every shared memory is single-port, so each unit that shares one arbitrates.
+The outcome of each meeting is fixed, except where the table says the order is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - a lane word and a port read on one ingress buffer in one cycle
+     - the read is done and the word waits in the lane's one-word hold register, which is written to the buffer in a later cycle; reads of one lane are at least four cycles apart and a lane delivers at most two words in consecutive cycles, so no word is lost
+   * - reads of two lanes of one port
+     - never in one cycle: each port cycle belongs to one of its four lanes in turn, and a lane sends at most one beat in four cycles
+   * - ingress descriptor write and read
+     - pending writes go first, round robin over the eight lanes, so each is written within eight cycles, and a read waits for a cycle with no write
+   * - a credit pulse and a cell start on one port
+     - the credit count is unchanged
+   * - an egress beat write and a playout read on one egress buffer
+     - the write is done and the read follows in the next cycle, which the beat spacing rule leaves free
+   * - egress descriptor write and read
+     - pending writes go first, round robin, and a read waits for a cycle with no write
+   * - two credits of one lane due in one cycle (a drop and a freed slot)
+     - one pulse is sent in the next cycle and the other in a later one, at most one pulse a cycle for each bit
+   * - a cell ending while its lane's window moves
+     - the cell is dropped and credited, as is every cell until the held cells have been played
+   * - ``rst_core_n`` in mid-cell
+     - the partial cell, held cells, owed credits and requested words are lost, and both credit ends restart together
+   * - a register write followed by a read of it in the next transfer
+     - the read returns the new value, and a read followed by a write returns the old one
+   * - two writes of one register in consecutive transfers
+     - both reach ``clk_core`` in order and the copy settles on the last
+   * - a counter event in the cycle in which a counter read is taken
+     - the read returns one count taken in a single ``clk_core`` cycle between the address phase and the end of the data phase, and no event is lost or counted twice
+   * - ``rst_core_n`` during a counter read
+     - the read completes with OKAY, with data 0, or with the count if it was taken before the reset reached ``clk_ctl``; the order is free
+   * - ``rst_ctl_n`` while a write is on its way to ``clk_core``
+     - the ``clk_core`` copies take the register reset values, and a read in progress is abandoned
+
 Registers
 ---------
 
