@@ -223,21 +223,23 @@ Latency
 
 A cell's beat 0 must be on ``fab_ingP_data`` at most 11 core cycles after its last word is read from the receive FIFO, with a credit in hand.
 
-=================================================================  ===========  ===========
-Step                                                               Lanes 0-3    Lanes 4-7
-=================================================================  ===========  ===========
-last word read from the receive FIFO, its type bits sent ahead     0            0
-lane output register (``ing_data``, ``ing_ctrl``)                  1            1
-ingress buffer write of the last word, ready flag set              2            2
-ready flag and type bits through the pipeline register             none         3
-header and HEC built from flops                                    3            4
-beat 0 granted from the beat-0 register, after at most three       4 to 7       5 to 8
-beats of the port's other lanes
-beat output register, beat 0 on the port                           5 to 8       6 to 9
-=================================================================  ===========  ===========
+Each port cycle belongs to one of the port's four lanes in turn, so a lane sends at most one beat in four cycles and a complete cell waits at most three cycles (w below) for its lane's slot.
+Beat 0 is decided two cycles before the slot from flops, and word 0 is read again from the buffer in time for that slot, so no arbiter and no SRAM wait stands on the path.
 
-The worst case is 8 cycles for lanes 0 to 3 and 9 for lanes 4 to 7.
-No SRAM read and no lane write stands on this path, because word 0 was copied into the beat-0 register while the cell filled.
+=====================================================================  ===========  ===========
+Step                                                                   Lanes 0-3    Lanes 4-7
+=====================================================================  ===========  ===========
+last word read from the receive FIFO                                   0            0
+``ing_valid``, the writer registers the cell's end, descriptor, HEC    1            1
+far register at the port end                                           none         2
+beat 0 decided and its credit taken                                    2 + w        3 + w
+output register loads word 0 and the header                            3 + w        4 + w
+beat 0 on ``fab_ingP_data``                                            4 + w        5 + w
+=====================================================================  ===========  ===========
+
+The worst case is 7 cycles for lanes 0 to 3 and 8 for lanes 4 to 7, against the limit of 11.
+The ingress unit's own testbench measured exactly these figures, with all eight lanes ending cells in one cycle and with a lane whose previous cell was still sending.
+Cells of one lane end at least 20 core cycles apart at 50G, because the gearbox makes a word at most every 5.12 ns, so the one-beat-in-four rule leaves a lane room to send each cell before the next.
 
 The stage count rests on the route from each lane's SRAM pair to its port's logic.
 The table is recounted from placed positions once the top is placed.
@@ -258,7 +260,7 @@ Lane  Port   Planned route (estimate)    Pipeline registers  Placed route
 Planned routes are Manhattan distances from the centre of the lane's SRAM pair to the centre of its port's region.
 The route from lane 7 runs west under the notch and then north, and can reach 650 um once placed.
 Buffered M6 and M7 wire costs about 0.4 ps/um at SS, and the SRAM model is typical-only (218 ps clock to output), so the far lanes get one pipeline register in the channel above the SRAM band.
-The latency is measured by ``FIGURE cell_latency_cycles`` in ``test=workload`` (to be measured).
+The latency is measured by ``FIGURE cell_latency_cycles`` in ``test=workload``, which reported 9 on the RTL. The testbench counts from the ``clk_core`` edge after the capture of a cell's last block and takes off the shortest receive path of 3 cycles, so its figure is an upper bound.
 
 Floorplan
 ---------
