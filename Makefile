@@ -12,6 +12,9 @@ include model/model.mk
 
 SIGNOFF_CHECKS := lock,design,bench,mutants
 
+# the top places the lanes by their abstract
+sicuani_sar-floorplan: sar_lane-abstract
+
 # testbench, design files and mutants at both levels
 bench: bench-lane bench-top
 

@@ -15,7 +15,7 @@ SAR_RTL := $(SAR_ROOT)/rtl/sar_pkg.sv \
 SAR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 SAR_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 
-# A stage reruns when the hash of its command and input files changes, never on dates.
+# a stage reruns when the hash of its command and input files changes, not on dates
 define sar_stage
 	@mkdir -p $(SAR_BUILD)/logs
 	@hash=$$( { echo '$(3)'; cat $(2); } | sha256sum | cut -c1-32 ); \
@@ -30,11 +30,13 @@ endef
 
 # lane black box, its ports from the lane rtl
 SAR_CELL_LIBS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LR]VT_SS_nldm_2*.lib*))
-$(SAR_BUILD)/sar_lane_stub.sv: $(wildcard $(SAR_ROOT)/rtl/*.sv)
-	@mkdir -p $(SAR_BUILD)
-	yosys -q -p "read_liberty -lib $(SAR_CELL_LIBS); \
-	  read_slang $(SAR_ROOT)/rtl/sar_pkg.sv $(filter-out %/sar_pkg.sv %/sicuani_sar.sv,$(wildcard $(SAR_ROOT)/rtl/*.sv)) --top sar_lane; \
-	  blackbox sar_lane; delete =*_ASAP7_75t_*; write_verilog -blackboxes $@"
+SAR_STUB_RTL := $(SAR_ROOT)/rtl/sar_pkg.sv $(filter-out %/sar_pkg.sv %/sicuani_sar.sv,$(sort $(wildcard $(SAR_ROOT)/rtl/*.sv)))
+
+.PHONY: sicuani_sar-stub
+sicuani_sar-stub:
+	$(call sar_stage,sar_lane_stub.sv,$(SAR_STUB_RTL), \
+	  yosys -q -p "read_liberty -lib $(SAR_CELL_LIBS); read_slang $(SAR_STUB_RTL) --top sar_lane; \
+	    blackbox sar_lane; delete =*_ASAP7_75t_*; write_verilog -blackboxes $(SAR_BUILD)/sar_lane_stub.sv")
 
 # synthesis
 SAR_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
@@ -43,7 +45,7 @@ SAR_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
 SAR_SYNTH_RESULT := $(SAR_BUILD)/orfs/results/asap7/sicuani_sar/base/1_2_yosys.v
 
 .PHONY: sicuani_sar-synth sicuani_sar-floorplan sicuani_sar-place
-sicuani_sar-synth: $(SAR_LANE_STUB)
+sicuani_sar-synth: sicuani_sar-stub
 	$(call sar_stage,synth.v,$(SAR_RTL) $(SAR_LANE_STUB) $(SAR_FLOW)/config.mk $(SAR_SDC)/*.sdc, \
 	  $(SAR_ORFS) clean_synth >/dev/null && $(SAR_ORFS) $(SAR_SYNTH_RESULT) && cp $(SAR_SYNTH_RESULT) $(SAR_BUILD)/synth.v)
 

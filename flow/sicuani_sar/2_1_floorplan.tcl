@@ -14,8 +14,8 @@ set lane_master [$db findMaster sar_lane]
 set lane_width [expr {[$lane_master getWidth] / double($dbu)}]
 set lane_height [expr {[$lane_master getHeight] / double($dbu)}]
 
-# Lane origins sit on a 0.432 um grid, the common multiple of the site width and the M5
-# pitch, so the lanes' own pins land on the top's tracks.
+# lane origins sit on a 0.432 um grid, the common multiple of the site width and the M5
+# pitch, so the lanes' own pins land on the top's tracks
 set grid_x 0.432
 set grid_y 2.16
 proc snap_up {value grid} {
@@ -27,7 +27,7 @@ set channel [expr {$lane_pitch - $lane_width}]
 set margin_x [snap_up 6.5 $grid_x]
 set die_width [expr {2 * $margin_x + 8 * $lane_width + 7 * $channel}]
 
-# south half: port buffer strip, lane row, trunk channel, buffer band, pipeline channel
+# south half from the edge up
 set lane_y [expr {2 * $grid_y}]
 set ram_height 46.8
 set ram_y [snap_up [expr {$lane_y + $lane_height + 10.0}] $grid_y]
@@ -35,8 +35,8 @@ set notch_y [snap_up [expr {$ram_y + $ram_height + 10.0}] $grid_y]
 set die_height [expr {2 * $notch_y}]
 set notch_x [expr {floor($die_width / 2 / $grid_x) * $grid_x}]
 
-# Rows keep 1.08 um from the die edge and from the notch, so pdngen keeps the vias of the
-# outermost rails.
+# rows keep 1.08 um from the die edge and from the notch, or pdngen drops the vias of the
+# outermost rails
 set row_margin 1.08
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

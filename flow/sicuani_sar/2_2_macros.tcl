@@ -24,8 +24,8 @@ foreach inst [$block getInsts] {
   place_macro -macro_name [$inst getName] -location [list $x $lane_y] -orientation R0
 }
 
-# Each lane's egress and ingress buffers sit side by side above it, with their pin edges
-# facing a channel over the middle of the lane, where its ing_* and egr_* pins are.
+# each lane's egress and ingress buffers sit side by side above it, their pin edges facing
+# a channel over the middle of the lane, where its ing_* and egr_* pins are
 set ram_width 33.25
 set gap_between_pairs 6.48
 set pin_channel [expr {$lane_pitch - 2 * $ram_width - $gap_between_pairs}]
@@ -67,7 +67,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# region holding the cells whose names match one of the patterns
+# region holding the cells whose names, read without escapes, match one of the patterns
 proc hold_in_region {name box patterns sequential_only} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -82,8 +82,9 @@ proc hold_in_region {name box patterns sequential_only} {
     if {[$master isBlock] || ($sequential_only && ![$master isSequential])} {
       continue
     }
+    set inst_name [string map {\\ {}} [$inst getName]]
     foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
+      if {[string match $pattern $inst_name]} {
         $region addInst $inst
         incr count
         break
@@ -93,11 +94,11 @@ proc hold_in_region {name box patterns sequential_only} {
   puts "region $name: $count cells"
 }
 
-# The read and write buses of lanes 4 to 7 take one register on their way west under the
-# notch. Those registers are held in the channel above the buffer band of lanes 4 to 7.
+# the read and write buses of lanes 4 to 7 take one register on their way west under the
+# notch, and those registers are held in the channel above the buffer band of lanes 4 to 7
 set far_box [list [expr {$margin_x + 4 * $lane_pitch}] [expr {$ram_y + $ram_height + 2.0}] \
   [expr {$margin_x + 7 * $lane_pitch + $lane_width}] [expr {$notch_y - 1.08}]]
-hold_in_region far_channel $far_box {u_ingress.u_far_route.* u_egress.u_writer.relay_*} 1
+hold_in_region far_channel $far_box {u_ingress.u_far_route.* u_egress.u_far_route.*} 1
 
 # each fabric port's beat scheduler and beat parser under its own pins
 set half [expr {$notch_x / 2}]

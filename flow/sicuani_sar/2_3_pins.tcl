@@ -33,7 +33,7 @@ proc horizontal_track {layer y} {
   return [expr {$layer eq "M6" ? [on_track $y 0.016 0.064] : [on_track $y 0.012 0.048]}]
 }
 
-# pcs, lane resets, receive clocks and lane scan chains: south, right under the lane's own pin
+# pcs, lane resets, receive clocks and lane chains right under the lane's own pins
 set lane_chains 24
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sar_lane"} {
@@ -61,16 +61,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# transmit clocks: south, in the channel between lanes 3 and 4, where the trunk starts
+# transmit clocks in the south channel between lanes 3 and 4, where the trunk starts
 set between [expr {$margin_x + 4 * $lane_pitch - $channel / 2}]
 place_pin -pin_name clk_tx50 -layer M7 -location [list [vertical_track M7 [expr {$between - 1.0}]] 0] -pin_size {0.032 0.3}
 place_pin -pin_name clk_tx25 -layer M7 -location [list [vertical_track M7 [expr {$between + 1.0}]] 0] -pin_size {0.032 0.3}
 
-# core clock: on the notch's west edge next to its inner corner, where the timing unit drives it
+# core clock on the notch's west edge by its inner corner, next to the timing unit
 place_pin -pin_name clk_core -layer M6 -location [list $notch_x [horizontal_track M6 [expr {$notch_y + 2.0}]]] -pin_size {0.3 0.032}
 
-# fabric ports: north, west of the notch, port 0 over the west half and port 1 over the east half,
-# ingress on M5 and egress on M7
+# fabric ports north, port 0 over the west half and port 1 next to the notch, ingress on M5
+# and egress on M7
 set half [expr {$notch_x / 2}]
 foreach port {0 1} {
   set from [expr {$port * $half + 2.0}]
@@ -79,11 +79,11 @@ foreach port {0 1} {
   spread_on_edge [port_names fab_egr${port}_*] north M7 $from $to
 }
 
-# control: west edge of the north-west quarter, ahb with its clock and resets
+# ahb with its clock and resets on the west edge of the north-west quarter
 set control [concat [port_names ahb_*] {clk_ctl rst_ctl_n rst_core_n}]
 spread_on_edge $control west M4 [expr {$notch_y + 8.0}] [expr {$die_height - 8.0}]
 
-# test: west edge beside lane 0 and its buffers, top chains and controls
+# top chains and test controls on the west edge beside lane 0 and its buffers
 set lane_ports [expr {8 * $lane_chains}]
 set test {}
 foreach name [port_names scan_*] {

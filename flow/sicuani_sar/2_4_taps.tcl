@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 read_db $build/2_3_pins.odb
 
-# Rows within the halo of a lane or a ram are cut. The lane halo in y is one row pair so the
-# strip under the lane row keeps rows for the pcs port buffers.
+# the halo in y is only four rows, so the strip under the lane row keeps rows for the pcs
+# port buffers
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master TAPCELL_ASAP7_75t_L \

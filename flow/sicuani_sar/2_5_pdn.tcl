@@ -6,7 +6,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# top grid: rails, M5 and M6 mesh, M7 straps that are the block's supply pins
+# rails, M5 and M6 mesh, and M7 straps that are the block's supply pins
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -19,11 +19,11 @@ add_pdn_connect -grid top -layers {M5 M6}
 # pdngen's default V6 arrays break the deck's cut spacing
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# lanes: their M6 supply pins meet the M7 straps
+# lane M6 supply pins under the M7 straps
 define_pdn_grid -name lane -macro -cells sar_lane -voltage_domains CORE -grid_over_boundary
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# rams: M5 straps across the M4 supply pins, M6 up to the top grid
+# ram grid, M5 straps across the M4 supply pins
 define_pdn_grid -name ram -macro -cells $rams -voltage_domains CORE -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
 add_pdn_stripe -grid ram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid ram -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0

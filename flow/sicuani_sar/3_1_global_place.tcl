@@ -5,8 +5,8 @@ read_sdc $sdc_dir/func_50G.sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
-# The top holds few cells for its area, so a moderate density keeps each unit's logic
-# near its pins and rams instead of spreading it over the free area.
+# the top holds few cells for its area, and a moderate density keeps each unit's logic near
+# its pins and rams instead of spreading it over the free area
 global_placement -density 0.45 -pad_left 1 -pad_right 1 -skip_io -timing_driven
 
 write_db $build/3_1_global_place.odb

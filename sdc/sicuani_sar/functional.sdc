@@ -23,16 +23,19 @@ set_clock_uncertainty -setup 76.8 [get_clocks clk_tx25]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # test controls
-# Scan is off in both functional modes, so the test clock muxes pass the functional clocks.
+# scan is off in both functional modes, so the test clock muxes pass the functional clocks
 set_case_analysis 0 [get_ports test_mode]
-# Scan is off in both functional modes.
+# scan is off in both functional modes
 set_case_analysis 0 [get_ports scan_en]
+# the chains are idle in both functional modes and the tester holds their inputs low
+set_case_analysis 0 [get_ports scan_in*]
 
 # derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The fakeram views exist at one corner only, so they get 10% either way.
-set_timing_derate -cell_delay -early 0.90 -late 1.10 [get_lib_cells {fakeram7_64x256 fakeram7_128x64 fakeram_256x64}]
+# the fakeram views exist at one corner only, so they get 10% either way
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {fakeram7_64x256 fakeram7_128x64 fakeram_256x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {fakeram7_64x256 fakeram7_128x64 fakeram_256x64}]
 
 set_load 4 [all_outputs]
 
@@ -48,8 +51,8 @@ foreach lane $lanes {
 # pcs transmit
 set_output_delay -clock $tx_clock -max [expr {0.45 * $line_period}] [get_ports pcs_tx*]
 set_output_delay -clock $tx_clock -min 0 [get_ports pcs_tx*]
-# Every lane's transmit mux selects $tx_clock in this mode (TX25 of LANE_CTRL), so the
-# lane view's arcs from the other transmit pin never launch pcs_tx data.
+# every lane's transmit mux selects $tx_clock in this mode (TX25 of LANE_CTRL), so the lane
+# view's arcs from the other transmit clock pin launch no pcs_tx data
 set_false_path -from [get_clocks $idle_tx_clock] -to [get_ports pcs_tx*]
 
 # fabric ports
@@ -67,18 +70,18 @@ set_output_delay {*}$outside -max 2000 [get_ports ahb_* -filter "direction == ou
 set_output_delay {*}$outside -min 0 [get_ports ahb_* -filter "direction == output"]
 
 # resets
-# Resets are asserted asynchronously and released through two-flop synchronizers, so only
-# their spread to the synchronizers is bounded.
+# resets are asserted asynchronously and released through two-flop synchronizers, so only
+# their spread to the synchronizers is bounded
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_*]
-# Asynchronous inputs have no hold relation to any clock.
+# an asynchronous input has no hold relation to any clock
 set_false_path -hold -from [get_ports rst_*]
 
 # control crossings
-# clk_ctl and clk_core are asynchronous and meet only in the register and counter handshakes
-# of sar_ctl, whose request and acknowledge pass two-flop synchronizers. The bound keeps
-# the data held by the handshake inside one clk_core cycle.
+# clk_ctl and clk_core meet only in the register and counter handshakes of sar_ctl, whose
+# request and acknowledge pass two-flop synchronizers. The bound keeps the data that a
+# handshake holds inside one clk_core cycle
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ctl] -to [get_clocks clk_core]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ctl]
-# Handshake crossings have no hold relation.
+# a handshake crossing has no hold relation
 set_false_path -hold -from [get_clocks clk_ctl] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ctl]

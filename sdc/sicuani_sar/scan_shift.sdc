@@ -4,31 +4,34 @@ set_clock_uncertainty -setup 300 [get_clocks clk_scan]
 set_clock_uncertainty -hold 8 [get_clocks clk_scan]
 
 # test controls
-# Shift mode steers clk_scan through every test clock mux and forces each lane's transmit mux to its clk_tx50 side.
+# shift steers clk_scan through every test clock mux and holds each lane's transmit mux
+# on its clk_tx50 side
 set_case_analysis 1 [get_ports test_mode]
-# Every scan flop takes its scan input while shifting.
+# every scan flop takes its scan input while shifting
 set_case_analysis 1 [get_ports scan_en]
 
 # derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The fakeram views exist at one corner only, so they get 10% either way.
-set_timing_derate -cell_delay -early 0.90 -late 1.10 [get_lib_cells {fakeram7_64x256 fakeram7_128x64 fakeram_256x64}]
+# the fakeram views exist at one corner only, so they get 10% either way
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {fakeram7_64x256 fakeram7_128x64 fakeram_256x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {fakeram7_64x256 fakeram7_128x64 fakeram_256x64}]
 
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# scan chains
+# every data port against the shift clock
 set outside [at_mean_arrival clk_scan]
-set_input_delay {*}$outside -max 4000 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set inputs [get_ports {scan_in* pcs_rx* fab_* ahb_*} -filter "direction == input"]
+set_input_delay {*}$outside -max 4000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 4000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
 
 # resets
-# Resets are asynchronous; the synchronizers hold their outputs high under test_mode, and only
-# the spread to the synchronizer flops is bounded.
+# resets are asynchronous and the synchronizers hold their outputs high under test_mode,
+# so only the spread to the synchronizer flops is bounded
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_*]
-# Asynchronous inputs have no hold relation to any clock.
+# an asynchronous input has no hold relation to any clock
 set_false_path -hold -from [get_ports rst_*]
