@@ -42,3 +42,25 @@ A dash marks a figure that the stage does not give.
      - 22,757
      - 59.6%
      - :doc:`lane_depth`
+   * - top-place-1
+     - sicuani_sar
+     - detailed placement
+     - -114.6
+     - -2,831
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`top_place`
+   * - top-place-3
+     - sicuani_sar
+     - detailed placement
+     - -2.2
+     - -4.5
+     - -
+     - -
+     - -
+     - 78,287
+     - 15.1%
+     - :doc:`top_place`

@@ -1,0 +1,49 @@
+Top placement with the full RTL
+===============================
+
+The top was synthesized with the lanes as black boxes and placed by its own stages (``make sicuani_sar-place``), on the lane abstract from ``make sar_lane-abstract``.
+The lane had no timing view of its own yet, so these runs used a provisional view made in the build folder (150 ps clock to output and 80 ps setup on every lane pin, typical only).
+Paths into and out of the lanes therefore rest on that view, and every figure here is an estimate at the slow corner with ideal clocks and placement parasitics.
+
+The first placement on the full RTL missed clk_core by 114.6 ps, with 2,831 ps of total negative slack.
+The worst path ran from lane 7's ``ing_valid`` across about 650 um to port 1's beat scheduler with no register on the way, so the placer could not help.
+Two changes followed.
+The floorplan script gave each port's logic a region under its fabric pins and the repeaters were held to 150 um apart, which brought the miss to 48.6 ps.
+The ingress and egress units then gained ``far_route`` registers at both ends of every signal between the lanes 4 to 7 buffers and port 1, and the floorplan script places the band-end registers in the channel above the SRAM band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - clk_core WNS
+     - clk_core TNS
+   * - top-place-1
+     - first full RTL
+     - -114.6 ps
+     - -2,831 ps
+   * - top-place-2
+     - port regions, repeaters at 150 um
+     - -48.6 ps
+     - -336.7 ps
+   * - top-place-3
+     - far_route registers at both ends
+     - -2.2 ps
+     - -4.5 ps
+
+Report lines from top-place-3 (``build/sicuani_sar/reports/place_func_50G.txt``)::
+
+  group                      wns_ps       tns_ps    failing
+  clk_core                     -2.2         -4.5          4
+  clk_ctl                     967.8          0.0          0
+  clk_tx50                    187.3          0.0          0
+  path delay                  531.7          0.0          0
+  placed cells 78287 (logic and buffers), taps and endcaps 18270
+  cell area 11071.3 um2, taps 532.8 um2, row area 76937.0 um2, utilization 15.1%
+  die 710.640 x 306.720 um, notch 355.536 x 153.360 um
+
+The top's own logic is 67,585 synthesized cells, 13,150 of them flops, against 15,000 planned.
+The wide registers dominate: 2,096 flops of lane hold registers, the beat output registers, 2,752 counter flops and the egress write and relay registers.
+``signoff run --early`` on this database passed lock, placement, exceptions, constrained and sdc.
+
+Not checked: hold, the clock trees, and any path inside a lane.
