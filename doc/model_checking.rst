@@ -103,7 +103,9 @@ Collision outcomes
    * - ``rst_core_n`` in mid-cell
      - the partial cell, held cells, owed credits and requested words are lost, both credit ends restart at 16, and the next cell starts at beat 0
    * - a word that starts a cell whose descriptor is not yet in playout
-     - the word waits for the descriptor read, which can take it past six cycles from its request while writes hold the descriptor RAM
+     - the word is answered with error blocks and E stays, so every answer comes 2 to 4 cycles after its request while the fabric keeps the spacing rule
+   * - descriptor write at the fetch index of a lane with room in its queue
+     - the descriptor is taken into the queue from the write, and no read follows
 
 Counterexamples as testbench cases
 ----------------------------------
@@ -139,6 +141,9 @@ The cell link model has one lane, because lanes share only port cycles and anoth
 It plays a cell in one step, applies ``rst_core_n`` at most once in a trace (a reset would otherwise satisfy every liveness goal and hide a lock-up), and leaves out the ingress credit loop on ``fab_ingP_credit``.
 A run with two full lanes did not finish within five minutes.
 
+The egress pipeline model has one head register and loads it only from the descriptor RAM.
+The RTL holds the descriptors of E and E+1 in a two-entry queue per lane, fetched in sequence order from a fetch index, and takes a descriptor straight from its write when the write is at the fetch index.
+Both keep the rules that the model checks, because an entry enters the queue only under its arrived bit or with the write that sets it, and leaves it only when its cell starts.
 The egress pipeline model has no HEC or flow faults and no reset, which the cell link model covers.
 Stale descriptor entries still arise in it, because played entries are never cleared.
 The sender is kept less than a whole sequence space ahead of E, because numbers that alias in 4 would not alias in the 65,536 of the block.

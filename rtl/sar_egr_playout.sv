@@ -77,7 +77,7 @@ module sar_egr_playout
   assign any_arrived = arrived != '0;
   assign last_word = word == 2'd3;
 
-  // a cell starts only from the head register, so no answer waits for the descriptor ram
+  // a cell whose descriptor is not queued yet is not started, so no answer waits for the descriptor ram
   always_comb begin
     stall = 1'b0;
     read = 1'b0;
@@ -176,9 +176,9 @@ module sar_egr_playout
     end
   end
 
-  // descriptor queue of E and E+1, so the read for a cell has the play time of two cells before it
-  // a descriptor written at the fetch index is taken from the write, so a cell that arrives while
-  // its lane waits costs no read
+  // descriptor queue for E and E+1
+  // a descriptor written at the fetch index goes straight into the queue, so a cell that arrives
+  // while its lane waits needs no read
   logic fill;
   logic push;
   logic [1:0] queued_next;
