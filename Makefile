@@ -13,7 +13,7 @@ include model/model.mk
 SIGNOFF_CHECKS := lock,design,bench,mutants
 
 # the top places the lanes by their abstract
-sicuani_sar-floorplan: sar_lane-abstract
+sicuani_sar-floorplan: sar_lane-abstract sar_lane-views
 
 # testbench, design files and mutants at both levels
 bench: bench-lane bench-top
@@ -31,7 +31,7 @@ early-lane: sar_lane-place
 	signoff run signoff/sar_lane.toml --early build/sar_lane/3_3_place_dp.odb
 
 early-top: sicuani_sar-synth
-	signoff run signoff/sicuani_sar.toml --early build/sicuani_sar/1_synth.v
+	signoff run signoff/sicuani_sar.toml --early build/sicuani_sar/synth.v
 
 # throughput at three fifo depths
 depths:

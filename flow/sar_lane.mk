@@ -37,7 +37,7 @@ endef
 
 lane_script = $(LANE_OPENROAD) $(LANE_FLOW)/$(1).tcl
 
-.PHONY: sar_lane-synth sar_lane-floorplan sar_lane-place-global sar_lane-place sar_lane-abstract \
+.PHONY: sar_lane-synth sar_lane-floorplan sar_lane-place-global sar_lane-place sar_lane-abstract sar_lane-views \
         sar_lane-check-floorplan sar_lane-check-floorplan-fails sar_lane-timing
 
 sar_lane-synth:
@@ -64,6 +64,16 @@ sar_lane-place: sar_lane-place-global
 
 sar_lane-abstract: sar_lane-place
 	$(LANE_OPENROAD) $(LANE_FLOW)/abstract.tcl > $(LANE_BUILD)/abstract.log 2>&1 || { tail $(LANE_BUILD)/abstract.log; exit 1; }
+
+# timing views of the placed lane for the top, one corner a session; the link
+# to the placed database marks the stage as built
+sar_lane-views: sar_lane-place
+	$(call lane_stage,views_func_50G_SS,$(LANE_BUILD)/3_3_place_dp.hash $(LANE_SDC) $(LANE_FLOW)/views.tcl,\
+	  LANE_CORNER=SS LANE_MODE=func_50G LANE_VIEW_STAGE=3_3_place_dp $(call lane_script,views) && \
+	  ln -sf 3_3_place_dp.odb $(LANE_BUILD)/views_func_50G_SS.odb)
+	$(call lane_stage,views_func_50G_FF,$(LANE_BUILD)/views_func_50G_SS.hash,\
+	  LANE_CORNER=FF LANE_MODE=func_50G LANE_VIEW_STAGE=3_3_place_dp $(call lane_script,views) && \
+	  ln -sf 3_3_place_dp.odb $(LANE_BUILD)/views_func_50G_FF.odb)
 
 sar_lane-timing: sar_lane-place
 	for mode in func_50G func_25G scan_shift; do \

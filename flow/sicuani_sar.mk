@@ -5,7 +5,7 @@ SAR_SDC := $(SAR_ROOT)/sdc/sicuani_sar
 
 # lane abstract and timing view from the lane flow
 SAR_LANE_LEF ?= $(SAR_ROOT)/build/sar_lane/sar_lane.lef
-SAR_LANE_LIB ?= $(wildcard $(SAR_ROOT)/build/sar_lane/sar_lane.lib)
+SAR_LANE_LIB ?= $(SAR_ROOT)/build/sar_lane/sar_lane_func_50G_SS.lib
 SAR_LANE_STUB ?= $(SAR_BUILD)/sar_lane_stub.sv
 export SAR_BUILD SAR_LANE_LEF SAR_LANE_LIB
 
