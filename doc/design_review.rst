@@ -21,13 +21,13 @@ Each was settled in the plan as stated, and no requirement was eased.
      - serious
      - The first accepted cell after reset sets the expected sequence number, two accepted cells in a row outside the window move it, and a lane with no cell plays error blocks.
      - ``test=fabric_faults`` (31, 32, 40 and 1,000 cells lost), ``test=resets`` (``rst_core_n`` alone in traffic), ``test=credits`` case ``window_after_reset``, cell link model
-     - not yet run
+     - testbench passes on the RTL, cell link model passes
    * - 2
      - The ingress counter is at 0 with 16 cells in the fabric when ``rst_core_n`` alone is pulsed. Reset reloads 16 and the fabric returns 16 more, so 32 cells go into 16 places. On egress the slots are freed without credits, and the fabric loses them for good.
      - serious
      - The fabric ends of both ports are reset by ``rst_core_n``, as an integration requirement. After reset the ingress counter loads ``ING_CREDITS`` and the fabric holds 16 credits a lane.
      - ``test=credits`` (``rst_core_n`` alone at minimum length from random points, credits and buffer occupancy checked by the fabric model), ``test=resets``, ``test=reset_min``, cell link model
-     - not yet run
+     - testbench passes on the RTL, cell link model passes
    * - 3
      - The rate select is a ``clk_ctl`` scan flop. Shifting 0101 through its chain starts a mux handover every cycle and holds the mux output low for 2 to 4 ``clk_scan`` edges, so the transmit chains miss shift pulses. A low ``rst_txL_n`` stops them altogether.
      - serious
@@ -39,37 +39,37 @@ Each was settled in the plan as stated, and no requirement was eased.
      - serious
      - The receive FIFO is written in whole words by a gearbox (at most two words in flight). The lane prefetches two egress words and writes the transmit FIFO one block a core cycle (loop 6.9 ns, 5.4 blocks). Both loops are derived in the Specification, section FIFO depth.
      - ``make depths`` (8, 16 and 24), ``test=ppm``, with FIFO overflow and underrun assertions
-     - not yet run
+     - ``make depths`` passes on the RTL
    * - 5
      - Fabric beats cannot wait, so six back-to-back cells of lane 0 (24 beats) take every cycle of its single-port egress buffer. The transmit side drains 18.75 blocks meanwhile and runs dry inside a packet.
      - serious
      - Two beats of one lane are not sent in consecutive cycles, on egress and ingress, so a playout read waits at most one cycle. The lane prefetches two words.
      - ``test=bursts`` (runs of 1 to 16 back-to-back cells on lanes 1 and 6, with the run of 16 checked), spacing assertion at the ports, egress pipeline model
-     - not yet run
+     - testbench passes on the RTL, egress pipeline model passes
    * - 6
      - With credits per port, idle lanes 1 to 3 hold 48 credits, and the fabric sends 10 queued lane-0 cells into 8 free lane-0 slots. Two are dropped and 32 error blocks reach the client although the fabric lost nothing.
      - serious
      - Egress credits are per lane (``fab_egrP_credit[3:0]``), 16 a lane after reset.
      - ``test=credits``, ``test=bursts`` with ``EGR_DROPS`` expected at 0
-     - not yet run
+     - testbench passes on the RTL
    * - 7
      - Cell 500 of lane 2 is held in slot 3. A duplicate takes slot 7 and overwrites descriptor 20, so slot 3 and its credit never return, and after 16 duplicates the lane drops everything.
      - serious
      - A 32-bit arrived mask a lane in flops. A cell whose bit is set is a duplicate and is dropped, counted and credited.
      - ``test=fabric_faults`` case ``repeat_20`` (one cell followed by 20 copies, ``EGR_DROPS`` up by 20, credits back at 16) and case ``offset_race`` (a copy decided 8 to 27 cycles after its cell), cell link model
-     - not yet run
+     - testbench passes on the RTL, cell link model passes
    * - 8
      - After ``rst_core_n`` in traffic, descriptor entry 5 still holds sequence 37. With cells 5 and 37 lost, playout plays a reused slot and frees it twice. In a four-state run an unwritten entry is unknown.
      - serious
      - Validity is kept in flops that reset clears (arrived masks, ready flags), and a descriptor is read only under a set bit.
      - ``scripts/four_state_sim`` with a loss just after reset, ``test=resets`` case ``stale_descriptor`` (cells 5 and 37 of lane 4 lost after ``rst_core_n`` in traffic, 16 error blocks for each and ``EGR_LOST`` at 2)
-     - not yet run
+     - testbench passes on the RTL, four-state simulation not yet written
    * - 9
      - Lane 7 is 450 to 650 um from port 1. Ready, grant and read each cross that route, and two reads can yield to lane writes in one round, giving 12 to 14 cycles against 11.
      - serious
      - Word 0 is copied into a beat-0 register at the port while the cell fills and type bits go ahead, so beat 0 needs no SRAM read. Lanes 4 to 7 get one pipeline register. The worst case is 9 cycles.
      - ``test=workload`` with every lane in one receive clock phase, so the four lanes of each port complete cells in the same cycle (``FIGURE cell_latency_cycles`` at most 11), ``scripts/flat_timing``
-     - not yet run
+     - testbench passes on the RTL (9 cycles), flat timing not yet run
    * - 10
      - With the lane transmit tree at its 350 ps target, 75 ps clock to output and 5% derate, the top's trunk must stay under 194 ps. A trunk from the south pins to lanes 0 and 7 on the platform's clock-wire RC costs 265 to 315 ps.
      - serious
@@ -81,13 +81,13 @@ Each was settled in the plan as stated, and no requirement was eased.
      - minor
      - Each word carries a three-bit count of failed blocks (``ing_errors[2:0]``).
      - ``test=rx_errors`` (a 100-block burst read back as 100)
-     - not yet run
+     - testbench passes on the RTL
    * - 12
      - Four ports of 320 data bits, valid and credit are 1,288 pins, not the 1,292 stated.
      - minor
      - Recounted as 1,294 with per-lane egress credits, and 1,298 with the lane sideband of case 14.
      - ``scripts/check_floorplan`` (pins per edge)
-     - not yet run
+     - the top flow places 1,298 fabric pins on the north edge, not yet counted by a check
    * - 13
      - Taken from the ``clk_core`` pin, 1,000 - 30 - 400 ps leaves about 450 ps of insertion at the fabric registers, under the 600 ps allowed.
      - not a fault
@@ -99,36 +99,36 @@ Each was settled in the plan as stated, and no requirement was eased.
      - serious
      - The sideband ``fab_egrP_lane[1:0]`` names the port lane whose credit the fabric spent. Each cell returns one credit to that lane, at playout or at once when it is dropped for any reason.
      - ``test=resets`` case ``flow_after_ctl_reset`` (8 cells each on lanes 2 and 5 with the flow written before ``rst_ctl_n``, ``FLOW_ERRORS`` and ``EGR_DROPS`` up by 8, all credits back), ``test=fabric_faults`` (unknown flow on lane 6, bad HEC on lane 1, case ``hec_beat3``), cell link model
-     - not yet run
+     - testbench passes on the RTL, cell link model passes
    * - 15
      - ``rst_txL_n`` cleared the transmit mux flops asynchronously. That could cut a clock pulse and stop the clock before the synchronous transmit reset acted, leaving ``pcs_txL_valid`` high and the FIFO pointer stale.
      - serious
      - The mux flops have no asynchronous reset. Each side's enable is cleared on that side's falling edge after a synchronizer of two falling edges, so the transmit logic sees a rising edge in reset before the clock stops. ``test_mode`` holds them out of reset.
      - ``test=resets`` and ``test=reset_min`` (``rst_txL_n`` at 50G with the transmit clocks running, ``pcs_txL_valid`` checked low from one transmit period after assertion), ``test=rate_switch`` case ``tx_reset_25g``, ``scripts/rate_switch_sim``
-     - not yet run
+     - testbench passes on the RTL
    * - 16
      - Moving the sequence window left old arrived bits set, so old cells were played as new.
      - serious
      - On a window move the lane plays out the cells it holds and drops and credits new arrivals. Once it holds none, the next accepted cell sets the window as after reset.
      - ``test=fabric_faults`` case ``window_held`` (a jump of 100 sequence numbers with three cells held, each played once), ``test=credits`` case ``window_after_reset``, cell link and egress pipeline models
-     - not yet run
+     - testbench passes on the RTL, both models pass
    * - 17
      - A full ingress buffer had no rule, so cells could vanish without a sequence gap.
      - serious
      - When no cell of buffer is free at a cell's first word, the whole cell is discarded. Its sequence number is still used, and ``ING_DROPS`` counts it.
      - ``test=credits`` case ``ingress_full`` (port 1 without ingress credits for 500 ns, about 7 cells dropped a lane, 16 error blocks for each at the far end)
-     - not yet run
+     - testbench passes on the RTL
    * - 18
      - Eight egress cells can complete in four cycles, but they share one single-port descriptor RAM with playout.
      - serious
      - One pending descriptor a lane is held in flops and writes go first. Playout sees a cell's arrived bit only after its descriptor is written.
      - ``test=bursts`` case ``eight_cells`` (every lane released at once with the beats of both ports in strict rotation, so both ports end four cells in the same four cycles), ``test=fabric_faults`` case ``descriptor_read``, egress pipeline model
-     - not yet run
+     - testbench passes on the RTL, egress pipeline model passes
    * - 19
      - The fabric could send into an egress port while the block was still in reset.
      - serious
      - No beat is accepted in reset, and the fabric sends no egress beat for 16 ``clk_core`` cycles after the release of its end, as an integration requirement.
      - ``test=credits`` case ``first_send`` (queued cells sent in the first cycle allowed after ``rst_core_n``), ``test=resets`` case ``beats_in_reset`` (beats and credit pulses while ``rst_core_n`` is asserted)
-     - not yet run
+     - testbench passes on the RTL
 
 ``make depths`` runs ``test=workload``, ``test=ppm`` and ``test=bursts`` at depths 8, 16 and 24, as case 5 asks.
