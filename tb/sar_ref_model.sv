@@ -21,6 +21,8 @@ package sar_ref_model;
   realtime ing_loose_until [LANES];
   longint ing_ok_window [LANES];
   longint ing_cells_checked [LANES];
+  longint ing_last_word [LANES];
+  realtime ing_order_off_until [LANES];
 
   // egress expectation, in sequence order
   block_t egr_queue [LANES][$];
@@ -38,6 +40,7 @@ package sar_ref_model;
   longint egr_empty_errors [LANES];
   longint egr_lost_errors [LANES];
   longint egr_matched [LANES];
+  realtime egr_stall_until [LANES];
 
   // first non-idle block of a cell that must reach pcs_tx exactly once
   block_t watch_block [LANES][$];
@@ -92,6 +95,37 @@ package sar_ref_model;
     return -1;
   endfunction
 
+  // every word of a cell is four received blocks in a row, later in the stream than the word before
+  function automatic void ingress_word_order(input int lane, input logic [1023:0] payload, input logic [15:0] map);
+    logic [63:0] block;
+    longint start;
+    for (int w = 0; w < 4; w++) begin
+      start = -1;
+      for (int i = 0; i < 4 && start < 0; i++) begin
+        block = payload[64 * (4 * w + i) +: 64];
+        if (!map[4 * w + i] && block[47:45] == 3'(lane)) begin
+          start = longint'(block[44:0]) - i;
+        end
+      end
+      if (start < 0 || start + 4 > rx_stream[lane].size()) begin
+        continue;
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (rx_stream[lane][start + i] != {map[4 * w + i], payload[64 * (4 * w + i) +: 64]}) begin
+          start = -1;
+        end
+      end
+      if (start < 0 || $realtime < ing_order_off_until[lane]) begin
+        continue;
+      end
+      if (start <= ing_last_word[lane]) begin
+        fail($sformatf("lane %0d ingress word of blocks %0d to %0d follows the word from block %0d", lane, start,
+                       start + 3, ing_last_word[lane]));
+      end
+      ing_last_word[lane] = start;
+    end
+  endfunction
+
   function automatic void ingress_loose(input int lane, input realtime limit);
     if (limit > ing_loose_until[lane]) begin
       ing_loose_until[lane] = limit;
@@ -102,6 +136,7 @@ package sar_ref_model;
                                        input longint seq_gap, input realtime beat_edge);
     longint start;
     int cycles;
+    ingress_word_order(lane, payload, map);
     start = -1;
     if (ing_aligned[lane] && rx_match(lane, ing_next[lane] + 16 * seq_gap, payload, map)) begin
       start = ing_next[lane] + 16 * seq_gap;
@@ -255,7 +290,8 @@ package sar_ref_model;
     end
 
     // error words are allowed while the lane had no cell to play
-    if (is_error(block) && (egr_queue[lane].size() == 0 || egr_avail[lane][0] > t - TX_PIPE_BLOCKS * period)) begin
+    if (is_error(block) && (egr_queue[lane].size() == 0 || egr_avail[lane][0] > t - TX_PIPE_BLOCKS * period ||
+                            t < egr_stall_until[lane])) begin
       egr_empty_errors[lane]++;
       egress_count(lane, block, t);
       return;

@@ -17,6 +17,8 @@ module sar_tb_pcs_sink
   realtime shortest_gap = 1.0e9;
   longint samples = 0;
   longint valid_drops = 0;
+  bit in_gap = 1'b0;
+  bit gap_has_idle = 1'b0;
 
   // sample mid-cycle on the clock that the lane has selected
   always @(negedge clk_tx50) begin
@@ -54,7 +56,23 @@ module sar_tb_pcs_sink
       fail($sformatf("pcs_tx%0d_block sync header %02b", LANE, pcs_tx_block[1:0]));
       return;
     end
+    check_gap('{ctrl: pcs_tx_block[1], payload: pcs_tx_block[65:2]});
     sar_ref_model::egress_block(LANE, '{ctrl: pcs_tx_block[1], payload: pcs_tx_block[65:2]}, $realtime, period);
+  endfunction
+
+  // with insertion forced and no idle blocks sent, every gap between packets holds an inserted idle
+  function automatic void check_gap(input block_t block);
+    if (is_terminate(block)) begin
+      in_gap = 1'b1;
+      gap_has_idle = 1'b0;
+    end else if (is_idle(block)) begin
+      gap_has_idle = 1'b1;
+    end else if (is_start(block)) begin
+      if (in_gap && !gap_has_idle && tx_gap_idle_check[LANE]) begin
+        fail($sformatf("lane %0d transmitted a gap between packets with no idle block inserted", LANE));
+      end
+      in_gap = 1'b0;
+    end
   endfunction
 
   // a mux output phase under 640 ps would show as outputs closer than one 50G period

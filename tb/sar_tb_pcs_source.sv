@@ -27,6 +27,9 @@ module sar_tb_pcs_source
 
   function automatic logic [7:0] terminate_type();
     logic [7:0] types [8] = '{8'h87, 8'h99, 8'haa, 8'hb4, 8'hcc, 8'hd2, 8'he1, 8'hff};
+    if (rx_term_by_lane) begin
+      return types[(LANE + rx_term_shift) % 8];
+    end
     return types[$urandom_range(7)];
   endfunction
 
@@ -49,7 +52,7 @@ module sar_tb_pcs_source
       gap_left = $urandom_range(rx_gap_max, 1);
     end else if (gap_left > 0) begin
       gap_left--;
-      if ($urandom_range(15) == 0) begin
+      if ($urandom_range(15) == 0 || rx_gap_ordered) begin
         block = {random56(), 8'h4b, 2'b10};
       end else begin
         block = {PAYLOAD_IDLE, 2'b10};
@@ -78,7 +81,10 @@ module sar_tb_pcs_source
     end else if (!running && rx_enable[LANE] && !rx_stop[LANE]) begin
       running = 1'b1;
     end
-    if (running) begin
+    if (running && rx_allowance[LANE] != 0) begin
+      if (rx_allowance[LANE] > 0) begin
+        rx_allowance[LANE]--;
+      end
       pcs_rx_block = next_block();
       if (rx_bad_inject[LANE] > 0) begin
         pcs_rx_block = corrupt(pcs_rx_block);

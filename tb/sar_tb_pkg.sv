@@ -61,6 +61,7 @@ package sar_tb_pkg;
   longint core_cycle = 0;
   int fail_count = 0;
   bit verbose = 0;
+  bit core_stopped = 1'b0;
 
   // lane setup as programmed over AHB
   bit lane_rx25 [LANES];
@@ -81,6 +82,11 @@ package sar_tb_pkg;
   int rx_gap_max = 8;
   int rx_data_min = 4;
   int rx_data_max = 40;
+  bit rx_term_by_lane = 1'b0;
+  int rx_term_shift = 0;
+  bit rx_gap_ordered = 1'b0;
+  bit tx_gap_idle_check [LANES];
+  int rx_allowance [LANES];
   bit rx_in_reset [LANES];
   bit tx_in_reset [LANES];
   realtime tx_reset_at [LANES];

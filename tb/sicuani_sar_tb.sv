@@ -14,9 +14,11 @@ module sicuani_sar_tb;
   localparam int SWITCH_BOUND_CYCLES = 200;
   localparam realtime SWITCH_SETTLE_NS = 30.0;
   localparam int COUNTER_WAIT_LIMIT = 16;
+  localparam int RX_FIFO_WORDS = sar_pkg::LANE_FIFO_DEPTH / 4;
 
   string test_name = "workload";
   int seed = 1;
+  longint rx_overflow_expected [LANES];
 
   // clocks
   logic clk_core = 1'b0;
@@ -249,7 +251,9 @@ module sicuani_sar_tb;
     end
     forever begin
       #(core_period / 2.0);
-      clk_core = ~clk_core;
+      if (!(core_stopped && clk_core == 1'b0)) begin
+        clk_core = ~clk_core;
+      end
     end
   end
 
@@ -401,6 +405,12 @@ module sicuani_sar_tb;
       sar_ref_model::egr_lost_errors[lane] = 0;
       sar_ref_model::egr_matched[lane] = 0;
       sar_ref_model::ing_cells_checked[lane] = 0;
+      sar_ref_model::ing_last_word[lane] = -1;
+      sar_ref_model::ing_order_off_until[lane] = 0.0;
+      sar_ref_model::egr_stall_until[lane] = 0.0;
+      rx_allowance[lane] = -1;
+      rx_overflow_expected[lane] = 0;
+      tx_gap_idle_check[lane] = 1'b0;
     end
     for (int port = 0; port < PORTS; port++) begin
       fab_ing_credit_hold[port] = 1'b0;
@@ -451,6 +461,7 @@ module sicuani_sar_tb;
 
   function automatic void core_reset_expectations(input realtime release_time);
     for (int lane = 0; lane < LANES; lane++) begin
+      rx_overflow_expected[lane] = 0;
       sar_ref_model::egress_recover(lane, release_time + CORE_RESET_BOUND_NS);
       sar_ref_model::ingress_loose(lane, release_time + 800.0);
     end
@@ -650,7 +661,7 @@ module sicuani_sar_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       expect_lane_counter(lane, ING_CELLS, fab_ing_cells[lane], "ING_CELLS");
       expect_lane_counter(lane, ING_DROPS, fab_ing_gaps[lane], "ING_DROPS");
-      expect_lane_counter(lane, RX_OVERFLOW, 0, "RX_OVERFLOW");
+      expect_lane_counter(lane, RX_OVERFLOW, rx_overflow_expected[lane], "RX_OVERFLOW");
       if (underruns) begin
         expect_lane_counter(lane, TX_UNDERRUNS, 0, "TX_UNDERRUNS");
       end
@@ -749,6 +760,7 @@ module sicuani_sar_tb;
   endtask
 
   task automatic test_ppm();
+    logic [31:0] inserted [LANES];
     for (int lane = 0; lane < LANES; lane++) begin
       rx_ppm[lane] = (lane % 2 == 0) ? 100.0 : -100.0;
     end
@@ -766,6 +778,36 @@ module sicuani_sar_tb;
       note($sformatf("lane %0d idle blocks inserted %0d, deleted %0d", lane, sar_ref_model::egr_inserted[lane],
                      sar_ref_model::egr_deleted[lane]));
     end
+
+    // each lane ends all its packets with one terminate type, every type in turn, with insertion forced
+    note("case terminate_types: lane L ends its packets with terminate type L + S of eight in step S, FILL_LOW is 127");
+    rx_term_by_lane = 1'b1;
+    rx_gap_ordered = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_write(lane_reg(lane, LANE_FILL), 32'h0010_7f7f);
+      read_lane_counter(lane, IDLE_INSERTED, inserted[lane]);
+    end
+    start_traffic();
+    #(300.0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      tx_gap_idle_check[lane] = 1'b1;
+    end
+    for (int step = 0; step < 8; step++) begin
+      rx_term_shift = step;
+      #(300.0);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [31:0] inserted_now;
+      tx_gap_idle_check[lane] = 1'b0;
+      read_lane_counter(lane, IDLE_INSERTED, inserted_now);
+      if (inserted_now == inserted[lane]) begin
+        fail($sformatf("terminate_types: lane %0d inserted no idle block", lane));
+      end
+    end
+    rx_gap_ordered = 1'b0;
+    stop_traffic_and_drain();
+    rx_term_by_lane = 1'b0;
+    check_drained();
   endtask
 
   task automatic switch_rate(input int lane, input bit tx25);
@@ -775,6 +817,45 @@ module sicuani_sar_tb;
     settled = $realtime + SWITCH_SETTLE_NS;
     lane_tx_settled[lane] = settled;
     sar_ref_model::egress_recover(lane, settled + SWITCH_BOUND_CYCLES * core_period);
+  endtask
+
+  // every lane completes one word more than its receive fifo holds while clk_core is held low
+  task automatic stop_core_clock(input realtime offset);
+    logic [31:0] overflows [LANES];
+    bit sending;
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_lane_counter(lane, RX_OVERFLOW, overflows[lane]);
+      rx_allowance[lane] = 0;
+    end
+    #(20.0 + offset);
+    for (int lane = 0; lane < LANES; lane++) begin
+      sar_ref_model::ingress_loose(lane, $realtime + 1500.0);
+      sar_ref_model::ing_order_off_until[lane] = $realtime + 1500.0;
+      sar_ref_model::egr_stall_until[lane] = $realtime + 200.0;
+    end
+    @(negedge clk_core);
+    core_stopped = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_allowance[lane] = 4 * (RX_FIFO_WORDS + 1);
+    end
+    do begin
+      #(1.0);
+      sending = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        sending = sending || rx_allowance[lane] != 0;
+      end
+    end while (sending);
+    #(40.0);
+    core_stopped = 1'b0;
+    #(50.0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_allowance[lane] = -1;
+    end
+    #(300.0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_overflow_expected[lane]++;
+      expect_lane_delta(lane, RX_OVERFLOW, overflows[lane], 1, "core_stop: RX_OVERFLOW");
+    end
   endtask
 
   task automatic test_rate_switch();
@@ -795,6 +876,13 @@ module sicuani_sar_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       switch_rate(lane, 1'b0);
       #(250.0);
+    end
+    #(400.0);
+
+    // clk_core stopped with the receive and transmit fifos running
+    note("case core_stop: clk_core stopped six times while every lane sends one word more than its receive fifo holds");
+    for (int stop = 0; stop < 6; stop++) begin
+      stop_core_clock(0.37 * real'(stop));
     end
     #(400.0);
 

@@ -76,6 +76,13 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_*]
 # an asynchronous input has no hold relation to any clock
 set_false_path -hold -from [get_ports rst_*]
 
+# lane core reset
+# every lane synchronizes rst_core_n again in its core, receive and transmit domains, so the
+# pin is an asynchronous input of the lane and only the reset's spread to it is bounded
+set_max_delay 1000 -ignore_clock_latency -to [get_pins u_lane*/rst_core_n]
+# an asynchronous input of the lane has no hold relation to its clocks
+set_false_path -hold -to [get_pins u_lane*/rst_core_n]
+
 # control crossings
 # clk_ctl and clk_core meet only in the register and counter handshakes of sar_ctl, whose
 # request and acknowledge pass two-flop synchronizers. The bound keeps the data that a
