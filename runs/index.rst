@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow from committed files.
-Slack is the worst clk_core setup slack at the slow corner and hold the worst hold slack at the fast corner, both in func_50G, from the flow's own timing report.
+Slack is the worst setup slack of any clock at the slow corner and hold the worst hold slack at the fast corner, both in func_50G, from the flow's own timing report.
 Before the clock tree, clocks are ideal and slack rests on placement wire estimates.
 A dash marks a figure that the stage does not give.
 
@@ -63,4 +63,37 @@ A dash marks a figure that the stage does not give.
      - -
      - 78,287
      - 15.1%
+     - :doc:`top_place`
+   * - top-place-4
+     - sicuani_sar
+     - detailed placement
+     - -724.7
+     - -
+     - -
+     - -
+     - -
+     - 78,787
+     - 15.2%
+     - :doc:`top_place`
+   * - top-place-5
+     - sicuani_sar
+     - detailed placement
+     - -348.0
+     - -1,739
+     - -
+     - -
+     - -
+     - 78,779
+     - 15.2%
+     - :doc:`top_place`
+   * - top-place-6
+     - sicuani_sar
+     - detailed placement
+     - +1.6
+     - 0
+     - -
+     - -
+     - -
+     - 78,777
+     - 15.2%
      - :doc:`top_place`

@@ -83,6 +83,13 @@ set_max_delay 1000 -ignore_clock_latency -to [get_pins u_lane*/rst_core_n]
 # an asynchronous input of the lane has no hold relation to its clocks
 set_false_path -hold -to [get_pins u_lane*/rst_core_n]
 
+# transmit clock select
+# TX25 leaves a clk_ctl register and every lane's clock mux synchronizes it on both
+# of its sides, so only its spread to the lanes is bounded
+set_max_delay 1000 -ignore_clock_latency -to [get_pins u_lane*/cfg_tx25]
+# a synchronized select has no hold relation to the transmit clocks
+set_false_path -hold -to [get_pins u_lane*/cfg_tx25]
+
 # control crossings
 # clk_ctl and clk_core meet only in the register and counter handshakes of sar_ctl, whose
 # request and acknowledge pass two-flop synchronizers. The bound keeps the data that a

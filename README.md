@@ -5,7 +5,7 @@ It carries eight 25/50GbE clients as 64b/66b block streams between the PCS on it
 Ingress packs each client's blocks into 16-block cells with a 64-bit header, and egress puts them back in order, replaces lost cells with error blocks and plays each client out at the local transmit rate.
 The block is eight hardened lane partitions (`sar_lane`, `u_lane0` to `u_lane7`) under the top (`sicuani_sar`), which holds the 18 SRAMs.
 
-![Placed top: the L outline with the north-east quarter blocked, the lane row along the south edge, each lane's SRAM pair above it and the port logic in the north-west quarter](runs/images/sicuani_sar_placed.png)
+![Placed top (run top-place-3): the L outline with the north-east quarter blocked, the lane row along the south edge, each lane's SRAM pair above it and the port logic in the north-west quarter](runs/images/sicuani_sar_placed.png)
 
 The design is **not signed off**.
 Both levels are placed at full size, and neither has a clock tree, routing or a whole sign-off run yet.
@@ -18,17 +18,17 @@ The open items are listed in `signoff/pending`.
 | Client throughput, lowest lane and direction | at least 51.5 Gb/s | 51.5625 Gb/s | testbench `test=workload` |
 | Cell latency, receive FIFO read to beat 0 | at most 11 cycles | 9 (upper bound) | testbench `test=workload` |
 | Lane cells | 25,000 planned | 24,744 synthesized, 22,757 placed at depth 24 | lane-d24-place |
-| Top cells of its own | 15,000 planned | 67,585 synthesized, 78,287 placed | top-place-3 |
+| Top cells of its own | 15,000 planned | 67,585 synthesized, 78,777 placed | top-place-6 |
 | Lane utilization | 58% | 59.6% | lane-d24-place |
-| SLVT share | at most 35% | 24.6% in the lane, top not counted | lane-d24-place |
-| clk_core setup after placement, slow corner | no worse than -50 ps | lane +39.1 ps, top -2.2 ps (estimate) | lane-d24-place, top-place-3 |
+| SLVT share | at most 35% | 24.6% of the placed lane, 12.9% of the synthesized top | lane-d24-place, top-place-6 |
+| clk_core setup after placement, slow corner | no worse than -50 ps | lane +39.1 ps, top +1.6 ps (estimate) | lane-d24-place, top-place-6 |
 | Setup and hold in every mode, both corners, routed | 0 ps | not run | |
 | clk_core insertion and skew | 600 ps, 100 ps | not built | |
 | Lane transmit insertion and skew | 350 ps, 80 ps | not built | |
 | Static IR drop | 0.7% lane, 1.8% top | not run | |
 | Rate switch on a zero-delay netlist | no phase under 640 ps, error-free in 200 cycles | not run on a netlist; passes on RTL in `test=rate_switch` | |
 
-Figures from placement use ideal clocks and placement parasitics, and the top's rest on a provisional lane timing view, so they are estimates.
+Figures from placement use ideal clocks and placement parasitics, and the top's rest on a timing view of the placed lane, so they are estimates.
 The SRAM views are typical-only, so every figure through an SRAM is an estimate too.
 The runs are listed in `runs/index.rst`.
 
