@@ -57,3 +57,69 @@ name = "*"
 modes = ["scan_shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# clock-domain crossings of the top's own logic; the lanes' crossings are listed in the lane's run
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctl.u_ahb.counter_request", "u_ctl.u_counters.counter_ack", "u_ctl.u_counters.core_running", "u_ctl.u_regs.config_toggle"]
+reason = "the register block's handshakes between clk_ctl and clk_core: each is a toggle or a level held until the other side answers, through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "rst_core_n is released through a two-flop synchronizer in clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ctl_n"]
+to = ["u_ctl_reset_sync.stage1", "u_ctl_reset_sync.stage2"]
+reason = "rst_ctl_n is released through a two-flop synchronizer in clk_ctl"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ctl_reset_sync.stage2"]
+to = ["u_ctl.u_ctl_reset_core_sync.stage1", "u_ctl.u_ctl_reset_core_sync.stage2"]
+reason = "the register block's reset, released in clk_ctl, is released again through a two-flop synchronizer in clk_core for the configuration and counter side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctl.u_regs.fill_high", "u_ctl.u_regs.fill_low", "u_ctl.u_regs.ing_credits", "u_ctl.u_regs.play_start", "u_ctl.u_regs.ing_flow", "u_ctl.u_regs.egr_flow"]
+to = ["u_ctl.u_config.config_core"]
+reason = "configuration registers are held in clk_ctl and copied into clk_core only in the cycle after the synchronized config_toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctl.u_ahb.counter_select"]
+reason = "the counter select is held in clk_ctl while counter_request toggles, and each counter's pick bit loads it only when the synchronized request is taken"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctl.u_counters.counter_hold"]
+to = ["u_ctl.u_ahb.read_data"]
+reason = "the counter value is held in clk_core before counter_ack toggles, and the AHB side loads it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_rx*_n", "rst_tx*_n", "u_core_reset_sync.stage2"]
+to = ["u_lane*.rst_rx_n", "u_lane*.rst_tx_n", "u_lane*.rst_core_n"]
+reason = "the lane partition releases each of its resets through its own two-flop synchronizers in every clock that the reset clears; those are listed and checked in the lane's own run"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ctl.u_regs.tx25"]
+to = ["u_lane*.cfg_tx25"]
+reason = "the rate select of each lane's glitch-free transmit clock mux, taken by the mux's own stages in each transmit clock inside the lane (listed in the lane's run); switching under traffic is tested by test=rate_switch and the rate switch simulation on the netlist"
+
+[[crossing]]
+scheme = "other"
+from = ["u_lane*.scan_out", "u_ctl.u_regs.ing_flow", "u_ctl.u_regs.egr_flow"]
+to = ["scan_out"]
+reason = "a chain's last flop drives its scan_out, which only shifts in scan_shift, where every flop runs on clk_scan"
+
+[[crossing]]
+scheme = "other"
+modes = ["func_25G"]
+from = ["u_lane*.pcs_tx_valid", "u_lane*.pcs_tx_block"]
+to = ["pcs_tx*"]
+reason = "the top is timed with the lane's func_50G view, whose transmit outputs have arcs from the clk_tx50 pin only; in func_25G the lane's mux passes clk_tx25, the clk_tx50 arcs launch no data and the SDC makes them false paths"
