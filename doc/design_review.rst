@@ -122,7 +122,7 @@ Each was settled in the plan as stated, and no requirement was eased.
      - Eight egress cells can complete in four cycles, but they share one single-port descriptor RAM with playout.
      - serious
      - One pending descriptor a lane is held in flops and writes go first. Playout sees a cell's arrived bit only after its descriptor is written.
-     - ``test=bursts`` case ``eight_cells`` (every lane released at once with the beats of both ports in strict rotation, so both ports end four cells in the same four cycles), ``test=fabric_faults`` case ``descriptor_read``, egress pipeline model
+     - ``test=bursts`` cases ``eight_cells`` (every lane released at once with the beats of both ports in strict rotation, so both ports end four cells in the same four cycles) and ``pending_writes`` (a cell of lane 3 at the minimum spacing after its last, while the descriptors of the other seven lanes fall due in the same six cycles), ``test=fabric_faults`` case ``descriptor_read``, egress pipeline model
      - testbench passes on the RTL, egress pipeline model passes
    * - 19
      - The fabric could send into an egress port while the block was still in reset.

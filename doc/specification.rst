@@ -440,7 +440,7 @@ Run                         Checks
 ``test=reset_min``          resets at 40 ns, alone and together, from a random state, in each cycle of a crossing
 ``test=fabric_faults``      lost, duplicated, corrupted and misrouted cells, window moves
 ``test=credits``            credit conservation at both ports, full ingress buffer
-``test=bursts``             back-to-back cells of one lane, eight cells completing together
+``test=bursts``             back-to-back cells of one lane, eight cells ending together, pending descriptor writes
 ``test=rx_errors``          bad sync headers and block types, error counts
 ``test=registers``          register map, error responses, counter reads
 ``test=ppm``                plus and minus 100 ppm between receive and transmit clocks

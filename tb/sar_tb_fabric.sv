@@ -384,6 +384,16 @@ module sar_tb_fabric
     int l;
     bit ahead;
 
+    // scripted beats, one entry a cycle, with -1 for a cycle without a beat
+    if (fab_script[PORT].size() > 0) begin
+      l = fab_script[PORT].pop_front();
+      if (l >= 0 && !egr_active[l] && (egr_cells[l].size() == 0 || fab_egr_credits[PORT * 4 + l] == 0)) begin
+        fail($sformatf("fab_egr%0d script names lane %0d, which has no cell or credit to send", PORT, PORT * 4 + l));
+        return -1;
+      end
+      return l;
+    end
+
     // strict rotation, so the cells of all four lanes end in consecutive cycles
     if (fab_interleave[PORT]) begin
       for (int i = 0; i < 4; i++) begin
@@ -427,7 +437,7 @@ module sar_tb_fabric
     egr_valid = 1'b0;
     egr_data = '0;
     egr_lane = '0;
-    if (fab_idle_pct > 0 && $urandom_range(99) < fab_idle_pct) begin
+    if (fab_script[PORT].size() == 0 && fab_idle_pct > 0 && $urandom_range(99) < fab_idle_pct) begin
       return;
     end
     l = pick_lane();

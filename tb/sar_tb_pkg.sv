@@ -122,6 +122,7 @@ package sar_tb_pkg;
   logic [7:0] fab_flow_pin [LANES];
   bit fab_interleave [PORTS];
   bit fab_keep_queue = 1'b0;
+  int fab_script [PORTS][$];
 
   // fabric observations, by lane unless named by port
   longint fab_ing_cells [LANES];

@@ -417,6 +417,7 @@ module sicuani_sar_tb;
       fab_ing_credit_hold[port] = 1'b0;
       fab_interleave[port] = 1'b0;
       fab_quad_at[port].delete();
+      fab_script[port].delete();
     end
     sar_ref_model::clear_window_counts();
   endfunction
@@ -1530,8 +1531,22 @@ module sicuani_sar_tb;
     end
   endtask
 
+  // a cell's four beats in given cycles of a port's script
+  function automatic void script_cell(input int port, input int port_lane, input int beats [4]);
+    for (int k = 0; k < 4; k++) begin
+      while (fab_script[port].size() <= beats[k]) begin
+        fab_script[port].push_back(-1);
+      end
+      if (fab_script[port][beats[k]] >= 0) begin
+        fail($sformatf("script of port %0d has two beats in cycle %0d", port, beats[k]));
+      end
+      fab_script[port][beats[k]] = port_lane;
+    end
+  endfunction
+
   task automatic test_bursts();
     int quads;
+    logic [31:0] drops_before [LANES];
     fab_burst[1] = 1'b1;
     fab_burst[6] = 1'b1;
     release_all();
@@ -1577,6 +1592,41 @@ module sicuani_sar_tb;
       fail("eight_cells: no four cycles in which both ports ended four cells");
     end
     #(1500.0);
+
+    // seven descriptor writes due ahead of lane 3's next cell at the minimum spacing
+    note("case pending_writes: lanes 3 and 4 end cells together, the other six in the next five cycles, and lane 3 ends another cell 8 cycles after its first");
+    for (int lane = 0; lane < LANES; lane++) begin
+      fab_hold[lane] = 1'b1;
+    end
+    #(300.0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      wait_credits(lane, 500.0, "pending_writes before the cells");
+      read_lane_counter(lane, EGR_DROPS, drops_before[lane]);
+    end
+    fab_watch[3] = 2;
+    @(posedge clk_core);
+
+    // lane 7 first and alone, so that the round robin of descriptor writes then starts from lane 0
+    script_cell(1, 3, '{0, 2, 4, 6});
+    script_cell(1, 0, '{18, 22, 26, 30});
+    script_cell(1, 1, '{19, 23, 27, 31});
+    script_cell(1, 2, '{20, 24, 28, 32});
+    script_cell(1, 3, '{21, 25, 29, 33});
+    script_cell(0, 0, '{15, 18, 21, 31});
+    script_cell(0, 1, '{16, 19, 22, 33});
+    script_cell(0, 2, '{17, 20, 23, 35});
+    script_cell(0, 3, '{24, 26, 28, 30});
+    script_cell(0, 3, '{32, 34, 36, 38});
+    while (fab_script[0].size() != 0 || fab_script[1].size() != 0) begin
+      @(posedge clk_core);
+    end
+    #(100.0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_lane_delta(lane, EGR_DROPS, drops_before[lane], 0, "pending_writes: EGR_DROPS");
+      fab_hold[lane] = 1'b0;
+    end
+    #(600.0);
+    check_watched(3, "pending_writes");
     stop_traffic_and_drain();
     check_drained();
     check_counters('1, 1'b1, 1'b0);

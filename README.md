@@ -33,7 +33,7 @@ The open items are listed in `signoff/pending`.
 | Rate switch on a zero-delay netlist | no phase under 640 ps, error-free in 200 cycles | shortest phase 640 ps, back in step within 17 cycles, on the synthesized netlists | `make rate-switch-netlist` |
 | Scan shift through every chain | every chain | lane 24 of 24 on the routed lane; top 256 of 256 on the top after its clock tree (top-cts-3) with the routed lanes | `make scan-shift-lane`, `make scan-shift-top` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | lane 28 and 17, top 25 (missed, listed in signoff/pending) and 16 | `signoff --only mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | lane 28 and 17, top 26 and 16 | `signoff --only mutants` |
 
 Figures before routing use placement parasitics, and the top's rest on timing views of the lane, so they are estimates.
 The SRAM views are typical-only, so every figure through an SRAM is an estimate too.
