@@ -93,9 +93,10 @@ sicuani_sar-route: sicuani_sar-cts
 	  SAR_GRT_ALLOW_CONGESTION=$(SAR_GRT_ALLOW_CONGESTION) $(SAR_OPENROAD) $(SAR_FLOW)/5_1_global_route.tcl \
 	    > $(SAR_BUILD)/logs/5_1_global_route.log 2>&1 || { tail -20 $(SAR_BUILD)/logs/5_1_global_route.log; false; })
 	$(call sar_openroad_stage,5_2_detail_route,5_1_global_route.odb)
+	$(call sar_openroad_stage,5_3_detail_route_repair,5_2_detail_route.odb)
 
 sicuani_sar-final: sicuani_sar-route
-	$(call sar_openroad_stage,6_final,5_2_detail_route.odb)
+	$(call sar_openroad_stage,6_final,5_3_detail_route_repair.odb)
 
 # gds with the lanes' own and the platform's cell layouts; the fakerams have an abstract only
 SAR_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \

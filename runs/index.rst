@@ -230,3 +230,25 @@ A dash marks a figure that the stage does not give.
      - 65,086 synthesized
      - -
      - :doc:`top_route`
+   * - top-route-9
+     - sicuani_sar
+     - detailed route, one repair pass, final, GDS
+     - -427.3 (flat)
+     - -198,200 (flat)
+     - -69.8 (flat, slow corner)
+     - 177
+     - 4,968
+     - 96,756 top, 295,740 with the lanes
+     - -
+     - :doc:`top_route`
+   * - top-route-10
+     - sicuani_sar
+     - detailed route repaired, final, GDS
+     - -
+     - -
+     - -
+     - 177
+     - 81
+     - -
+     - -
+     - :doc:`top_route`

@@ -313,3 +313,51 @@ A run of it was started and did not finish in this session, so the top still has
    [INFO DRT-0199]   Number of violations = 33420.
 
 What comes next: finish the detailed route and the final database, GDS and whole sign-off run of the top; cut the violations at their source, which is the crowding in the channel below the SRAM band (the overflow report and the 33,420 violations point to the same spots) and the hold buffers on the SRAMs' write data; repair timing once extracted parasitics exist; and rebuild the transmit trunk, which takes 339 ps against 160 ps in the plan.
+
+Run top-route-9
+---------------
+
+The database of top-route-8 was routed in detail with one repair pass, on 8 threads.
+The first pass ended with 33,420 violations, and the repair pass with 4,968, after about 58 minutes and 35 GB at the peak.
+The final stage and the GDS followed, so this is the top's first routed database.
+
+.. code-block:: text
+
+   Lef58EolKeepOut 2,146   Metal Spacing 887   Recheck 592   Short 556
+   Lef58SpacingEndOfLine 517   Lef58CutSpacingTable 259   Cut Short 9   Corner Spacing 2
+   M2 2,227   M3 1,368   M4 901   V3 132   M5 118   V4 114   M1 64   M6 21
+
+Most violations lay in the channel below the SRAM band (under lanes 1, 2 and 5 and at x 450 um) and in the densest part of the north-west logic, where global routing had overflowed.
+The project's own checks were run on this database, one session each with the extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, func_50G, slow corner
+     - setup -420.1 ps on ``clk_core`` (788 endpoints), -427.3 ps on ``clk_tx50`` (536, ``pcs_tx*``), TNS -198.2 ns; hold -69.8 ps on ``clk_core`` (90 endpoints); every other clock met
+   * - clock targets, func_50G, slow corner
+     - ``clk_core`` insertion 699.7 ps (limit 600) and skew 317.5 ps (limit 100); lane transmit insertion 281.2 ps and skew 40.8 ps, both met
+   * - cell targets
+     - pass: top 96,756 standard cells, 295,740 with the eight lanes, SLVT 10.4% at the top, die 707.24 by 324.00 um
+
+The other modes and the fast corner of flat timing, the other sessions of the clock targets and the scan shift simulation were not run on it.
+Setup was not repaired after routing, because the global route's repair did not finish (top-route-8).
+The transmit trunk arrives at lanes 0, 1 and 3 about 230 ps later than at the other lanes (616 to 630 ps against 381 to 424 ps at the lanes' transmit drivers), which the routed trunk and not the tree as built must explain. That is not diagnosed yet.
+
+Run top-route-10
+----------------
+
+A new stage runs the router again on the wires of top-route-9 with four more passes.
+It rebuilt the first pass from those wires (4,382 violations) and left 81 after the fourth repair pass, in about an hour:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 4382.
+   [INFO DRT-0199]   Number of violations = 225.
+   [INFO DRT-0199]   Number of violations = 81.
+
+The final database and GDS of the top were written from it.
+No sign-off run and none of the project's checks has been run on this database yet, so its timing, DRC and LVS are not measured.
+What comes next: the whole sign-off run of the top on this database, then a timing repair stage on the routed database with extracted parasitics (setup on ``clk_core`` and the transmit trunk, hold on ``clk_core``), and the transmit trunk's late lanes.
