@@ -9,7 +9,7 @@ The block is eight hardened lane partitions (`sar_lane`, `u_lane0` to `u_lane7`)
 
 The design is **not signed off**.
 The lane partition is routed to GDS and its whole sign-off run gives SIGNOFF PASS (run lane-route-3).
-The top is placed on a 707 by 324 um outline with its clock trees, and its global route leaves 177 overflowed tracks after 20 iterations (run top-route-8), which the detailed router is left to clear.
+The top is placed on a 707 by 324 um outline with its clock trees, and its global route leaves 177 overflowed tracks after 20 iterations (run top-route-8). Its detailed route leaves 81 violations, and it reaches a final database and GDS (top-route-10), on which the sign-off command has not been run yet.
 Its last whole sign-off run (top-signoff-1) passes only the checks that need no layout.
 The open items are listed in `signoff/pending`.
 
@@ -24,7 +24,7 @@ The open items are listed in `signoff/pending`.
 | Lane utilization | 58% | 58% at the floorplan, 64.2% routed with taps, tree and hold buffers | lane-route-3 |
 | SLVT share | at most 35% | 13.0% of the routed lane | lane-route-3 (`make cell-targets`) |
 | Lane setup and hold, every mode, SS to FF, extracted | 0 ps | setup +10.6 ps, hold +8.6 ps | lane-route-3 |
-| Top setup and hold, every mode, both corners, routed | 0 ps | not routed; after the tree setup -122.8 ps (`pcs_tx*`), TNS -34.0 ns, hold -0.56 ps; with global-route parasitics setup -494.5 ps and hold -106.8 ps (estimates) | top-route-8 |
+| Top setup and hold, every mode, both corners, routed | 0 ps | flat, func_50G slow corner, routed with 4,968 violations and no repair: setup -427.3 ps, hold -69.8 ps (top-route-9); after the tree setup -122.8 ps (`pcs_tx*`), TNS -34.0 ns, hold -0.56 ps; with global-route parasitics setup -494.5 ps and hold -106.8 ps (estimates) | top-route-8 |
 | clk_core insertion and skew | 600 ps, 100 ps | not measured flat; lane alone 303 ps latency and 209 ps skew over all its clocks, top registers 400 to 590 ps and lane pins 409 ps after the tree (estimate) | lane-route-3, top-route-7 |
 | Lane transmit insertion and skew | 350 ps, 80 ps | not measured flat | |
 | Static IR drop | 0.7% lane, 1.8% top | lane 0.23% (1.6 mV) | lane-route-3 |
