@@ -46,10 +46,18 @@ verilate $work rate_switch_tb $sources [list +incdir+$work] [dict get $options -
 set started [clock seconds]
 set output [simulate $work [list +test=rate_switch +seed=[dict get $options -seed]] [dict get $options -run_seconds]]
 
+# a lane named in a bench failure fails too, though only the first failures are printed
 set bench_result ""
 set result ""
+set lane_errors [dict create]
+set lane_lines {}
 foreach line [split $output "\n"] {
-  if {[regexp {^(BENCH |lane \d+)|BENCH FAIL} $line]} {
+  if {[regexp {BENCH FAIL .*\y(?:lane |pcs_(?:tx|rx))([0-7])\y} $line -> lane]} {
+    dict incr lane_errors $lane
+  }
+  if {[regexp {^lane [0-7]: } $line]} {
+    lappend lane_lines $line
+  } elseif {[regexp {^(BENCH |lane \d+)|BENCH FAIL} $line]} {
     puts $line
   }
   if {[string match "BENCH *" $line]} {
@@ -59,8 +67,15 @@ foreach line [split $output "\n"] {
     set result $line
   }
 }
-if {$result eq "" || $bench_result eq ""} {
+if {$result eq "" || $bench_result eq "" || [llength $lane_lines] != 8} {
   fail "the simulation printed no verdict"
+}
+foreach line $lane_lines {
+  regexp {^lane ([0-7]):} $line -> lane
+  if {[dict exists $lane_errors $lane]} {
+    regsub {, (PASS|FAIL)$} $line ", [dict get $lane_errors $lane] bench failures name the lane, FAIL" line
+  }
+  puts $line
 }
 puts "$result, [expr {[clock seconds] - $started}] s"
 if {$bench_result ne "BENCH PASS" || ![string match "*, PASS" $result]} {

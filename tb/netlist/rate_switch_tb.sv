@@ -28,7 +28,7 @@ module rate_switch_tb;
   bit previous_strict [LANES];
   bit regained [LANES];
   realtime deadline [LANES];
-  int unrecovered = 0;
+  int unrecovered [LANES];
 
   initial begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -42,6 +42,7 @@ module rate_switch_tb;
       previous_tx25[lane] = 1'b0;
       previous_strict[lane] = 1'b0;
       regained[lane] = 1'b0;
+      unrecovered[lane] = 0;
     end
   end
 
@@ -93,7 +94,7 @@ module rate_switch_tb;
           slowest[lane] = max_cycles(slowest[lane], now - switched_at[lane]);
         end
         if (sar_ref_model::egr_recover_by[lane] != deadline[lane] || now > deadline[lane]) begin
-          unrecovered += regained[lane] ? 0 : 1;
+          unrecovered[lane] += regained[lane] ? 0 : 1;
           pending[lane] = 1'b0;
         end
       end
@@ -108,25 +109,31 @@ module rate_switch_tb;
   endfunction
 
   final begin
-    realtime shortest;
+    realtime shortest [LANES];
+    int failed_lanes;
+    int short_lanes;
     int longest_recovery;
-    int unswitched;
-    shortest = 1.0e9;
+    int not_back;
+    bit lane_pass;
+    failed_lanes = 0;
+    short_lanes = 0;
     longest_recovery = 0;
-    unswitched = 0;
+    not_back = 0;
     for (int lane = 0; lane < LANES; lane++) begin
-      $display("lane %0d: %0d switches, %0d phases, shortest high %0.0f ps, low %0.0f ps, back in step within %0d cycles", lane,
-               switches[lane], phases[lane], shortest_high[lane] * 1000.0, shortest_low[lane] * 1000.0, slowest[lane]);
-      shortest = (shortest_high[lane] < shortest) ? shortest_high[lane] : shortest;
-      shortest = (shortest_low[lane] < shortest) ? shortest_low[lane] : shortest;
+      unrecovered[lane] += (pending[lane] && !regained[lane]) ? 1 : 0;
+      shortest[lane] = (shortest_high[lane] < shortest_low[lane]) ? shortest_high[lane] : shortest_low[lane];
+      lane_pass = shortest[lane] >= SHORTEST_PHASE_NS - 0.0005 && slowest[lane] <= SWITCH_BOUND_CYCLES &&
+                  switches[lane] >= 2 && phases[lane] > 0 && unrecovered[lane] == 0;
+      $display("lane %0d: shortest phase %0.0f ps, error-free within %0d cycles, %0d switches, %0d not back in step, %0s", lane,
+               shortest[lane] * 1000.0, slowest[lane], switches[lane], unrecovered[lane], lane_pass ? "PASS" : "FAIL");
+      failed_lanes += lane_pass ? 0 : 1;
+      short_lanes += (shortest[lane] < SHORTEST_PHASE_NS - 0.0005) ? 1 : 0;
       longest_recovery = (slowest[lane] > longest_recovery) ? slowest[lane] : longest_recovery;
-      unswitched += (switches[lane] < 2 || phases[lane] == 0) ? 1 : 0;
-      unrecovered += (pending[lane] && !regained[lane]) ? 1 : 0;
+      not_back += unrecovered[lane];
     end
-    $display("rate_switch_sim: shortest phase %0.0f ps, %0d phases short, errors %0d, back in step within %0d cycles of a switch, %0d switches not back in step, %0d cut short by a transmit reset, %0d lanes switched both ways, %0s",
-             shortest * 1000.0, short_phases, fail_count, longest_recovery, unrecovered, interrupted, LANES - unswitched,
-             (short_phases == 0 && fail_count == 0 && longest_recovery <= SWITCH_BOUND_CYCLES && unswitched == 0 &&
-              unrecovered == 0) ? "PASS" : "FAIL");
+    $display("rate_switch_sim: %0d lanes pass, %0d phases short on %0d lanes, errors %0d, error-free within %0d cycles of a switch, %0d switches not back in step, %0d cut short by a transmit reset, %0s",
+             LANES - failed_lanes, short_phases, short_lanes, fail_count, longest_recovery, not_back, interrupted,
+             (failed_lanes == 0 && fail_count == 0) ? "PASS" : "FAIL");
   end
 
 endmodule
