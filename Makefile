@@ -42,34 +42,102 @@ depths:
 
 ci: bench early sar_lane-check-floorplan sar_lane-check-floorplan-fails
 
-# hand-off views of both levels from the routed databases
+# hand-off views of both levels from the routed databases, each read back once
+# A level's folder holds its GDS, LEF, Liberty at SS and FF by mode, netlist, SPEF by corner, SDC by
+# mode and pin order, and checks.txt with what the read-back checks printed.
 HANDOFF := build/handoff
-.PHONY: sar_lane-handoff sicuani_sar-handoff
+HANDOFF_MODES := func_50G func_25G scan_shift
+HANDOFF_CORNERS := SS FF
+HANDOFF_STA := sta -no_init -no_splash -exit
+.PHONY: sar_lane-handoff sicuani_sar-handoff handoff-check-fails
 handoff: sar_lane-handoff sicuani_sar-handoff
 
+define HANDOFF_NOTES
+Both SPEF files of a level come from one extraction with the platform's rules, which hold a single
+set of resistances and capacitances, so the SS and FF files are the same. The sign-off command
+extracts once for every corner as well.
+
+Each Liberty view was written by write_timing_model in a session with one corner loaded, from the
+mode's constraints without a driving cell. The views hold no on-chip variation derate, because
+write_timing_model sets the derates aside, and each output has one clock-to-output table, from the
+late arrival. The SDC files were written by the timer from each mode's constraints at SS, as read
+for the views.
+
+checks.txt gives what the read-back checks printed.
+endef
+export HANDOFF_NOTES
+
+# handoff_files,level,build folder,lef,Liberty folder,constraints folder
+define handoff_files
+	rm -rf $(HANDOFF)/$(1)
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(3) $(HANDOFF)/$(1)/$(1).lef
+	cp $(2)/final.v $(HANDOFF)/$(1)/$(1).v
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(2)/final.spef $(HANDOFF)/$(1)/$(1)_$(corner).spef &&) true
+	$(foreach mode,$(HANDOFF_MODES),cp $(5)/$(1)_$(mode)_SS.sdc $(HANDOFF)/$(1)/$(1)_$(mode).sdc && \
+	  $(foreach corner,$(HANDOFF_CORNERS),cp $(4)/$(1)_$(mode)_$(corner).lib $(HANDOFF)/$(1)/ &&)) true
+	PIN_ORDER_DB=$(2)/final.odb PIN_ORDER_FILE=$(HANDOFF)/$(1)/$(1)_pins.csv \
+	  openroad -exit -no_init -no_splash flow/common/pin_order.tcl > $(2)/pin_order.log
+	echo "$$HANDOFF_NOTES" > $(HANDOFF)/$(1)/notes.txt
+endef
+
+# handoff_checks,level,build folder,supply layer,figures folder
+# Every check runs, and the target fails after them if one of them failed.
+define handoff_checks
+	status=0; \
+	tclsh scripts/handoff_check_lef.tcl $(HANDOFF)/$(1)/$(1).lef $(2)/final.def $(3) > $(HANDOFF)/$(1)/checks.txt || status=1; \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	  HANDOFF_CELL=$(1) HANDOFF_LIBERTY=$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).lib HANDOFF_FIGURES=$(4)/$(1)_$(mode)_$(corner).figures \
+	    $(HANDOFF_STA) scripts/handoff_check_liberty.tcl >> $(HANDOFF)/$(1)/checks.txt 2>&1 || status=1;)) \
+	cat $(HANDOFF)/$(1)/checks.txt; \
+	exit $$status
+endef
+
+# the lane's views are built for the top's flow, so its constraints and port figures come from
+# sessions of their own
+LANE_HANDOFF_WORK := build/sar_lane/handoff
 sar_lane-handoff: sar_lane-gds sar_lane-abstract sar_lane-views
-	rm -rf $(HANDOFF)/sar_lane
-	mkdir -p $(HANDOFF)/sar_lane/sdc
-	cp build/sar_lane/final.gds $(HANDOFF)/sar_lane/sar_lane.gds
-	cp build/sar_lane/sar_lane.lef build/sar_lane/sar_lane_func_*.lib build/sar_lane/sar_lane_scan_shift_*.lib $(HANDOFF)/sar_lane/
-	cp build/sar_lane/final.v $(HANDOFF)/sar_lane/sar_lane.v
-	cp build/sar_lane/final.spef $(HANDOFF)/sar_lane/sar_lane.spef
-	cp sdc/sar_lane/*.sdc $(HANDOFF)/sar_lane/sdc/
-	PIN_ORDER_DB=build/sar_lane/final.odb PIN_ORDER_FILE=$(HANDOFF)/sar_lane/sar_lane_pins.csv \
-	  openroad -exit -no_init -no_splash flow/common/pin_order.tcl > build/sar_lane/pin_order.log
-	ls -l $(HANDOFF)/sar_lane
+	mkdir -p $(LANE_HANDOFF_WORK)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	  LANE_BUILD=build/sar_lane LANE_CONFIG=flow/sar_lane/config.mk LANE_MODE=$(mode) LANE_CORNER=$(corner) \
+	    HANDOFF_WORK=$(LANE_HANDOFF_WORK) openroad -exit -no_init -no_splash -threads 4 scripts/handoff_lane_timing.tcl \
+	    > $(LANE_HANDOFF_WORK)/timing_$(mode)_$(corner).log 2>&1 &&)) true
+	$(call handoff_files,sar_lane,build/sar_lane,build/sar_lane/sar_lane.lef,build/sar_lane,$(LANE_HANDOFF_WORK))
+	$(call handoff_checks,sar_lane,build/sar_lane,M6,$(LANE_HANDOFF_WORK))
 
 sicuani_sar-handoff: sicuani_sar-gds sicuani_sar-views
-	rm -rf $(HANDOFF)/sicuani_sar
-	mkdir -p $(HANDOFF)/sicuani_sar/sdc
-	cp build/sicuani_sar/final.gds $(HANDOFF)/sicuani_sar/sicuani_sar.gds
-	cp build/sicuani_sar/views/sicuani_sar.lef build/sicuani_sar/views/sicuani_sar_*.lib $(HANDOFF)/sicuani_sar/
-	cp build/sicuani_sar/final.v $(HANDOFF)/sicuani_sar/sicuani_sar.v
-	cp build/sicuani_sar/final.spef $(HANDOFF)/sicuani_sar/sicuani_sar.spef
-	cp sdc/sicuani_sar/*.sdc $(HANDOFF)/sicuani_sar/sdc/
-	PIN_ORDER_DB=build/sicuani_sar/final.odb PIN_ORDER_FILE=$(HANDOFF)/sicuani_sar/sicuani_sar_pins.csv \
-	  openroad -exit -no_init -no_splash flow/common/pin_order.tcl > build/sicuani_sar/pin_order.log
-	ls -l $(HANDOFF)/sicuani_sar
+	$(call handoff_files,sicuani_sar,build/sicuani_sar,build/sicuani_sar/views/sicuani_sar.lef,build/sicuani_sar/views,build/sicuani_sar/views)
+	$(call handoff_checks,sicuani_sar,build/sicuani_sar,M7,build/sicuani_sar/views)
+
+# each read-back check must fail on a copy with a moved pin, a missing obstruction, a scaled
+# clock-to-output arc, a missing pin and an empty figures file
+HANDOFF_BAD := build/handoff/bad
+handoff-check-fails: handoff
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)
+	awk '/^  PIN /{pin=$$2} pin=="clk_core" && $$1=="RECT" && !done {$$2+=0.5; $$4+=0.5; done=1} {print}' \
+	  $(HANDOFF)/sicuani_sar/sicuani_sar.lef > $(HANDOFF_BAD)/moved_pin.lef
+	! tclsh scripts/handoff_check_lef.tcl $(HANDOFF_BAD)/moved_pin.lef build/sicuani_sar/final.def M7
+	awk '/^  OBS/{obs=1} obs && /LAYER/{skip=($$2=="M9")} !skip {print}' \
+	  $(HANDOFF)/sicuani_sar/sicuani_sar.lef > $(HANDOFF_BAD)/no_notch_m9.lef
+	! tclsh scripts/handoff_check_lef.tcl $(HANDOFF_BAD)/no_notch_m9.lef build/sicuani_sar/final.def M7
+	awk '/^  OBS/{obs=1} obs && /LAYER/{skip=($$2=="M3")} !skip {print}' \
+	  $(HANDOFF)/sar_lane/sar_lane.lef > $(HANDOFF_BAD)/no_m3.lef
+	! tclsh scripts/handoff_check_lef.tcl $(HANDOFF_BAD)/no_m3.lef build/sar_lane/final.def M6
+	awk '/^  PIN /{pin=$$2} pin!="ing_valid" {print}' \
+	  $(HANDOFF)/sar_lane/sar_lane.lef > $(HANDOFF_BAD)/missing_pin.lef
+	! tclsh scripts/handoff_check_lef.tcl $(HANDOFF_BAD)/missing_pin.lef build/sar_lane/final.def M6
+	awk '/^ *(timing|pin)\(/ {inside=0} /timing_type : rising_edge/ {arcs++; inside=1} \
+	    inside && arcs==1 && /values\(/ {match($$0, /"[^"]*"/); n=split(substr($$0, RSTART+1, RLENGTH-2), v, ","); \
+	      s=""; for (i=1; i<=n; i++) s=s (i>1 ? "," : "") sprintf("%.5f", v[i]*1.1); \
+	      $$0=substr($$0, 1, RSTART) s substr($$0, RSTART+RLENGTH-1)} {print}' \
+	  $(HANDOFF)/sar_lane/sar_lane_func_50G_SS.lib > $(HANDOFF_BAD)/scaled_arc.lib
+	! HANDOFF_CELL=sar_lane HANDOFF_LIBERTY=$(HANDOFF_BAD)/scaled_arc.lib HANDOFF_FIGURES=$(LANE_HANDOFF_WORK)/sar_lane_func_50G_SS.figures \
+	  $(HANDOFF_STA) scripts/handoff_check_liberty.tcl
+	touch $(HANDOFF_BAD)/empty.figures
+	! HANDOFF_CELL=sar_lane HANDOFF_LIBERTY=$(HANDOFF)/sar_lane/sar_lane_func_50G_SS.lib HANDOFF_FIGURES=$(HANDOFF_BAD)/empty.figures \
+	  $(HANDOFF_STA) scripts/handoff_check_liberty.tcl
 
 # every level to gds, the sign-off command on each and the project's own checks
 # The top's global route still overflows (signoff/pending), so the builds that reach its GDS

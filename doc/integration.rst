@@ -124,16 +124,46 @@ The exact pin order of each level is written by ``make handoff`` as a table of e
 Views
 -----
 
-``make handoff`` builds the hand-off views of both levels from a clean checkout, into ``build/handoff``.
-The lane's views are built (``make sar_lane-handoff``, run lane-route-3), and the top's are not, because the top is not routed yet.
+``make handoff`` builds the views of both levels from their routed databases, into ``build/handoff/sicuani_sar`` and ``build/handoff/sar_lane``, and reads each view back once.
+What the checks printed is kept with the views in ``checks.txt``, and ``make handoff-check-fails`` shows each check failing on a damaged copy.
+The lane's views are from run lane-route-3, and the top's are not yet built from the routed database of the current outline.
 
-* GDS of the block, with the eight lanes merged in
-* LEF abstract with the L outline, pins, obstructions up to M7 and the supply pins on M7
-* Liberty for each mode (``func_50G``, ``func_25G``, ``scan_shift``) at the slow corner (SS, 0.63 V, 100 C), the typical corner (TT) and the fast corner (FF, 0.77 V, 25 C), nine files, each written in a session with only its corner loaded and without a driving cell on the inputs
-* the final gate-level netlist, top and lane
-* SPEF from the platform's extraction rules, one set for every corner, top and lane
-* SDC for each mode
-* the pin order of each level
+The files of the top are listed below, and the lane's are named the same way.
 
-The same views of ``sar_lane`` are built for the top's flow.
+=================================  ===================================================  ===================================================
+File                               Content                                              Read back
+=================================  ===================================================  ===================================================
+``sicuani_sar.lef``                bounding box, every pin, supply pins on M7,          against the final DEF: every pin shape, the size,
+                                   M1 to M7 obstructed over the L, the notch            every blockage obstructed on its layer, every
+                                   obstructed on every routing layer                    routed segment under an obstruction or a pin,
+                                                                                        and no obstruction on M8 or M9 outside the notch
+``sicuani_sar_MODE_CORNER.lib``    timing view of ``func_50G``, ``func_25G`` or         against the routed database at the same corner,
+                                   ``scan_shift`` at SS or FF, with clock insertion     within 1% or 0.5 ps: setup and hold of every
+                                   as clock tree paths                                  input to each clock, the late arrival of every
+                                                                                        output, and the insertion of each clock
+``sicuani_sar_MODE.sdc``           the mode's constraints as the timer read them at SS  not read back
+``sicuani_sar_SS.spef``,           parasitics of the final layout, one extraction       not read back
+``sicuani_sar_FF.spef``
+``sicuani_sar.v``                  final netlist                                        not read back
+``sicuani_sar.gds``                layout, with the lanes' and the cells' layouts       not read back
+                                   merged in, the SRAMs as empty cells
+``sicuani_sar_pins.csv``           edge, pin, layer and place of each pin               not read back
+``notes.txt``                      what the views leave out                             not applicable
+=================================  ===================================================  ===================================================
+
+The top's LEF is written from the final database by query, because ``write_abstract_lef -bloat_occupied_layers`` obstructs the whole bounding box on every layer, which leaves the chip no M8 over the L to reach the M7 supply pins.
+The lane's LEF is the one that the top is built with, and its supply pins are on M6.
+
+Each Liberty view is written by ``write_timing_model`` in a session with only its corner loaded, from the mode's constraints without a driving cell, because the tool would count the chip's driver into every arc.
+The chip balances its own ``clk_core`` tree against the clock tree paths of the view.
+The check compares them with the earliest and latest clock arrival at the routed block's registers.
+A clock that reaches a hardened lane is not compared, because the view adds the lane's own tree from the lane's view.
+Inputs under a path delay exception (the resets and ``cfg_tx25`` of the lane) are listed as not compared, and a check in the view at an input that the routed block does not time fails.
+
+The views leave out two things, and the chip must allow for both.
+``write_timing_model`` sets the constraints' derates aside, so the setup and hold arcs hold no on-chip variation of the block's own paths, and the chip's derate reaches only the clock-to-output arcs.
+Each output has one clock-to-output table, taken from the late arrival, so a hold check at the output's receiver sees the late arrival.
+The check compares the views with routed figures taken without derates, as the views are written, and prints for each view how much later than the routed early arrival its outputs are.
+
+The platform's extraction rules hold a single set of resistances and capacitances, and the sign-off command extracts the same way at every corner, so one extraction is shipped under both corners' names.
 Timing through the SRAMs rests on their typical-only model, so any Liberty figure that passes through one is an estimate.

@@ -118,16 +118,19 @@ sicuani_sar-gds: sicuani_sar-final sar_lane-gds
 	    -r $(FLOW_HOME)/util/def2stream.py > $(SAR_BUILD)/logs/gds.log 2>&1 || { tail $(SAR_BUILD)/logs/gds.log; false; })
 
 # timing views and abstract of the routed top, one mode and corner a session
+# Each session also writes the mode's constraints as the timer read them and the port figures that
+# the hand-off check compares the view with.
 .PHONY: sicuani_sar-views
 sicuani_sar-views: sicuani_sar-final
 	@mkdir -p $(SAR_BUILD)/views
-	$(foreach mode,func_50G func_25G scan_shift,$(foreach corner,SS TT FF,$(call sar_view,$(mode),$(corner))))
-	$(call sar_stage,views/sicuani_sar.lef,$(SAR_BUILD)/final.odb, \
-	  echo 'read_db $(SAR_BUILD)/final.odb; write_abstract_lef -bloat_occupied_layers $(SAR_BUILD)/views/sicuani_sar.lef' | \
-	  $(SAR_OPENROAD) > $(SAR_BUILD)/logs/abstract.log 2>&1)
+	$(foreach mode,func_50G func_25G scan_shift,$(foreach corner,SS FF,$(call sar_view,$(mode),$(corner))))
+	$(call sar_stage,views/sicuani_sar.lef,$(SAR_BUILD)/final.odb $(SAR_ROOT)/flow/common/block_lef.tcl, \
+	  BLOCK_LEF_DB=$(SAR_BUILD)/final.odb BLOCK_LEF_FILE=$(SAR_BUILD)/views/sicuani_sar.lef \
+	    $(SAR_OPENROAD) $(SAR_ROOT)/flow/common/block_lef.tcl > $(SAR_BUILD)/logs/abstract.log 2>&1)
 
 define sar_view
-	$(call sar_stage,views/sicuani_sar_$(1)_$(2).lib,$(SAR_BUILD)/final.odb $(SAR_BUILD)/final.spef $(SAR_FLOW)/views.tcl $(SAR_VIEWS), \
+	$(call sar_stage,views/sicuani_sar_$(1)_$(2).lib,$(SAR_BUILD)/final.odb $(SAR_BUILD)/final.spef $(SAR_FLOW)/views.tcl \
+	    $(SAR_ROOT)/scripts/handoff_port_timing.tcl $(SAR_VIEWS) $(subst func_50G,$(1),$(subst _SS.lib,_$(2).lib,$(SAR_LANE_LIB))), \
 	  SAR_MODE=$(1) SAR_CORNER=$(2) $(SAR_OPENROAD) $(SAR_FLOW)/views.tcl > $(SAR_BUILD)/logs/views_$(1)_$(2).log 2>&1)
 
 endef
