@@ -17,12 +17,17 @@ CHECK_FAILS := $(CHECK_WORK)/fails
 CHECK_OPENROAD := openroad -exit -no_init -no_splash -threads 4
 
 .PHONY: flat-estimate flat-timing flat-timing-fails clock-targets clock-targets-fails cell-targets cell-targets-fails drop-map \
-        unit-cells
+        unit-cells scan-enable-proof scan-enable-proof-fails
 
 # flat timing of the top with all eight lanes, every mode at both corners
 flat-timing:
 	scripts/run_sessions.sh flat_timing func_50G/slow func_50G/fast func_25G/slow func_25G/fast \
 	  scan_shift/slow scan_shift/fast
+
+# every scan flop's SE pin held at 1 by the scan_shift case analysis, flat, which the hold
+# exception on the scan flops' D pins rests on
+scan-enable-proof:
+	scripts/run_sessions.sh scan_enable_proof scan_shift/slow
 
 # clk_core and lane transmit insertion and skew, flat
 clock-targets:
@@ -79,6 +84,22 @@ clock-targets-fails:
 	! CHECK_WORK=$(CHECK_FAILS)/renamed_lane CHECK_TOP_NETLIST=$(CHECK_FAILS)/renamed_lane/sicuani_sar.v \
 	  scripts/run_sessions.sh clock_targets func_50G/slow
 	grep -E '^problem: lane instances in the netlist' $(CHECK_FAILS)/renamed_lane/clock_targets/func_50G_slow.log
+
+# a top netlist whose first scan flop takes SE from its own D net
+scan-enable-proof-fails:
+	rm -rf $(CHECK_FAILS)/enable_from_data && mkdir -p $(CHECK_FAILS)/enable_from_data
+	awk '/^ *SDFH/ && !done { held = 1 } \
+	  held { statement = statement $$0 "\n"; if ($$0 !~ /;[ \t]*$$/) next; \
+	    match(statement, /\.D\([^)]*\)/); data = substr(statement, RSTART + 3, RLENGTH - 4); \
+	    match(statement, /\.SE\([^)]*\)/); \
+	    printf "%s.SE(%s)%s", substr(statement, 1, RSTART - 1), data, substr(statement, RSTART + RLENGTH); \
+	    held = 0; done = 1; next } \
+	  { print }' $(CHECK_TOP_NETLIST) > $(CHECK_FAILS)/enable_from_data/sicuani_sar.v
+	test "$$(diff $(CHECK_TOP_NETLIST) $(CHECK_FAILS)/enable_from_data/sicuani_sar.v | grep -c '^> *\.SE(')" = 1
+	! CHECK_WORK=$(CHECK_FAILS)/enable_from_data CHECK_TOP_NETLIST=$(CHECK_FAILS)/enable_from_data/sicuani_sar.v \
+	  scripts/run_sessions.sh scan_enable_proof scan_shift/slow
+	grep -E '^problem: SE pin [^/ ]+/SE is X, not constant 1' $(CHECK_FAILS)/enable_from_data/scan_enable_proof/scan_shift_slow.log
+	grep -E '^scan_enable_proof scan_shift slow: FAIL' $(CHECK_FAILS)/enable_from_data/scan_enable_proof/scan_shift_slow.log
 
 # a lane database with 40% SLVT cells
 cell-targets-fails:

@@ -14,7 +14,7 @@ for level in sar_lane sicuani_sar; do
   fi
 done
 
-for check in flat-timing clock-targets cell-targets scan-shift-lane scan-shift-top four-state rate-switch-netlist; do
+for check in flat-timing clock-targets cell-targets scan-shift-lane scan-shift-top four-state-rtl four-state-netlist rate-switch-netlist scan-enable-proof; do
   if make --no-print-directory $check > build/check_$check.log 2>&1; then
     echo "$check: pass"
   else

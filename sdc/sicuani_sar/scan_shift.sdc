@@ -34,6 +34,19 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
+# scan flop data pins
+# the synthesized netlist has no scan flops yet, and flat the query reaches the lanes' flops too.
+# it stays after the port delays, because ahead of them it made the flat scan_shift session five times slower
+set scan_data_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*" *] \
+  -filter "lib_pin_name == D"]
+if {[llength $scan_data_pins]} {
+  # scan_en holds every SE pin at 1 (make scan-enable-proof), so a scan flop loads SI and never samples D
+  # while shifting. the SDFH view keeps a hold arc on D beside its arcs conditioned on !SE, and case
+  # analysis leaves that arc timed. paths from the input ports keep the check, because a clocked port
+  # must keep a hold check in every mode
+  set_false_path -hold -from [all_registers] -to $scan_data_pins
+}
+
 # resets
 # resets are asynchronous and the synchronizers hold their outputs high under test_mode,
 # so only the spread to the synchronizer flops is bounded
