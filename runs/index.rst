@@ -351,3 +351,58 @@ A dash marks a figure that the stage does not give.
      - -
      - -
      - :doc:`top_route`
+   * - top-trial-a
+     - sicuani_sar
+     - fabric port registers under their pins; stopped in the tree stage's hold repair (RSZ-0060)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`top_route`
+   * - top-trial-a2
+     - sicuani_sar
+     - top-trial-a with a larger hold buffer budget, first global route
+     - -45.3 (flat estimate, clk_core); -203.0 (flat estimate, path delay)
+     - -
+     - +12.5 (flat estimate, slow corner)
+     - 43,594 (first route, no rip-up)
+     - -
+     - -
+     - -
+     - :doc:`top_route`
+   * - top-trial-b
+     - sicuani_sar
+     - top-trial-a with the far-route registers held at both ends, first global route
+     - -
+     - -
+     - -
+     - 37,679 (first route, no rip-up)
+     - -
+     - -
+     - -
+     - :doc:`top_route`
+   * - top-route-13
+     - sicuani_sar
+     - port registers under their pins, ingress SRAMs on their writers' trees, first global route
+     - -118.1 (first global route); -109.5 (flat estimate, clk_core)
+     - -26,620 (first global route)
+     - -129.5 (first global route); +8.0 (flat estimate, slow corner)
+     - 18,110 (first route, no rip-up)
+     - -
+     - -
+     - 41%
+     - :doc:`top_route`
+   * - top-trial-f
+     - sicuani_sar
+     - top-route-13 with soft placement blockages at the notch's inner corner, first global route
+     - -195.9 (first global route)
+     - -81,511 (first global route)
+     - -174.1 (first global route)
+     - 17,244 (first route, no rip-up)
+     - -
+     - -
+     - -
+     - :doc:`top_route`

@@ -16,6 +16,9 @@ set dbu [$block getDbUnitsPerMicron]
 # against 17,270 here (top-cts-7, top-trial-bw). The flops are held fixed through global
 # placement, which then places the writer's gates around them, and detailed placement
 # legalizes them with the rest.
+# The egress playout stays free. Held beside the egress SRAM, lane 7's playout was 450 um from
+# the egress writer and the descriptor SRAM that it exchanges requests with every cycle, and
+# setup after the tree started at -411.4 ps (top-route-13, stopped).
 set row_height 0.27
 set ram_width 33.25
 set pin_channel [expr {$lane_pitch - 2 * $ram_width - 2.16}]
@@ -48,6 +51,64 @@ foreach lane {0 1 2 3 4 5 6 7} {
     incr index
   }
   puts "lane $lane writer: [llength $flops] flops held over x [format %.1f $left] to [format %.1f [expr {$left + $width}]]"
+}
+
+# fabric port registers under their own pins
+# Left free, port 1's egress input registers went to the upper channel east of the notch's corner
+# (x 252 to 518 um) and its ingress port-end registers into the band, so its 320-bit buses crossed
+# the inner corner twice and most of top-trial-bw's overflow lay there. Each register that a
+# fabric pin reaches directly or through one buffer or inverter is held in 16 rows under the
+# north edge, in the order of its pin.
+set port_rows 16
+foreach port {0 1} {
+  set pairs {}
+  foreach bterm [$block getBTerms] {
+    if {![string match "fab_*${port}_*" [$bterm getName]]} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set nets [list [$bterm getNet]]
+    foreach iterm [[$bterm getNet] getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isSequential] && [regexp {^(BUF|INV)} [$master getName]]} {
+        foreach other [[$iterm getInst] getITerms] {
+          if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" && [$other getNet] ne [$bterm getNet]} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getType] eq "CORE" && [[$inst getMaster] isSequential] && ![info exists seen($inst)]} {
+          lappend pairs [list $pin_x $inst]
+          set seen($inst) 1
+        }
+      }
+    }
+  }
+  if {![llength $pairs]} {
+    error "no fabric registers found for port $port"
+  }
+  set pairs [lsort -real -index 0 $pairs]
+  set left [lindex $pairs 0 0]
+  set width [expr {[lindex $pairs end 0] - $left}]
+  set columns [expr {int(ceil([llength $pairs] / double($port_rows)))}]
+  set step [expr {$width / max(1, $columns - 1)}]
+  set top [expr {$die_height - $row_margin - $row_height}]
+  set index 0
+  foreach pair $pairs {
+    set inst [lindex $pair 1]
+    set x [expr {$left + ($index / $port_rows) * $step}]
+    set y [expr {$top - ($index % $port_rows) * $row_height}]
+    $inst setLocation [expr {round($x / 0.054) * 54}] [expr {round($y / $row_height) * 270}]
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    incr index
+  }
+  puts "port $port: [llength $pairs] registers held over x [format %.1f $left] to [format %.1f [expr {$left + $width}]]"
 }
 
 # the top holds few cells for its area, and a moderate density keeps each unit's logic near

@@ -280,38 +280,52 @@ clock_tree_synthesis -clk_nets $tree_roots -buf_list {BUFx4_ASAP7_75t_L BUFx8_AS
   -distance_between_buffers 80 -sink_clustering_size 24 -sink_clustering_max_diameter 50
 
 # rams behind a buffer of their own on the net that drives the leaf buffer of the nearest clk_core
-# register
+# register of their own tree
 # The SRAMs' inputs need 50 ps of hold. Clocked ahead of the registers around them by the
 # difference between a loaded leaf buffer and their own, they meet it without hold buffers on
 # every write data bit, and their reads gain the same time. Their own buffer keeps their pins'
 # load off the net above the leaves, which otherwise delays every register below it.
+# An ingress SRAM is written only by its lane's writer, so it joins that writer's tree. On the
+# register tree it was clocked about 130 ps after the writer, and 1,254 write data pins missed
+# hold by up to 128.6 ps before repair (top-trial-a2).
 set core_flops {}
-set pending [list $register_root {*}$writer_nets]
+set pending [list $register_root register]
+foreach lane {0 1 2 3 4 5 6 7} {
+  lappend pending [lindex $writer_nets $lane] writer$lane
+}
 while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
+  set pending [lassign $pending net tree]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[$iterm isOutputSignal]} continue
     if {[regexp {^(BUF|INV|CKINV)} $master]} {
-      lappend pending [[$inst findITerm Y] getNet]
+      lappend pending [[$inst findITerm Y] getNet] $tree
     } elseif {[regexp {^(SDFH|DFF)} $master]} {
       lassign [$inst getLocation] x y
-      lappend core_flops [list [expr {$x / 1000.0}] [expr {$y / 1000.0}] $net]
+      lappend core_flops [list [expr {$x / 1000.0}] [expr {$y / 1000.0}] $net $tree]
     }
   }
 }
 foreach {clock_pin net} $ram_clocks {
   lassign [pin_center $clock_pin] ram_x ram_y
+  set ram [$clock_pin getInst]
+  set own_tree register
+  if {[regexp {g_buf\\?\[(\d)\\?\]\.u_ing_buf} [$ram getName] -> lane]} {
+    set own_tree writer$lane
+  }
   set best 1e9
   foreach flop $core_flops {
-    lassign $flop x y leaf
+    lassign $flop x y leaf tree
+    if {$tree ne $own_tree} continue
     set distance [expr {abs($x - $ram_x) + abs($y - $ram_y)}]
     if {$distance < $best} {
       set nearest $leaf
       set best $distance
     }
+  }
+  if {$best == 1e9} {
+    error "no $own_tree flop found for [$ram getName]"
   }
   set parent $nearest
   foreach iterm [$nearest getITerms] {
@@ -322,12 +336,11 @@ foreach {clock_pin net} $ram_clocks {
   if {$parent eq $nearest} {
     error "leaf [$nearest getName] has no driving buffer"
   }
-  set ram [$clock_pin getInst]
   set ram_buffer [new_buffer BUFx8_ASAP7_75t_L ram_clock_[string map {\\ {} . _ [ _ ] _} [$ram getName]] \
     [expr {$ram_x - 1.0}] $ram_y $parent]
   $clock_pin connect $ram_buffer
-  puts [format "ram %s clock from %s, ahead of %s %.1f um away" [$ram getName] [$parent getName] \
-    [$nearest getName] $best]
+  puts [format "ram %s clock from %s on the %s tree, ahead of %s %.1f um away" [$ram getName] [$parent getName] \
+    $own_tree [$nearest getName] $best]
 }
 detailed_placement
 
@@ -340,6 +353,13 @@ read_sdc $sdc_dir/func_50G.sdc
 # shift paths get hold repair; the sign-off modes hold them by case analysis
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_in*]
+
+# The lanes close their receive inputs' hold against their own trees, and only wire joins these
+# ports to the lane pins. Here the lane's clk_rx pin is the clock's only sink, so the input delay
+# is taken from it, about the lane's own insertion ahead of the lane's registers, and repair would
+# pad every receive input (528 endpoints, up to 177 ps, top-trial-d). Flat timing takes the
+# reference among the lane's registers and checks these paths in full.
+set_false_path -hold -from [get_ports pcs_rx*]
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
