@@ -62,7 +62,7 @@ Each was settled in the plan as stated, and no requirement was eased.
      - After ``rst_core_n`` in traffic, descriptor entry 5 still holds sequence 37. With cells 5 and 37 lost, playout plays a reused slot and frees it twice. In a four-state run an unwritten entry is unknown.
      - serious
      - Validity is kept in flops that reset clears (arrived masks, ready flags), and a descriptor is read only under a set bit.
-     - ``make four-state`` with a loss just after reset, ``test=resets`` case ``stale_descriptor`` (cells 5 and 37 of lane 4 lost after ``rst_core_n`` in traffic, 16 error blocks for each and ``EGR_LOST`` at 2)
+     - ``make four-state-rtl`` and ``four-state-netlist`` with a loss just after reset, ``test=resets`` case ``stale_descriptor`` (cells 5 and 37 of lane 4 lost after ``rst_core_n`` in traffic, 16 error blocks for each and ``EGR_LOST`` at 2)
      - testbench passes on the RTL, four-state simulation passes
    * - 9
      - Lane 7 is 450 to 650 um from port 1. Ready, grant and read each cross that route, and two reads can yield to lane writes in one round, giving 12 to 14 cycles against 11.

@@ -2,7 +2,7 @@ Integration
 ===========
 
 sicuani-sar is placed four times on the chip, each instance serving eight client ports between the PCS to its south and the switch fabric to its north.
-Its outline is an L of 707 by 324 um whose north-east part (354 by 151 um) is left to the chip's timing and synchronization unit.
+Its outline is an L of 707.24 by 306.72 um whose north-east quarter (353.86 by 151.20 um, from x = 353.38 um and y = 155.52 um) is left to the chip's timing and synchronization unit.
 The block has no pins, no grid and no routing in that quarter.
 This page gives what the chip must provide at the block's pins.
 Port behaviour and registers are given in the Interface page.
@@ -94,6 +94,31 @@ Test
 In ``scan_shift`` both are 1 and ``clk_scan`` clocks every scan flop through the block's test muxes.
 Chains hold at most 250 flops, so 250 shift cycles load them.
 Bits 24 L to 24 L + 23 of ``scan_in`` and ``scan_out`` are lane L's chains, and bits 192 to 223 are the top's.
+
+Exceptions
+----------
+
+The constraints of each mode are shipped as the block was signed off with them.
+Every exception in them is listed here with its reason.
+
+=======================================================  ===========================  ============================================================
+Exception                                                Modes                        Reason
+=======================================================  ===========================  ============================================================
+``pcs_tx*`` from the transmit clock that the mode does   ``func_50G``, ``func_25G``   every lane's mux selects the mode's clock (``TX25`` of
+not select, false path                                                                ``LANE_CTRL``), so the view's arcs from the other clock
+                                                                                      launch nothing
+``scan_out*`` from the receive and transmit clocks,      ``func_50G``, ``func_25G``   those chains shift only in ``scan_shift``
+false path
+``rst_*`` inputs and the lanes' ``rst_core_n`` and       all                          asynchronous assertion, release through synchronizers, so
+``cfg_tx25``, 1 ns maximum delay and no hold check                                    only the spread to the synchronizers is bounded
+``clk_ctl`` to and from ``clk_core``, 1 ns maximum       ``func_50G``, ``func_25G``   the clocks are asynchronous and every crossing goes through a
+delay and no hold check                                                               synchronizer or a toggle handshake
+registers to the D pins of scan flops, no hold check     ``scan_shift``               ``scan_en`` holds every SE pin at 1, so the flops load SI
+                                                                                      and never sample D (``make scan-enable-proof``)
+=======================================================  ===========================  ============================================================
+
+Inside the lanes the receive and transmit clocks cross to ``clk_core`` under the same 1 ns bound without hold checks, and the lane's asynchronous inputs are bounded the same way.
+The shift exception holds for shift only, and a capture cycle on ``clk_scan`` is not timed.
 
 Power
 -----

@@ -160,6 +160,13 @@ The lane's timing views carry arcs from both transmit clock pins.
 At the top the select is not visible inside the view, so ``pcs_txL_*`` is constrained against the mode's selected clock and the arcs from the other clock are cut per mode, with the select as the written reason.
 ``make flat-timing`` sees the mux and is the check of that exception.
 
+In ``scan_shift`` the hold checks of paths from registers to the D pins of scan flops are cut.
+``scan_en`` holds every SE pin at 1 while shifting, so a scan flop loads SI and never samples D, but the SDFH view keeps a hold check on D that no SE condition turns off.
+Under ``clk_scan`` every functional crossing becomes a path of one clock, and the trees behind the test muxes differ by up to 440 ps, so these checks would otherwise ask for thousands of hold buffers on functional paths.
+``make scan-enable-proof`` shows by the timer's case analysis that every SE pin of the flat design is at constant 1 in this mode (51,372 of 51,372 on top-route-11 with lane-route-3).
+Paths from the input ports keep their check, as do the SI pins and the SRAMs' inputs.
+The exception holds for shift only, and a capture cycle on ``clk_scan`` is not timed.
+
 Resets
 ------
 
@@ -512,20 +519,25 @@ Run                         Checks
 
 Scripts of the project cover what the sign-off command does not measure.
 
-==============================  ====================================================================
-Make target                     Checks
-==============================  ====================================================================
-``flat-timing``                 flat timing across the hierarchy, every mode at both corners
-``clock-targets``               ``clk_core`` and lane transmit insertion and skew at both rates
-``cell-targets``                SLVT share, lane utilization, placed cells and die area
-``scan-shift-lane``, ``-top``   shift through every chain of the scan-inserted netlists
-``four-state``                  no control output unknown after reset (Icarus), a cell loss just after
-``rate-switch-netlist``         zero-delay netlist, each lane switched under traffic
-``sar_lane-check-floorplan``    utilization, keep-outs, pin sides and counts, macro orientation,
-                                chains and layers
-==============================  ====================================================================
+==================================  ========================================================================
+Make target                         Checks
+==================================  ========================================================================
+``flat-timing``                     flat timing across the hierarchy, every mode at both corners
+``clock-targets``                   ``clk_core`` and lane transmit insertion and skew at both rates
+``cell-targets``                    SLVT share, lane utilization, placed cells and die area
+``scan-shift-lane``, ``-top``       shift through every chain of the scan-inserted netlists
+``four-state-rtl``, ``-netlist``    no control output unknown after reset (Icarus), a cell loss just after,
+                                    on the RTL and on the final netlists
+``rate-switch-netlist``             zero-delay final netlists, each lane switched from 50G to 25G and back
+                                    under traffic while the others carry traffic
+``scan-enable-proof``               every scan flop's SE pin at constant 1 in ``scan_shift``, flat
+``sar_lane-check-floorplan``        utilization, keep-outs, pin sides and counts, macro orientation,
+                                    chains and layers
+==================================  ========================================================================
 
 Each has a companion target ending in ``-fails`` that runs it on a broken input and passes only if the check fails.
+In the netlist run of the four-state simulation, the flops that synthesis built without a reset (4,521 in a lane, 8,476 in the top) hold two-state values, random at the start and whenever their input is unknown, because their gates otherwise spread unknowns that the logic does not produce (the ingress writer's HEC gates pass ``hec_sum`` on at word 0 although the result does not depend on it).
+A register that needs a reset and lacks one is therefore found only by the RTL run.
 
 The sign-off command runs at each level, with the configurations ``signoff/sar_lane.toml`` and ``signoff/sicuani_sar.toml``, and its crossings, timing, sdc and clocks checks cover the budgets above.
 The lane's whole sign-off run passes on its routed layout (run lane-route-3), and the top has not been routed yet, so the flat timing and clock checks have not run. The run records give the figures.
