@@ -161,7 +161,7 @@ Cases F1 to F10 are their findings, merged where both found the same fault.
      - blocking
      - The ports already share one 256-bit read bus and one 256-bit write bus, which start at the last lane's SRAM pair and pass the other three, each lane ORing its word in when read (top-cts-4), so about 550 nets cross under the notch, in the upper channel and on M6 over the band. The section now says so.
      - first global route of top-route-12 (no rip-up), congestion report by region
-     - the upper channel holds 1,274 of the 24,738 overflow units that the report locates; its route did not converge, so the case stays open
+     - the upper channel holds 1,274 of the 24,738 overflow units that the report locates; its route did not converge, so the case stays open. With the fabric port registers under their pins (top-route-13), 1,036 nets cross below the notch's west edge against about 1,900 horizontal tracks there, but 7,554 units of the first route's 18,110 lay at the corner where they turn; with the corner kept free of cells (top-trial-f), 1,407 units stay there, and the overflow moves onto M6 over the egress SRAMs of lanes 4 to 7, which the read chain and the write bus of port 1 cross; open
    * - F3
      - The lower channel (13.23 um, 481 horizontal tracks on M4 and M6) held the writers' logic, 3,411 hold buffers and port 0's buses over lane 2 in top-route-11, where 109 of 162 tracks overflowed. With 6.8 um less height the same contents do not fit.
      - blocking
@@ -209,4 +209,4 @@ Cases F1 to F10 are their findings, merged where both found the same fault.
      - note
      - Hold at the SRAM inputs is checked by sign-off at both corners, and hold repair covers what the lead does not.
      - sign-off ``slack`` on a routed layout
-     - open, since no layout on the new outline has been routed
+     - the ingress SRAMs now hang on their own writers' trees, since on the register tree they were clocked about 130 ps after their writers and 1,254 write data pins missed hold by up to 128.6 ps before repair (top-trial-a2); open, since no layout on the new outline has been routed

@@ -5,47 +5,64 @@ It carries eight 25/50GbE clients as 64b/66b block streams between the PCS on it
 Ingress packs each client's blocks into 16-block cells with a 64-bit header, and egress puts them back in order, replaces lost cells with error blocks and plays each client out at the local transmit rate.
 The block is eight hardened lane partitions (`sar_lane`, `u_lane0` to `u_lane7`) under the top (`sicuani_sar`), which holds the 18 SRAMs.
 
-![Routed lane (run lane-route-3, made by make images): metal layers M2 to M6 of one sar_lane partition, 76.5 x 79.7 um, with its M6 supply straps and the pins on its north and south edges](runs/images/sar_lane_routed.png)
-
-The design is **not signed off**.
-The lane partition is routed to GDS and its whole sign-off run gives SIGNOFF PASS (run lane-route-3, repeated from an empty build in top-route-11).
-The top is routed on a 707 by 324 um outline: its global route leaves 177 overflowed tracks, its detailed route 94 violations, and it reaches a final database and GDS (run top-route-11), whose whole sign-off run is recorded in `runs/top_route.rst` and fails on timing, electrical limits, DRC, LVS shorts and more.
-The flow now builds the top on the 2.3 to 1 outline of the requirements, 707.24 by 306.72 um (run top-route-12), with top-cts-7's clock tree.
-On that outline the global route has not converged yet: the first route overflowed 39,828 units in the SRAM pairs' pin channels and the channel below the SRAM band (top-route-12), and 17,270 once the ingress writers' flops were held in the pin channels, as the flow now does (top-trial-bw). No layout on it has been routed in detail or signed off, so the figures of top-route-11 below remain the last routed ones.
-The open items are listed in `signoff/pending`, and `runs/top_route.rst` gives the runs, their causes and what comes next.
-
 ![Routed top (run top-route-11, made by make images): metal layers of sicuani_sar, 707 x 324 um, with the eight lanes along the south edge and the SRAM band above them](runs/images/sicuani_sar_routed.png)
 
+The design is **not signed off**.
+The lane partition is routed to GDS and its whole sign-off run gives SIGNOFF PASS (run lane-route-3).
+The only routed top is top-route-11, on a 707.24 by 324.00 um outline, whose whole sign-off run fails on timing, electrical limits, DRC, LVS shorts, static drop and die area.
+The flow now builds the top on the 2.3 to 1 outline of the requirements, 707.24 by 306.72 um, with the fabric port registers under their pins and each ingress SRAM clocked from its writer's tree (run top-route-13).
+Its global route has not converged: the first route overflows 18,110 units, where port 1's buses turn under the notch's inner corner and where they cross the egress SRAMs of lanes 4 to 7 on M6 (top-route-13, top-trial-f), so nothing on that outline is routed in detail or signed off.
+The open items are listed in `signoff/pending`, and `runs/top_route.rst` gives the runs, their causes and what comes next.
+
 ## Targets and results
+
+Each figure names the run that gave it.
+Figures before routing use placement parasitics and the top's rest on timing views of the lane, so they are estimates, and the SRAM views are typical-only, so every figure through an SRAM is an estimate too.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Client throughput, lowest lane and direction | at least 51.5 Gb/s | 51.5625 Gb/s | testbench `test=workload` |
 | Cell latency, receive FIFO read to beat 0 | at most 11 cycles | 9 (upper bound) | testbench `test=workload` |
 | Lane cells | 25,000 planned | 24,099 synthesized, 24,873 placed (no fill or taps) at depth 24 | lane-route-3 |
-| Top cells of its own | 60,000 planned | 65,060 standard cells synthesized with the chained read buses, 59,882 of them without buffers and ties (sign-off's count); by unit in the specification (`make unit-cells`) | top-route-11 |
-| Placed cells, die | die at most 218,000 um2 (goal) | 96,756 standard cells in the top and 295,740 with the eight lanes; die 707.24 x 324.00 um (229,145 um2 bounding box); the flow now builds 707.24 x 306.72 um (216,925 um2), not yet routed | top-route-11 (`make cell-targets`), top-route-12 |
+| Top cells of its own | 60,000 planned | 65,060 standard cells synthesized, 59,882 of them without buffers and ties (sign-off's count); by unit in the specification (`make unit-cells`) | top-route-11 |
+| Die area | at most 218,000 um2 (goal) | 229,145 um2 routed (707.24 x 324.00 um); the flow builds 216,925 um2 (707.24 x 306.72 um), not routed | top-route-11, top-route-13 |
+| Placed cells | | 96,756 in the top and 295,740 with the eight lanes | top-route-11 (`make cell-targets`) |
 | Lane utilization | 58% | 58% at the floorplan, 64.2% routed with taps, tree and hold buffers | lane-route-3 |
 | SLVT share | at most 35% | 13.0% of the routed lane, 10.4% of the routed top | top-route-11 (`make cell-targets`) |
-| Lane setup and hold, every mode, SS to FF, extracted | 0 ps | setup +10.6 ps, hold +8.6 ps | lane-route-3 |
-| Top setup and hold, every mode, both corners, routed | 0 ps | flat, routed with 94 violations and no repair after routing: setup -428.1 ps (func_50G slow, `pcs_tx*`), TNS -198.5 ns; hold -112.5 ps (fast), scan_shift hold -429.6 ps; on the 2.3 to 1 outline, top-cts-7 flat with placement estimates: `clk_core` setup -32.1 ps, hold +10.0 ps, `clk_tx50` -104.8 ps | top-route-11 (`make flat-timing`), top-cts-7 (flat estimate) |
-| clk_core insertion and skew | 600 ps, 100 ps | flat, routed: 699.6 ps and 317.1 ps at SS; on the 2.3 to 1 outline with placement estimates: 633.6 ps and 138.4 ps, ten outliers setting both | top-route-11 (`make clock-targets`), top-cts-7 (flat estimate) |
+| Lane setup and hold, every mode, SS and FF, extracted | 0 ps | setup +10.6 ps, hold +8.6 ps | lane-route-3 |
+| Top setup and hold, every mode, both corners | 0 ps | routed, flat, no repair after routing: setup -428.1 ps (func_50G slow, `pcs_tx*`), TNS -198.5 ns, hold -112.5 ps (fast); scan_shift hold -429.6 ps before the D-pin exception, -212.9 ps on 112 endpoints with it; on the 2.3 to 1 outline, flat with placement estimates: `clk_core` setup -109.5 ps, hold +8.0 ps, `clk_tx50` -108.5 ps | top-route-11 (`make flat-timing`), top-route-13 (`make flat-estimate`) |
+| clk_core insertion and skew | 600 ps, 100 ps | routed, flat: 699.6 ps and 317.1 ps at SS; on the 2.3 to 1 outline with placement estimates: 817.3 ps and 301.5 ps (top registers 515.9 to 817.3 ps, lanes 517.5 to 607.3 ps) | top-route-11 (`make clock-targets`), top-route-13 |
 | Lane transmit insertion and skew | 350 ps, 80 ps | flat, routed: 281.2 ps and 40.8 ps at SS, both rates | top-route-11 (`make clock-targets`) |
 | Static IR drop | 0.5% lane, 2.0% top | lane 0.23% (1.6 mV); top 9.2% on VDD (64.5 mV), in the rails along the SRAMs' edges, which now take no cells (not yet routed) | lane-route-3, top-route-11 |
 | Power, workload | | lane 11.5 mW; whole block 230.9 mW, 187.7 mW of it in the lanes and SRAMs | lane-route-3, top-route-11 |
+| Global route overflow | none | top-route-11 177; on the 2.3 to 1 outline 18,110 at the first route | top-route-11, top-route-13 |
 | DRC, router violations | none | lane 0 and 0; top 16 DRC markers on the windows the deck ran and 94 router violations | lane-route-3, top-route-11 |
-| Rate switch on a zero-delay netlist | no phase under 640 ps, error-free in 200 cycles | shortest phase 640 ps, back in step within 17 cycles, on the synthesized netlists | `make rate-switch-netlist` |
+| Rate switch, zero-delay final netlists | no phase under 640 ps, error-free in 200 cycles | every lane passes, table below | `make rate-switch-netlist` on top-route-11 and lane-route-3 |
 | Scan shift through every chain | every chain | lane 24 of 24, top 256 of 256, on the routed netlists | top-route-11 (`make scan-shift-lane`, `make scan-shift-top`) |
+| Scan enable in scan_shift | every SE pin at 1 | 51,372 of 51,372 | top-route-11 (`make scan-enable-proof`) |
+| Four-state, no control output unknown after reset | none unknown | passes on the RTL and on the final netlists (flops without a reset two-state there) | top-route-11 (`make four-state-rtl`, `four-state-netlist`) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | lane 28 and 17, top 26 and 16 | `signoff --only mutants` |
 
-Figures before routing use placement parasitics, and the top's rest on timing views of the lane, so they are estimates.
-The SRAM views are typical-only, so every figure through an SRAM is an estimate too.
+Each lane was switched from 50G to 25G and back under traffic while the other seven carried traffic, on the final netlists of top-route-11 and lane-route-3:
+
+| Lane | Shortest mux-output phase | Core cycles until error-free | Switches |
+|---|---|---|---|
+| 0 | 640 ps | 11 | 20 |
+| 1 | 640 ps | 10 | 20 |
+| 2 | 640 ps | 11 | 21 |
+| 3 | 640 ps | 11 | 20 |
+| 4 | 640 ps | 11 | 20 |
+| 5 | 640 ps | 17 | 20 |
+| 6 | 640 ps | 12 | 20 |
+| 7 | 640 ps | 13 | 20 |
+
 The runs are listed in `runs/index.rst`.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, and OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys, Verilator and Icarus Verilog.
+The command times a hardened block through one Liberty view a corner in every mode, so at the top it times func_25G and scan_shift with the lane's func_50G views; `make flat-timing`, which reads both levels' netlists flat in every mode, stands in for those two modes (`signoff/pending`, row `sicuani_sar:slack`).
 `make model` also needs the Debian package `rumur`.
 
 ## Building
@@ -57,11 +74,11 @@ The project needs the installed `signoff` command, which is its sign-off, and Op
 | `make sicuani_sar-place` | the same for the top, with the lanes as hard macros |
 | `make sar_lane-gds`, `make sicuani_sar-gds` | clock tree, shift-mode hold repair, global and detailed routing, fill, the final database, netlist and SPEF, and the GDS of each level |
 | `make sar_lane-views` | the lane's Liberty for each mode at SS and FF, one session each, and its LEF with `make sar_lane-abstract` |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC by mode and pin order of both levels under `build/handoff`; `make sar_lane-handoff` gives the lane's alone |
+| `make handoff` | GDS, LEF, Liberty at SS and FF by mode, netlist, SPEF, SDC by mode and pin order of both levels under `build/handoff`, each view read back once (`checks.txt`); `make handoff-check-fails` shows each read-back check failing on a damaged copy |
 | `make signoff` | every level to GDS, the sign-off command on each and the project's own checks |
 | `make flat-timing`, `clock-targets`, `cell-targets` | flat timing of the top with its lanes, clock insertion and skew, SLVT share, utilization and cell counts |
 | `make flat-estimate` | flat timing and clock targets, func_50G at the slow corner, on the top after its tree with placement-estimated parasitics and the routed lanes: a judgement before routing, not a sign-off figure |
-| `make scan-shift-lane`, `scan-shift-top`, `four-state`, `rate-switch-netlist` | the netlist and four-state simulations; each check has a `-fails` target that runs it on a broken input |
+| `make scan-shift-lane`, `scan-shift-top`, `four-state-rtl`, `four-state-netlist`, `rate-switch-netlist`, `scan-enable-proof` | the netlist and four-state simulations and the proof that scan_en holds every SE pin in shift; each check has a `-fails` target that runs it on a broken input |
 | `make images` | the pictures of the routed levels in `runs/images` |
 | `make drop-map` | a picture of the top's static drop on VDD from the sign-off run's `ir` output |
 | `make sicuani_sar-eco` | repair passes on the routed top with extracted parasitics, func_50G and func_25G, and a pass that routes the changed nets; the final database does not take them yet |
