@@ -50,6 +50,10 @@ Insertion from each clock pin to the block's registers is carried in the Liberty
 Its targets are at most 600 ps for ``clk_core`` and a skew of at most 100 ps.
 The fabric's clock tree must be balanced against that insertion, because the fabric budget counts from the block's port registers.
 
+The ``clk_core`` pin is an M6 shape on the notch's west edge, reached from the notch where the timing unit sits.
+The block's LEF obstructs the notch on every layer and M1 to M7 over the L, so a chip router that takes the LEF as it is finds no access to that pin.
+The chip must either treat the notch as outside the block, as the block's own layout does, or the pin must move to an outer edge, which changes the root of the block's tree; this is open.
+
 Port timing
 -----------
 
