@@ -406,3 +406,14 @@ A dash marks a figure that the stage does not give.
      - -
      - -
      - :doc:`top_route`
+   * - top-trial-h
+     - sicuani_sar
+     - top-trial-f with 5% of M5 to M7 held back in global routing instead of 15%, first global route
+     - -
+     - -
+     - -
+     - 8,176 (first route, no rip-up)
+     - -
+     - -
+     - -
+     - :doc:`top_route`

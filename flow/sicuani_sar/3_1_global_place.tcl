@@ -111,6 +111,18 @@ foreach port {0 1} {
   puts "port $port: [llength $pairs] registers held over x [format %.1f $left] to [format %.1f [expr {$left + $width}]]"
 }
 
+# notch's inner corner free of cells
+# Port 1's buses turn there between the north-west quarter and the band. With 577 cells within
+# 15 um of the corner, 7,554 of the first route's 18,110 overflow units lay there (top-route-13),
+# and 1,407 with these soft blockages (top-trial-f). The repair stages may still put buffers in them.
+set band_top [expr {$ram_y + $ram_height}]
+foreach {left bottom right top} [list [expr {$notch_x - 25.0}] $band_top $notch_x [expr {$notch_y + 20.0}] \
+                                     $notch_x $band_top [expr {$notch_x + 40.0}] $notch_y] {
+  set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]]
+  $blockage setSoft
+}
+
 # the top holds few cells for its area, and a moderate density keeps each unit's logic near
 # its pins and rams instead of spreading it over the free area
 global_placement -density 0.45 -pad_left 1 -pad_right 1 -skip_io -timing_driven

@@ -14,8 +14,12 @@ set_dont_use $dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 # M2 and M3 carry the cells' pin access and keep more room, since the SRAM band's pin channels
 # are dense; the upper layers are given more of their tracks
+# Over an SRAM only M6 runs east-west, and port 1's read chain and write bus cross the egress
+# SRAMs of lanes 4 to 7 there. M5 to M7 carry few pins, and with 5% of their tracks held back
+# instead of 15% the first route's overflow fell from 17,244 to 8,176 units (top-trial-h).
 set_global_routing_layer_adjustment M2-M3 0.3
-set_global_routing_layer_adjustment M4-M7 0.15
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M5-M7 0.05
 set_wire_rc -clock -layer M5
 
 file mkdir $build/reports
