@@ -124,9 +124,9 @@ sicuani_sar-gds: sicuani_sar-final sar_lane-gds
 sicuani_sar-views: sicuani_sar-final
 	@mkdir -p $(SAR_BUILD)/views
 	$(foreach mode,func_50G func_25G scan_shift,$(foreach corner,SS FF,$(call sar_view,$(mode),$(corner))))
-	$(call sar_stage,views/sicuani_sar.lef,$(SAR_BUILD)/final.odb $(SAR_ROOT)/flow/common/block_lef.tcl, \
+	$(call sar_stage,views/sicuani_sar.lef,$(SAR_BUILD)/final.odb $(SAR_ROOT)/flow/sicuani_sar/block_lef.tcl, \
 	  BLOCK_LEF_DB=$(SAR_BUILD)/final.odb BLOCK_LEF_FILE=$(SAR_BUILD)/views/sicuani_sar.lef \
-	    $(SAR_OPENROAD) $(SAR_ROOT)/flow/common/block_lef.tcl > $(SAR_BUILD)/logs/abstract.log 2>&1)
+	    $(SAR_OPENROAD) $(SAR_ROOT)/flow/sicuani_sar/block_lef.tcl > $(SAR_BUILD)/logs/abstract.log 2>&1)
 
 define sar_view
 	$(call sar_stage,views/sicuani_sar_$(1)_$(2).lib,$(SAR_BUILD)/final.odb $(SAR_BUILD)/final.spef $(SAR_FLOW)/views.tcl \
