@@ -297,6 +297,11 @@ Global route of those runs overflowed only in the lower channel, mostly over lan
 The lower channel therefore gets 13.23 um and the upper one 11.52 um.
 Rows within 2.16 um of an SRAM's top or bottom edge take no cells, because the core grid stops at the SRAMs' 2 um halo and leaves those rails without straps over the SRAM's 33 um length (see Power grid).
 
+The registers that a fabric pin reaches directly or through one buffer or inverter (629 a port) are held in 16 rows under the north edge, in the order of their pins, through global placement, so that each port's logic gathers under its own pins.
+The ingress writers' flops are held in their pair's pin channel beside the ingress SRAM's pins in the same way, and the egress playout stays free, because it exchanges requests with the egress writer and the descriptor SRAMs in the north-west quarter every cycle.
+About 1,040 signal nets join the north-west quarter to lanes 4 to 7 and cross below the notch's west edge, where the channels and M6 over the band offer about 1,900 horizontal tracks.
+They turn at the notch's inner corner, so soft placement blockages keep cells out of a 25 um strip west of the notch from the band's top to 20 um above the notch's floor and out of the upper channel for 40 um east of the corner.
+
 Sizes
 ~~~~~
 
