@@ -417,3 +417,25 @@ A dash marks a figure that the stage does not give.
      - -
      - -
      - :doc:`top_route`
+   * - top-route-14
+     - sicuani_sar
+     - the corner's blockages and the layer adjustments, through the clock tree, first global route
+     - -43.4 (flat estimate, clk_core); -184.7 (flat estimate, clk_tx50)
+     - -
+     - +9.8 (flat estimate, slow corner)
+     - 8,176 (first route, no rip-up)
+     - -
+     - -
+     - -
+     - :doc:`top_route`
+   * - top-trial-j
+     - sicuani_sar
+     - top-route-14 with repeaters on the register tree's long branches, flat estimate
+     - -44.0 (flat estimate, clk_core); -106.1 (flat estimate, clk_tx50)
+     - -
+     - +9.4 (flat estimate, slow corner)
+     - -
+     - -
+     - -
+     - -
+     - :doc:`top_route`

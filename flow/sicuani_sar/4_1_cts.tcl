@@ -279,6 +279,49 @@ clock_tree_synthesis -clk_nets $tree_roots -buf_list {BUFx4_ASAP7_75t_L BUFx8_AS
   -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -dont_use_dummy_load \
   -distance_between_buffers 80 -sink_clustering_size 24 -sink_clustering_max_diameter 50
 
+# repeaters on the register tree's long branches
+# The tree builder left branches of up to 166 um without a buffer (clkbuf_5_21_0 to
+# clkbuf_leaf_321 in top-route-13), and such a leaf then took 279 ps. Six repeaters took the flat
+# estimate from 754.0 to 705.8 ps of insertion and 255.6 to 207.4 ps of skew (top-trial-j).
+set repeater_span 90.0
+set repeaters 0
+set pending [list $register_root]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    lappend pending [[$inst findITerm Y] getNet]
+    if {$driver eq ""} continue
+    lassign [pin_center $driver] x0 y0
+    lassign [pin_center $iterm] x1 y1
+    set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count [expr {int(ceil($distance / $repeater_span)) - 1}]
+    if {$count < 1} continue
+    set input $net
+    $iterm disconnect
+    for {set step 1} {$step <= $count} {incr step} {
+      set fraction [expr {double($step) / ($count + 1)}]
+      set x [expr {$x0 + ($x1 - $x0) * $fraction}]
+      set y [expr {$y0 + ($y1 - $y0) * $fraction}]
+      if {$x > $notch_x - 1.0 && $y > $notch_y - 1.0} {
+        set y [expr {$notch_y - 2.0}]
+      }
+      set input [new_buffer BUFx12f_ASAP7_75t_L core_repeater_$repeaters $x $y $input]
+      incr repeaters
+    }
+    $iterm connect $input
+  }
+}
+puts "register tree: $repeaters repeaters on long branches"
+
 # rams behind a buffer of their own on the net that drives the leaf buffer of the nearest clk_core
 # register of their own tree
 # The SRAMs' inputs need 50 ps of hold. Clocked ahead of the registers around them by the
