@@ -428,14 +428,17 @@ lane receive        none beyond the port budget                         capture 
 The ``clk_core`` root is at the inner corner of the L, where the test mux is placed beside the pin.
 From there the farthest sinks (the lane pins at both ends of the row, and the north-west corner) are about 500 um away.
 The mux drives two BUFx24 buffers beside it.
-One is the root of the register tree, which the tree builder makes with buffers 80 um apart and clusters of at most 24 sinks within 50 um, and each SRAM's clock pin gets a BUFx8 of its own on the net that drives its nearest register leaf, so that the SRAM is clocked ahead of the registers that write it and its 50 ps input hold needs no buffers.
+One is the root of the register tree, which the tree builder makes with buffers 80 um apart and clusters of at most 24 sinks within 50 um, and each SRAM's clock pin gets a BUFx8 of its own on the net that drives its nearest leaf of its own tree, so that the SRAM is clocked ahead of the registers that write it and its 50 ps input hold needs no buffers.
+The tree builder leaves some of its branches whole (up to 166 um in top-route-13), so a BUFx12f is put every 90 um on the register tree's branches once the tree is built.
 Each lane's ingress writer sits over its lane, up to 360 um from that root, so it is clocked from the lane trunk instead: a BUFx12f at the writer's flops hangs on the BUFx12f of its lane pair, and the tree builder makes only the writer's local subtree.
+An ingress SRAM is written only by its writer, so it hangs on that writer's tree, where on the register tree it was clocked about 130 ps after its writer.
 The other drives a hand-built trunk to the lanes, down the channel between lanes 3 and 4 with a repeater halfway, into the south margin, and then as an H: a repeater and a buffer toward the middle of each half of the row, and a BUFx12f between each pair of lanes, 44 um from each of its two pins.
 Every lane pin is then the same number of buffers and the same length of wire from the root.
 The register tree starts five BUFx4 later than the lane trunk, because a lane's own insertion from its pin is about 195 ps at SS in the flat netlist, against the 120 to 160 ps of its view.
 With placement-estimated parasitics this brings the lanes' flops to 543 to 582 ps and 12,778 of the top's 12,789 sinks to 500 to 600 ps (run top-cts-7).
 The skew left, 138 ps, is set by ten outliers (lane 7's egress SRAM and two groups of far-route registers) and the register tree's own spread of about 100 ps, so the register tree must be balanced tighter than the tree builder's clusters give.
 With the writers' flops held in the pin channels, the same tree gives 470 to 642 ps at the top and 559 to 606 ps in the lanes, 171 ps of skew (top-trial-bw), so it must be balanced again for that placement.
+With the fabric port registers also held under their pins and the repeaters, it gives 498.5 to 705.8 ps at the top and 516.4 to 607.6 ps in the lanes, 207.4 ps of skew (top-route-15), so the register tree is not yet balanced to the target.
 The transmit trunk runs from the pins between lanes 3 and 4 to the middle of each lane's north edge, about 380 um to lanes 0 and 7. For each clock the test mux stands by its pin, and a riser, a root above the lane row, a buffer in the middle of each half of the row and one over each lane's pin follow, at places mirrored between the clocks.
 At 0.4 ps/um that is about 150 ps, which leaves little of the 160 ps budget for the test mux, and with placement parasitics the trunk took 339 ps (top-route-8), so the transmit outputs miss their budget.
 The two mux inputs get equal delay from the lane pins, so one tree meets skew at both rates.

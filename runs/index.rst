@@ -439,3 +439,14 @@ A dash marks a figure that the stage does not give.
      - -
      - -
      - :doc:`top_route`
+   * - top-route-15
+     - sicuani_sar
+     - top-route-14 with repeaters on the register tree's long branches, through the clock tree, first global route
+     - -96.3 (first global route); -44.0 (flat estimate, clk_core); -106.1 (flat estimate, clk_tx50)
+     - -20,511 (first global route)
+     - -177.8 (first global route); +9.4 (flat estimate, slow corner)
+     - 8,304 (first route, no rip-up)
+     - -
+     - -
+     - -
+     - :doc:`top_route`

@@ -10,8 +10,8 @@ The block is eight hardened lane partitions (`sar_lane`, `u_lane0` to `u_lane7`)
 The design is **not signed off**.
 The lane partition is routed to GDS and its whole sign-off run gives SIGNOFF PASS (run lane-route-3).
 The only routed top is top-route-11, on a 707.24 by 324.00 um outline, whose whole sign-off run fails on timing, electrical limits, DRC, LVS shorts, static drop and die area.
-The flow now builds the top on the 2.3 to 1 outline of the requirements, 707.24 by 306.72 um, with the fabric port registers under their pins and each ingress SRAM clocked from its writer's tree (run top-route-13).
-Its global route has not converged: the first route overflows 18,110 units, where port 1's buses turn under the notch's inner corner and where they cross the egress SRAMs of lanes 4 to 7 on M6 (top-route-13, top-trial-f), so nothing on that outline is routed in detail or signed off.
+The flow now builds the top on the 2.3 to 1 outline of the requirements, 707.24 by 306.72 um, with the fabric port registers under their pins, each ingress SRAM clocked from its writer's tree, the notch's inner corner kept free of cells and repeaters on the register tree's long branches (run top-route-15).
+Its global route has not converged: the first route overflows 8,304 units, most of them on M6 over the egress SRAMs of lanes 4 to 7, which port 1's read chain and write bus cross, and a global route with rip-up was still overflowing after 40 iterations, so nothing on that outline is routed in detail or signed off.
 The open items are listed in `signoff/pending`, and `runs/top_route.rst` gives the runs, their causes and what comes next.
 
 ## Targets and results
@@ -25,17 +25,17 @@ Figures before routing use placement parasitics and the top's rest on timing vie
 | Cell latency, receive FIFO read to beat 0 | at most 11 cycles | 9 (upper bound) | testbench `test=workload` |
 | Lane cells | 25,000 planned | 24,099 synthesized, 24,873 placed (no fill or taps) at depth 24 | lane-route-3 |
 | Top cells of its own | 60,000 planned | 65,060 standard cells synthesized, 59,882 of them without buffers and ties (sign-off's count); by unit in the specification (`make unit-cells`) | top-route-11 |
-| Die area | at most 218,000 um2 (goal) | 229,145 um2 routed (707.24 x 324.00 um); the flow builds 216,925 um2 (707.24 x 306.72 um), not routed | top-route-11, top-route-13 |
+| Die area | at most 218,000 um2 (goal) | 229,145 um2 routed (707.24 x 324.00 um); the flow builds 216,925 um2 (707.24 x 306.72 um), not routed | top-route-11, top-route-15 |
 | Placed cells | | 96,756 in the top and 295,740 with the eight lanes | top-route-11 (`make cell-targets`) |
 | Lane utilization | 58% | 58% at the floorplan, 64.2% routed with taps, tree and hold buffers | lane-route-3 |
 | SLVT share | at most 35% | 13.0% of the routed lane, 10.4% of the routed top | top-route-11 (`make cell-targets`) |
 | Lane setup and hold, every mode, SS and FF, extracted | 0 ps | setup +10.6 ps, hold +8.6 ps | lane-route-3 |
-| Top setup and hold, every mode, both corners | 0 ps | routed, flat, no repair after routing: setup -428.1 ps (func_50G slow, `pcs_tx*`), TNS -198.5 ns, hold -112.5 ps (fast); scan_shift hold -429.6 ps before the D-pin exception, -212.9 ps on 112 endpoints with it; on the 2.3 to 1 outline, flat with placement estimates: `clk_core` setup -109.5 ps, hold +8.0 ps, `clk_tx50` -108.5 ps | top-route-11 (`make flat-timing`), top-route-13 (`make flat-estimate`) |
-| clk_core insertion and skew | 600 ps, 100 ps | routed, flat: 699.6 ps and 317.1 ps at SS; on the 2.3 to 1 outline with placement estimates: 817.3 ps and 301.5 ps (top registers 515.9 to 817.3 ps, lanes 517.5 to 607.3 ps) | top-route-11 (`make clock-targets`), top-route-13 |
+| Top setup and hold, every mode, both corners | 0 ps | routed, flat, no repair after routing: setup -428.1 ps (func_50G slow, `pcs_tx*`), TNS -198.5 ns, hold -112.5 ps (fast); scan_shift hold -429.6 ps before the D-pin exception, -212.9 ps on 112 endpoints with it; on the 2.3 to 1 outline, flat with placement estimates: `clk_core` setup -44.0 ps, hold +9.4 ps, `clk_tx50` -106.1 ps, core reset to lane 7 -142.7 ps against its 1 ns bound | top-route-11 (`make flat-timing`), top-route-15 (`make flat-estimate`) |
+| clk_core insertion and skew | 600 ps, 100 ps | routed, flat: 699.6 ps and 317.1 ps at SS; on the 2.3 to 1 outline with placement estimates: 705.8 ps and 207.4 ps (top registers 498.5 to 705.8 ps, lanes 516.4 to 607.6 ps) | top-route-11 (`make clock-targets`), top-route-15 (`make flat-estimate`) |
 | Lane transmit insertion and skew | 350 ps, 80 ps | flat, routed: 281.2 ps and 40.8 ps at SS, both rates | top-route-11 (`make clock-targets`) |
 | Static IR drop | 0.5% lane, 2.0% top | lane 0.23% (1.6 mV); top 9.2% on VDD (64.5 mV), in the rails along the SRAMs' edges, which now take no cells (not yet routed) | lane-route-3, top-route-11 |
 | Power, workload | | lane 11.5 mW; whole block 230.9 mW, 187.7 mW of it in the lanes and SRAMs | lane-route-3, top-route-11 |
-| Global route overflow | none | top-route-11 177; on the 2.3 to 1 outline 18,110 at the first route | top-route-11, top-route-13 |
+| Global route overflow | none | top-route-11 177; on the 2.3 to 1 outline 8,304 at the first route, not converged with rip-up | top-route-11, top-route-15 |
 | DRC, router violations | none | lane 0 and 0; top 16 DRC markers on the windows the deck ran and 94 router violations | lane-route-3, top-route-11 |
 | Rate switch, zero-delay final netlists | no phase under 640 ps, error-free in 200 cycles | every lane passes, table below | `make rate-switch-netlist` on top-route-11 and lane-route-3 |
 | Scan shift through every chain | every chain | lane 24 of 24, top 256 of 256, on the routed netlists | top-route-11 (`make scan-shift-lane`, `make scan-shift-top`) |
