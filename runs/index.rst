@@ -445,7 +445,7 @@ A dash marks a figure that the stage does not give.
      - -96.3 (first global route); -44.0 (flat estimate, clk_core); -106.1 (flat estimate, clk_tx50)
      - -20,511 (first global route)
      - -177.8 (first global route); +9.4 (flat estimate, slow corner)
-     - 8,304 (first route, no rip-up)
+     - 8,304 (first route, no rip-up); 1,004 after 40 rip-up iterations
      - -
      - -
      - -

@@ -11,7 +11,7 @@ The design is **not signed off**.
 The lane partition is routed to GDS and its whole sign-off run gives SIGNOFF PASS (run lane-route-3).
 The only routed top is top-route-11, on a 707.24 by 324.00 um outline, whose whole sign-off run fails on timing, electrical limits, DRC, LVS shorts, static drop and die area.
 The flow now builds the top on the 2.3 to 1 outline of the requirements, 707.24 by 306.72 um, with the fabric port registers under their pins, each ingress SRAM clocked from its writer's tree, the notch's inner corner kept free of cells and repeaters on the register tree's long branches (run top-route-15).
-Its global route has not converged: the first route overflows 8,304 units, most of them on M6 over the egress SRAMs of lanes 4 to 7, which port 1's read chain and write bus cross, and a global route with rip-up was still overflowing after 40 iterations, so nothing on that outline is routed in detail or signed off.
+Its global route has not converged: the first route overflows 8,304 units, and 40 rip-up iterations leave 1,004, almost all in the band over lanes 5 and 6, where port 1's read chain and write bus cross lane 5's egress SRAM (top-route-15), so nothing on that outline is routed in detail or signed off.
 The open items are listed in `signoff/pending`, and `runs/top_route.rst` gives the runs, their causes and what comes next.
 
 ## Targets and results
@@ -35,7 +35,7 @@ Figures before routing use placement parasitics and the top's rest on timing vie
 | Lane transmit insertion and skew | 350 ps, 80 ps | flat, routed: 281.2 ps and 40.8 ps at SS, both rates | top-route-11 (`make clock-targets`) |
 | Static IR drop | 0.5% lane, 2.0% top | lane 0.23% (1.6 mV); top 9.2% on VDD (64.5 mV), in the rails along the SRAMs' edges, which now take no cells (not yet routed) | lane-route-3, top-route-11 |
 | Power, workload | | lane 11.5 mW; whole block 230.9 mW, 187.7 mW of it in the lanes and SRAMs | lane-route-3, top-route-11 |
-| Global route overflow | none | top-route-11 177; on the 2.3 to 1 outline 8,304 at the first route, not converged with rip-up | top-route-11, top-route-15 |
+| Global route overflow | none | top-route-11 177; on the 2.3 to 1 outline 8,304 at the first route and 1,004 after 40 rip-up iterations | top-route-11, top-route-15 |
 | DRC, router violations | none | lane 0 and 0; top 16 DRC markers on the windows the deck ran and 94 router violations | lane-route-3, top-route-11 |
 | Rate switch, zero-delay final netlists | no phase under 640 ps, error-free in 200 cycles | every lane passes, table below | `make rate-switch-netlist` on top-route-11 and lane-route-3 |
 | Scan shift through every chain | every chain | lane 24 of 24, top 256 of 256, on the routed netlists | top-route-11 (`make scan-shift-lane`, `make scan-shift-top`) |
