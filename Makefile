@@ -140,9 +140,8 @@ handoff-check-fails: handoff
 	  $(HANDOFF_STA) scripts/handoff_check_liberty.tcl
 
 # every level to gds, the sign-off command on each and the project's own checks
-# The top's global route still overflows (signoff/pending), so the builds that reach its GDS
-# leave that overflow to the detailed router.
-signoff images sicuani_sar-handoff: SAR_GRT_ALLOW_CONGESTION = 1
+# A global route that still overflows stops the top's build, so no sign-off build routes in detail
+# on one.
 
 signoff: sar_lane-gds sar_lane-abstract sar_lane-views sicuani_sar-gds
 	scripts/signoff.sh
