@@ -270,6 +270,7 @@ Planned routes are Manhattan distances from the centre of the lane's SRAM pair t
 The route from lane 7 runs west under the notch and then north, and can reach 650 um once placed.
 Buffered M6 and M7 wire costs about 0.4 ps/um at SS, and the SRAM model is typical-only (218 ps clock to output), so the far lanes get one pipeline register in the channel above the SRAM band.
 A port's read bus starts at its last lane's buffer and passes the other three in turn, and each ORs its word in when the port reads it, so one 256-bit read bus crosses each lane of the band instead of one for each lane beyond it.
+The chain's wires carry a keep attribute, since flat synthesis otherwise merged the last two stages into one five-input gate (``AO221``), which the placer put beside the second buffer, so that the nearest buffer's read word crossed that buffer and came back as the bus (the first global route of top-route-15 overflowed there: 2,558 of its 8,304 units lay in the band over lane 5, against 614 of 4,736 in top-route-16, which keeps the chain).
 The latency is measured by ``FIGURE cell_latency_cycles`` in ``test=workload``, which reported 9 on the RTL. The testbench counts from the ``clk_core`` edge after the capture of a cell's last block and takes off the shortest receive path of 3 cycles, so its figure is an upper bound.
 
 Floorplan

@@ -6,7 +6,10 @@ module sar_ing_gather (
 );
 
   logic [3:0] enable;
-  logic [3:0][255:0] chain;
+  // keep: each stage of the chain stays a gate beside its own buffer. Without it, synthesis merged
+  // the last two stages into one five-input gate, which drew the nearest buffer's read word across
+  // the next lane's buffer and back, doubling the wires over that buffer.
+  (* keep *) logic [3:0][255:0] chain;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
