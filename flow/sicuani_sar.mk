@@ -95,8 +95,8 @@ sicuani_sar-route: sicuani_sar-cts
 	$(call sar_openroad_stage,5_2_detail_route,5_1_global_route.odb)
 	$(call sar_openroad_stage,5_3_detail_route_repair,5_2_detail_route.odb)
 
-sicuani_sar-final: sicuani_sar-route
-	$(call sar_openroad_stage,6_final,5_3_detail_route_repair.odb)
+sicuani_sar-final: sicuani_sar-eco
+	$(call sar_openroad_stage,6_final,5_4_eco.odb)
 
 # gds with the lanes' own and the platform's cell layouts; the fakerams have an abstract only
 SAR_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -141,13 +141,15 @@ sicuani_sar-estimate: sicuani_sar-cts
 	$(call sar_stage,estimate/sicuani_sar.spef,$(SAR_BUILD)/4_2_scan_hold.odb $(SAR_FLOW)/estimate.tcl $(SAR_VIEWS), \
 	  $(SAR_OPENROAD) $(SAR_FLOW)/estimate.tcl > $(SAR_BUILD)/logs/estimate.log 2>&1 || { tail -20 $(SAR_BUILD)/logs/estimate.log; false; })
 
-# repair passes on the routed database, one mode a session with that mode's lane views, and a
-# last func_50G pass that routes the changed nets; the final database does not take them yet
+# repair passes on the routed database, one mode a session with that mode's lane views, each at
+# the slow and the fast corner, and a last func_50G pass that routes the changed nets; the final
+# database is the last pass's
 .PHONY: sicuani_sar-eco
 sicuani_sar-eco: sicuani_sar-route
 	$(call sar_eco_pass,func_50G,5_3_detail_route_repair,5_4_eco_func_50G,0)
 	$(call sar_eco_pass,func_25G,5_4_eco_func_50G,5_4_eco_func_25G,0)
-	$(call sar_eco_pass,func_50G,5_4_eco_func_25G,5_4_eco,1)
+	$(call sar_eco_pass,scan_shift,5_4_eco_func_25G,5_4_eco_scan_shift,0)
+	$(call sar_eco_pass,func_50G,5_4_eco_scan_shift,5_4_eco,1)
 
 define sar_eco_pass
 	$(call sar_stage,$(3).odb,$(SAR_BUILD)/$(2).odb $(SAR_FLOW)/5_4_eco.tcl $(SAR_VIEWS) \

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-read_db $build/5_3_detail_route_repair.odb
+read_db $build/5_4_eco.odb
 
 # database and def first, because extraction drops the router's patches
 write_db $build/final.odb
