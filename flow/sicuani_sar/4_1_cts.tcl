@@ -96,9 +96,26 @@ foreach side {-1 1} lanes {{0 1 2 3} {4 5 6 7}} {
 # clocked lane 0's writer 150 ps after the rest of the register tree (top-route-12 estimate).
 # Its buffer hangs on the trunk buffer of its lane pair, so that every writer is clocked from
 # the same point as its lane and the tree builder makes only its local subtree.
+# The pair buffer sits in the south margin and its writers 110 um further up, past the lanes, so
+# their branches were the longest wires of the pair's net, and their delay differed by pair: 116.8 ps
+# for lane 0's writer and 203.0 ps for lane 4's (top-route-16, placement estimate), which clocked the
+# writers of lanes 4 to 7 up to 138 ps after the lane flops that feed them and took about 1,000 hold
+# buffers into each of lanes 4 and 6's pin channels. A feed buffer at the top of the channel between
+# the pair's lanes now drives the pair's two writers, each the same 44 um away.
+set writer_feeds {}
+foreach pair {{0 1} {2 3} {4 5} {6 7}} {
+  set pins [lmap lane $pair {[$block findInst u_lane$lane] findITerm clk_core}]
+  set pair_x [expr {([lindex [pin_center [lindex $pins 0]] 0] + [lindex [pin_center [lindex $pins 1]] 0]) / 2.0}]
+  set feed [new_buffer BUFx12f_ASAP7_75t_L core_writer_feed_[join $pair _] $pair_x [expr {$lane_top + 2.16}] \
+    [[lindex $pins 0] getNet]]
+  foreach lane $pair {
+    dict set writer_feeds $lane $feed
+  }
+  lappend trunk_nets $feed
+}
 set writer_nets {}
 foreach lane {0 1 2 3 4 5 6 7} {
-  set pair_net [[[$block findInst u_lane$lane] findITerm clk_core] getNet]
+  set pair_net [dict get $writer_feeds $lane]
   set clock_pins {}
   set sum_x 0.0
   set sum_y 0.0
