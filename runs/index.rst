@@ -450,3 +450,36 @@ A dash marks a figure that the stage does not give.
      - -
      - -
      - :doc:`top_route`
+   * - top-route-16
+     - sicuani_sar
+     - top-route-15 with the read chain's stages kept and taps beside the blockages; global route without overflow, detailed route (two passes), repair pass stopped
+     - -270.0 (global route); -35.9 (flat estimate, clk_core); -107.1 (flat estimate, clk_tx50)
+     - -61,311 (global route)
+     - -129.6 (global route); +13.3 (flat estimate, slow corner)
+     - 4,736 (first route, no rip-up); 0 after 18 rip-up iterations
+     - 18,651 router violations
+     - -
+     - -
+     - :doc:`top_route`
+   * - top-trial-k
+     - sicuani_sar
+     - top-route-16's placement, tree with a writer feed buffer for each lane pair, first global route
+     - -
+     - -
+     - -
+     - 2,112 (first route, no rip-up)
+     - -
+     - -
+     - -
+     - :doc:`top_route`
+   * - top-route-17
+     - sicuani_sar
+     - top-trial-k's flow built by make; global route without overflow, detailed route
+     - -144.0 (global route)
+     - -40,969 (global route)
+     - -129.6 (global route)
+     - 0 after 9 rip-up iterations
+     - see the record
+     - -
+     - -
+     - :doc:`top_route`

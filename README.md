@@ -5,13 +5,12 @@ It carries eight 25/50GbE clients as 64b/66b block streams between the PCS on it
 Ingress packs each client's blocks into 16-block cells with a 64-bit header, and egress puts them back in order, replaces lost cells with error blocks and plays each client out at the local transmit rate.
 The block is eight hardened lane partitions (`sar_lane`, `u_lane0` to `u_lane7`) under the top (`sicuani_sar`), which holds the 18 SRAMs.
 
-![Routed top (run top-route-11, made by make images): metal layers of sicuani_sar, 707 x 324 um, with the eight lanes along the south edge and the SRAM band above them](runs/images/sicuani_sar_routed.png)
+![Routed top (run top-route-16, a copy of its detailed route with 18,651 router violations left, taken through the final and GDS stages without the ECO and drawn by flow/common/image.py): metal layers of sicuani_sar, 707.24 x 306.72 um, with the eight lanes along the south edge, the SRAM band above them and the notch in the north-east quarter](runs/images/sicuani_sar_routed_top_route_16.png)
 
 The design is **not signed off**.
 The lane partition is routed to GDS and its whole sign-off run gives SIGNOFF PASS (run lane-route-3).
-The only routed top is top-route-11, on a 707.24 by 324.00 um outline, whose whole sign-off run fails on timing, electrical limits, DRC, LVS shorts, static drop and die area.
-The flow now builds the top on the 2.3 to 1 outline of the requirements, 707.24 by 306.72 um, with the fabric port registers under their pins, each ingress SRAM clocked from its writer's tree, the notch's inner corner kept free of cells and repeaters on the register tree's long branches (run top-route-15).
-Its global route has not converged: the first route overflows 8,304 units, and 40 rip-up iterations leave 1,004, almost all in the band over lanes 5 and 6, where port 1's read chain and write bus cross lane 5's egress SRAM (top-route-15), so nothing on that outline is routed in detail or signed off.
+The top is now built on the 2.3 to 1 outline of the requirements, 707.24 by 306.72 um, and its global route ends without overflow (runs top-route-16 and top-route-17), but detailed routing leaves thousands of violations in the SRAM pin channels, so no routed top on that outline has been through the ECO stage, the final stage or a whole sign-off run.
+Sign-off's ir, power, slack and electrical checks were run on a copy of top-route-16's detailed route, taken through the final stage without the ECO (figures below, each naming it); the only top with a whole sign-off run is top-route-11, on an earlier 707.24 by 324.00 um outline, which fails on timing, electrical limits, DRC, LVS shorts, static drop and die area.
 The open items are listed in `signoff/pending`, and `runs/top_route.rst` gives the runs, their causes and what comes next.
 
 ## Targets and results
@@ -25,18 +24,18 @@ Figures before routing use placement parasitics and the top's rest on timing vie
 | Cell latency, receive FIFO read to beat 0 | at most 11 cycles | 9 (upper bound) | testbench `test=workload` |
 | Lane cells | 25,000 planned | 24,099 synthesized, 24,873 placed (no fill or taps) at depth 24 | lane-route-3 |
 | Top cells of its own | 60,000 planned | 65,060 standard cells synthesized, 59,882 of them without buffers and ties (sign-off's count); by unit in the specification (`make unit-cells`) | top-route-11 |
-| Die area | at most 218,000 um2 (goal) | 229,145 um2 routed (707.24 x 324.00 um); the flow builds 216,925 um2 (707.24 x 306.72 um), not routed | top-route-11, top-route-15 |
+| Die area | at most 218,000 um2 (goal) | 216,925 um2 (707.24 x 306.72 um) routed in detail, with router violations left and no whole sign-off run; 229,145 um2 (707.24 x 324.00 um) in the last whole sign-off run | top-route-16, top-route-17, top-route-11 |
 | Placed cells | | 96,756 in the top and 295,740 with the eight lanes | top-route-11 (`make cell-targets`) |
 | Lane utilization | 58% | 58% at the floorplan, 64.2% routed with taps, tree and hold buffers | lane-route-3 |
 | SLVT share | at most 35% | 13.0% of the routed lane, 10.4% of the routed top | top-route-11 (`make cell-targets`) |
 | Lane setup and hold, every mode, SS and FF, extracted | 0 ps | setup +10.6 ps, hold +8.6 ps | lane-route-3 |
-| Top setup and hold, every mode, both corners | 0 ps | routed, flat, no repair after routing: setup -428.1 ps (func_50G slow, `pcs_tx*`), TNS -198.5 ns, hold -112.5 ps (fast); scan_shift hold -429.6 ps before the D-pin exception, -212.9 ps on 112 endpoints with it; on the 2.3 to 1 outline, flat with placement estimates: `clk_core` setup -44.0 ps, hold +9.4 ps, `clk_tx50` -106.1 ps, core reset to lane 7 -142.7 ps against its 1 ns bound | top-route-11 (`make flat-timing`), top-route-15 (`make flat-estimate`) |
-| clk_core insertion and skew | 600 ps, 100 ps | routed, flat: 699.6 ps and 317.1 ps at SS; on the 2.3 to 1 outline with placement estimates: 705.8 ps and 207.4 ps (top registers 498.5 to 705.8 ps, lanes 516.4 to 607.6 ps) | top-route-11 (`make clock-targets`), top-route-15 (`make flat-estimate`) |
+| Top setup and hold, every mode, both corners | 0 ps | on the 2.3 to 1 outline, sign-off's slack check by the lane's views on the detailed route before the ECO: func_50G setup -320.0 ps at SS (469 endpoints, port 1's read chain), `pcs_tx*` -121.4 ps, hold -112.7 ps at SS and -77.5 ps at FF (`pcs_rx*` into the lanes), scan_shift hold -47.0 ps; flat with placement estimates: `clk_core` setup -35.9 ps, hold +13.3 ps, `clk_tx50` -107.1 ps, core reset to lane 7 +79.0 ps; routed and flat on the earlier outline: setup -428.1 ps, TNS -198.5 ns, hold -112.5 ps (fast) | top-route-16 (`signoff --only slack`, `make flat-estimate`), top-route-11 (`make flat-timing`) |
+| clk_core insertion and skew | 600 ps, 100 ps | on the 2.3 to 1 outline with placement estimates: 682.4 ps and 163.2 ps at SS; sign-off's port skew passes on the detailed route, and 24 clock pins exceed 60 ps of slew at TT (worst 68.7 ps); routed and flat on the earlier outline: 699.6 ps and 317.1 ps | top-route-16 (`make flat-estimate`, `signoff --only clocks`), top-route-11 (`make clock-targets`) |
 | Lane transmit insertion and skew | 350 ps, 80 ps | flat, routed: 281.2 ps and 40.8 ps at SS, both rates | top-route-11 (`make clock-targets`) |
-| Static IR drop | 0.5% lane, 2.0% top | lane 0.23% (1.6 mV); top 9.2% on VDD (64.5 mV), in the rails along the SRAMs' edges, which now take no cells (not yet routed) | lane-route-3, top-route-11 |
-| Power, workload | | lane 11.5 mW; whole block 230.9 mW, 187.7 mW of it in the lanes and SRAMs | lane-route-3, top-route-11 |
-| Global route overflow | none | top-route-11 177; on the 2.3 to 1 outline 8,304 at the first route and 1,004 after 40 rip-up iterations | top-route-11, top-route-15 |
-| DRC, router violations | none | lane 0 and 0; top 16 DRC markers on the windows the deck ran and 94 router violations | lane-route-3, top-route-11 |
+| Static IR drop | 0.5% lane, 2.0% top | lane 0.23% (1.6 mV); top 2.16% on VDD (15.2 mV) and 2.09% on VSS at the descriptor SRAM, at most 4.6 mV elsewhere (sign-off's ir check on the detailed route, before the ECO); 9.2% in top-route-11 | lane-route-3, top-route-16 |
+| Power, workload | | lane 11.5 mW; whole block 227.9 mW (sign-off's power check, detailed route before the ECO) | lane-route-3, top-route-16 |
+| Global route overflow | none | none on the 2.3 to 1 outline, after 18 rip-up iterations (top-route-16) and 9 (top-route-17); top-route-11 left 177 | top-route-16, top-route-17, top-route-11 |
+| DRC, router violations | none | lane 0 and 0; top on the 2.3 to 1 outline: 18,651 router violations (top-route-16) and 5,877 after the detailed route's two passes (top-route-17), no DRC run; top-route-11: 16 DRC markers on the windows the deck ran and 94 router violations | lane-route-3, top-route-16, top-route-17, top-route-11 |
 | Rate switch, zero-delay final netlists | no phase under 640 ps, error-free in 200 cycles | every lane passes, table below | `make rate-switch-netlist` on top-route-11 and lane-route-3 |
 | Scan shift through every chain | every chain | lane 24 of 24, top 256 of 256, on the routed netlists | top-route-11 (`make scan-shift-lane`, `make scan-shift-top`) |
 | Scan enable in scan_shift | every SE pin at 1 | 51,372 of 51,372 | top-route-11 (`make scan-enable-proof`) |
