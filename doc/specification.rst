@@ -431,7 +431,8 @@ From there the farthest sinks (the lane pins at both ends of the row, and the no
 The mux drives two BUFx24 buffers beside it.
 One is the root of the register tree, which the tree builder makes with buffers 80 um apart and clusters of at most 24 sinks within 50 um, and each SRAM's clock pin gets a BUFx8 of its own on the net that drives its nearest leaf of its own tree, so that the SRAM is clocked ahead of the registers that write it and its 50 ps input hold needs no buffers.
 The tree builder leaves some of its branches whole (up to 166 um in top-route-13), so a BUFx12f is put every 90 um on the register tree's branches once the tree is built.
-Each lane's ingress writer sits over its lane, up to 360 um from that root, so it is clocked from the lane trunk instead: a BUFx12f at the writer's flops hangs on the BUFx12f of its lane pair, and the tree builder makes only the writer's local subtree.
+Each lane's ingress writer sits over its lane, up to 360 um from that root, so it is clocked from the lane trunk instead: a BUFx12f at the writer's flops hangs on a feed BUFx12f at the top of the channel between its pair's lanes, which the BUFx12f of the lane pair drives, and the tree builder makes only the writer's local subtree.
+Without the feed, the writers' branches were the longest wires of the pair's net, and the writers of lanes 4 to 7 were clocked up to 138 ps after the lane flops that feed them (top-route-16); with it, the lane pins are clocked within 0.8 ps of each other and the writers within 10.4 ps (top-trial-k, placement estimates).
 An ingress SRAM is written only by its writer, so it hangs on that writer's tree, where on the register tree it was clocked about 130 ps after its writer.
 The other drives a hand-built trunk to the lanes, down the channel between lanes 3 and 4 with a repeater halfway, into the south margin, and then as an H: a repeater and a buffer toward the middle of each half of the row, and a BUFx12f between each pair of lanes, 44 um from each of its two pins.
 Every lane pin is then the same number of buffers and the same length of wire from the root.

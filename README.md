@@ -25,9 +25,9 @@ Figures before routing use placement parasitics and the top's rest on timing vie
 | Lane cells | 25,000 planned | 24,099 synthesized, 24,873 placed (no fill or taps) at depth 24 | lane-route-3 |
 | Top cells of its own | 60,000 planned | 65,060 standard cells synthesized, 59,882 of them without buffers and ties (sign-off's count); by unit in the specification (`make unit-cells`) | top-route-11 |
 | Die area | at most 218,000 um2 (goal) | 216,925 um2 (707.24 x 306.72 um) routed in detail, with router violations left and no whole sign-off run; 229,145 um2 (707.24 x 324.00 um) in the last whole sign-off run | top-route-16, top-route-17, top-route-11 |
-| Placed cells | | 96,756 in the top and 295,740 with the eight lanes | top-route-11 (`make cell-targets`) |
+| Placed cells | | on the 2.3 to 1 outline 91,348 in the top and 290,332 with the eight lanes, after the shift hold stage (the project's count by odb, without taps); 96,756 and 295,740 in top-route-11 (`make cell-targets`) | top-route-17, top-route-11 |
 | Lane utilization | 58% | 58% at the floorplan, 64.2% routed with taps, tree and hold buffers | lane-route-3 |
-| SLVT share | at most 35% | 13.0% of the routed lane, 10.4% of the routed top | top-route-11 (`make cell-targets`) |
+| SLVT share | at most 35% | 13.0% of the routed lane; 11.8% of top-route-17's top after the shift hold stage, 10.4% of the routed top-route-11 | lane-route-3, top-route-17, top-route-11 (`make cell-targets`) |
 | Lane setup and hold, every mode, SS and FF, extracted | 0 ps | setup +10.6 ps, hold +8.6 ps | lane-route-3 |
 | Top setup and hold, every mode, both corners | 0 ps | on the 2.3 to 1 outline, sign-off's slack check by the lane's views on the detailed route before the ECO: func_50G setup -320.0 ps at SS (469 endpoints, port 1's read chain), `pcs_tx*` -121.4 ps, hold -112.7 ps at SS and -77.5 ps at FF (`pcs_rx*` into the lanes), scan_shift hold -47.0 ps; flat with placement estimates: `clk_core` setup -35.9 ps, hold +13.3 ps, `clk_tx50` -107.1 ps, core reset to lane 7 +79.0 ps; routed and flat on the earlier outline: setup -428.1 ps, TNS -198.5 ns, hold -112.5 ps (fast) | top-route-16 (`signoff --only slack`, `make flat-estimate`), top-route-11 (`make flat-timing`) |
 | clk_core insertion and skew | 600 ps, 100 ps | on the 2.3 to 1 outline with placement estimates: 682.4 ps and 163.2 ps at SS; sign-off's port skew passes on the detailed route, and 24 clock pins exceed 60 ps of slew at TT (worst 68.7 ps); routed and flat on the earlier outline: 699.6 ps and 317.1 ps | top-route-16 (`make flat-estimate`, `signoff --only clocks`), top-route-11 (`make clock-targets`) |
