@@ -474,12 +474,12 @@ A dash marks a figure that the stage does not give.
      - :doc:`top_route`
    * - top-route-17
      - sicuani_sar
-     - top-trial-k's flow built by make; global route without overflow, detailed route
+     - top-trial-k's flow built by make; global route without overflow, detailed route and its repair stage (5_3), no ECO or final stage yet
      - -144.0 (global route)
      - -40,969 (global route)
      - -129.6 (global route)
-     - 0 after 9 rip-up iterations
-     - see the record
+     - 2,112 (first route, no rip-up, top-trial-k); 0 after 9 rip-up iterations
+     - 5,877 router violations after the detailed route, 50 after the repair stage
      - -
      - -
      - :doc:`top_route`

@@ -9,8 +9,8 @@ The block is eight hardened lane partitions (`sar_lane`, `u_lane0` to `u_lane7`)
 
 The design is **not signed off**.
 The lane partition is routed to GDS and its whole sign-off run gives SIGNOFF PASS (run lane-route-3).
-The top is now built on the 2.3 to 1 outline of the requirements, 707.24 by 306.72 um, and its global route ends without overflow (runs top-route-16 and top-route-17), but detailed routing leaves thousands of violations in the SRAM pin channels, so no routed top on that outline has been through the ECO stage, the final stage or a whole sign-off run.
-Sign-off's ir, power, slack and electrical checks were run on a copy of top-route-16's detailed route, taken through the final stage without the ECO (figures below, each naming it); the only top with a whole sign-off run is top-route-11, on an earlier 707.24 by 324.00 um outline, which fails on timing, electrical limits, DRC, LVS shorts, static drop and die area.
+The top is now built on the 2.3 to 1 outline of the requirements, 707.24 by 306.72 um, and its global route ends without overflow (runs top-route-16 and top-route-17); top-route-17 is routed in detail to within 50 router violations; it has not yet been through the ECO stage, the final stage or a whole sign-off run.
+Sign-off's ir, power, slack, clocks and electrical checks were run on a copy of top-route-16's detailed route, taken through the final stage without the ECO (figures below, each naming it); the only top with a whole sign-off run is top-route-11, on an earlier 707.24 by 324.00 um outline, which fails on timing, electrical limits, DRC, LVS shorts, static drop and die area.
 The open items are listed in `signoff/pending`, and `runs/top_route.rst` gives the runs, their causes and what comes next.
 
 ## Targets and results
@@ -35,7 +35,7 @@ Figures before routing use placement parasitics and the top's rest on timing vie
 | Static IR drop | 0.5% lane, 2.0% top | lane 0.23% (1.6 mV); top 2.16% on VDD (15.2 mV) and 2.09% on VSS at the descriptor SRAM, at most 4.6 mV elsewhere (sign-off's ir check on the detailed route, before the ECO); 9.2% in top-route-11 | lane-route-3, top-route-16 |
 | Power, workload | | lane 11.5 mW; whole block 227.9 mW (sign-off's power check, detailed route before the ECO) | lane-route-3, top-route-16 |
 | Global route overflow | none | none on the 2.3 to 1 outline, after 18 rip-up iterations (top-route-16) and 9 (top-route-17); top-route-11 left 177 | top-route-16, top-route-17, top-route-11 |
-| DRC, router violations | none | lane 0 and 0; top on the 2.3 to 1 outline: 18,651 router violations (top-route-16) and 5,877 after the detailed route's two passes (top-route-17), no DRC run; top-route-11: 16 DRC markers on the windows the deck ran and 94 router violations | lane-route-3, top-route-16, top-route-17, top-route-11 |
+| DRC, router violations | none | lane 0 and 0; top on the 2.3 to 1 outline: 50 router violations after the repair stage (top-route-17; 18,651 in top-route-16), no DRC run; top-route-11: 16 DRC markers on the windows the deck ran and 94 router violations | lane-route-3, top-route-16, top-route-17, top-route-11 |
 | Rate switch, zero-delay final netlists | no phase under 640 ps, error-free in 200 cycles | every lane passes, table below | `make rate-switch-netlist` on top-route-11 and lane-route-3 |
 | Scan shift through every chain | every chain | lane 24 of 24, top 256 of 256, on the routed netlists | top-route-11 (`make scan-shift-lane`, `make scan-shift-top`) |
 | Scan enable in scan_shift | every SE pin at 1 | 51,372 of 51,372 | top-route-11 (`make scan-enable-proof`) |
