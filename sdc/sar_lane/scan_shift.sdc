@@ -1,7 +1,18 @@
 # the top's test muxes put clk_scan on every lane clock pin
-create_clock -name clk_scan -period 10000 [get_ports {clk_core clk_rx clk_tx50 clk_tx25}]
-set_clock_uncertainty -setup 300 [get_clocks clk_scan]
-set_clock_uncertainty -hold 8 [get_clocks clk_scan]
+# A timing view is written with one clock a pin, all four in phase: with one clock on four pins,
+# write_timing_model relates every arc to all four pins, so the top timed the lane's outputs from
+# the transmit pins' shallower test tree too. The lane's own sign-off keeps the single clock.
+if {[info exists ::lane_views]} {
+  foreach pin {clk_core clk_rx clk_tx50 clk_tx25} {
+    create_clock -name clk_scan_$pin -period 10000 [get_ports $pin]
+  }
+  set scan_clocks [get_clocks clk_scan_*]
+} else {
+  create_clock -name clk_scan -period 10000 [get_ports {clk_core clk_rx clk_tx50 clk_tx25}]
+  set scan_clocks [get_clocks clk_scan]
+}
+set_clock_uncertainty -setup 300 $scan_clocks
+set_clock_uncertainty -hold 8 $scan_clocks
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -31,7 +42,12 @@ set_timing_derate -late -net_delay 1.05
 source /opt/signoff/sdc.tcl
 
 # shift and capture ports, 40% of the scan period each way
-set scan_outside [at_mean_arrival clk_scan]
+if {[info exists ::lane_views]} {
+  # the view's arcs start and end at the clock pins, so the ports take the core pin's clock
+  set scan_outside [list -clock clk_scan_clk_core]
+} else {
+  set scan_outside [at_mean_arrival clk_scan]
+}
 set scan_inputs [get_ports {pcs_rx_block* pcs_rx_valid egr_data* egr_ctrl* egr_valid egr_level* cfg_fill_low* cfg_fill_high* scan_in*}]
 set scan_outputs [all_outputs]
 set_input_delay {*}$scan_outside -max 4000 $scan_inputs
