@@ -540,7 +540,7 @@ A dash marks a figure that the stage does not give.
      - :doc:`top_route`
    * - top-route-18
      - sicuani_sar
-     - flow of commit 2d2229f built by make from the lane on; global route without overflow; detailed route (two passes); repair stage running
+     - flow of commit 2d2229f built by make from the lane on; global route without overflow; detailed route (two passes); repair stage stopped in its first pass (14,546 violations at 80%) for top-route-19
      - -23.4 (global route, ``clk_core``); +85.1 (``pcs_tx*``)
      - -273 (global route)
      - -21.5 (global route)
@@ -548,4 +548,15 @@ A dash marks a figure that the stage does not give.
      - 18,072 router violations after the detailed route
      - -
      - 41%
+     - :doc:`top_route`
+   * - top-trial-u
+     - sicuani_sar
+     - top-route-18's tree, shift hold stage with the lane's scan_shift views written with one clock a pin
+     - -
+     - -
+     - +9.2 (scan_shift, placement estimate; 6,742 buffers, 58 in the SRAM band)
+     - -
+     - -
+     - -
+     - -
      - :doc:`top_route`
