@@ -140,10 +140,11 @@ Test clocking
 ``clk_scan`` reaches each domain through a test mux at the top (``sar_test_clock_mux``), one for each of ``clk_core``, ``clk_ctl``, ``clk_rx0`` to ``clk_rx7``, ``clk_tx50`` and ``clk_tx25``.
 The lanes see ``clk_scan`` on their clock pins and contain no test mux.
 ``clk_scan`` runs from its pin at the foot of the west edge to a hub in the south margin between lanes 3 and 4, and from there through one branch buffer to each group of muxes.
-In shift every functional path between domains becomes a path of one clock, and the lane's ``scan_shift`` views relate each of their arcs to all four of the lane's clock pins, so a lane launches from its earliest pin and captures at its latest.
+In shift every functional path between domains becomes a path of one clock.
+The lane's ``scan_shift`` views are written with one clock on each of its four clock pins, all in phase, so that each arc names the pin whose tree launches or captures it (``ing_data`` and ``egr_data``: ``clk_core``; ``pcs_rx_block``, ``scan_in`` and ``scan_out``: ``clk_rx``). With the lane's own single ``clk_scan`` on all four pins, ``write_timing_model`` related every arc to all four, and the top launched the lanes' outputs from the earliest pin and captured at the latest (top-route-18: 4,293 shift hold buffers on the lanes' writes into the ingress SRAMs).
 The trees behind the muxes differ in depth: the ``clk_core`` tree reaches a lane's pin about 670 ps after ``clk_scan`` enters (SS), where the receive muxes reached theirs 220 to 260 ps earlier, and ``clk_ctl``'s registers came 360 ps before the register tree's (top-route-17's tree at placement estimates).
 The early muxes therefore take ``clk_scan`` through chains of BUFx4 stages 2 um apart: 11 to 13 stages for the receive muxes, 5 for the transmit muxes and 15 for ``clk_ctl``.
-The counts close the gaps at FF, where the ingress SRAMs' writes from the lanes fail hold first; at SS the receive pins then come up to 60 ps after the lane's ``clk_core`` pin.
+The counts were set with the earlier views, under which the ingress SRAMs' writes from the lanes failed hold first at FF; at SS the receive pins then come up to 60 ps after the lane's ``clk_core`` pin. They have not been set again for the mended views, under which those writes launch from the lane's ``clk_core`` pin, and the receive pins' lateness then costs 1,604 hold buffers in front of the lanes' ``pcs_rx_block``, ``pcs_rx_valid`` and ``scan_in`` pins (top-trial-u).
 The functional clock paths through the muxes do not pass the chains.
 The shift hold stage repairs against the lanes' ``scan_shift`` views, which hold the paths through the receive FIFO's read mux that the functional views lack.
 
