@@ -159,7 +159,31 @@ if {$route} {
   # at 33 GB.
   set_thread_count $::env(SAR_ROUTE_THREADS)
   set_routing_layers -signal M2-M7
-  detailed_route -output_drc $build/reports/5_4_eco_route_drc.rpt -droute_end_iter 4 -verbose 1
+  # The router can stop with DRT-1231 on a pin that it finds without an access point, on a net that
+  # no pass touched (top-route-19: a counter flop's SE pin, 11 minutes into the first iteration).
+  # The wires of each named pin's net are then destroyed and the route runs again, at most three times.
+  set attempt 0
+  set route_command [list detailed_route -output_drc $build/reports/5_4_eco_route_drc.rpt -droute_end_iter 4 -verbose 1]
+  while {[catch {tee -variable route_log $route_command} message]} {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {![llength $pins] || [incr attempt] > 3} {
+      error "detailed route: $message"
+    }
+    set destroyed 0
+    foreach {- pin} $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "DRT-1231 names $pin, whose instance is not in the database"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "route attempt $attempt stopped with DRT-1231 on [expr {[llength $pins] / 2}] pins: wires of $destroyed nets destroyed, routing again"
+  }
 }
 
 write_db $build/$::env(SAR_ECO_OUT).odb
