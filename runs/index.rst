@@ -560,3 +560,36 @@ A dash marks a figure that the stage does not give.
      - -
      - -
      - :doc:`top_route`
+   * - lane-route-4
+     - sar_lane
+     - GDS, whole sign-off run: FAIL on electrical alone (36 slew pins at FF, one net)
+     - +24.4
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 24,851
+     - 64.3%
+     - :doc:`lane_route`
+   * - lane-slew-1
+     - sar_lane
+     - lane-route-4's flow with slew repair at a 15% margin; GDS, sign-off's electrical, slack, clocks and routing checks pass
+     - +25.5
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - -
+     - -
+     - :doc:`lane_route`
+   * - top-trial-v
+     - sicuani_sar
+     - top-route-19's placement, tree with three stages fewer on each receive ``clk_scan`` chain, shift hold stage
+     - -
+     - -
+     - +9.2 (scan_shift, placement estimate; 4,330 buffers)
+     - -
+     - -
+     - -
+     - -
+     - :doc:`top_route`

@@ -167,3 +167,49 @@ Sign-off on lane-tx-1 (``--only``, every check but lock, design, bench, coverage
 In scan_shift the worst output hold is now +20.4 ps on ``pcs_tx_block[0]`` (+37.8 ps before).
 The mux flops now clock 80 to 100 ps after the AND gates; the gating checks are off by case analysis in every mode, and the rate switch simulation has not been run on this netlist.
 The lane becomes the flow's lane in the next top run.
+
+Run lane-route-4: the lane of top-route-18 and top-route-19
+-----------------------------------------------------------
+
+lane-route-4 is the lane that make built for top-route-18 (flow of commit 2d2229f: lane-tx-1's flow with the top's 300 ps transmit share in the lane's constraints) and built again, to the same database, for top-route-19 (commit 85da3a0, whose only lane change is the scan_shift views' clocks).
+Its whole sign-off run (``signoff run signoff/sar_lane.toml``, 39 minutes, 4 jobs) ends **SIGNOFF FAIL** on one check, electrical; the other 27 checks pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-route-4
+     - lane-route-3
+   * - setup, worst mode, SS
+     - +24.4 ps
+     - +10.6 ps
+   * - hold, worst mode and corner
+     - +5.7 ps (scan_shift, FF); +7.5 ps in func_50G at FF
+     - +8.6 ps
+   * - slew over 0.32 ns
+     - 27 pins at SS, 29 at TT, 36 at FF in every mode, worst 0.3305, 0.3322 and 0.3491 ns at ``_32958_/C``
+     - none
+   * - static IR drop
+     - 0.261% (1.83 mV)
+     - 0.23%
+   * - power, workload
+     - 11.56 mW
+     - 11.5 mW
+   * - placed cells, utilization
+     - 24,851, 64.3%
+     - 24,873, 64.2%
+   * - router violations, DRC
+     - 0; 0 on the 36 of 64 windows that the deck ran
+     - 0
+
+Every pin over the slew limit is a load of one net, ``net2146``, which a BUFx10 left by placement repair (``place2146``) drives into 81 loads.
+The lane's last slew repair runs on global route parasitics, and the lane-tx-1 trial (250 ps share) passed the same check.
+The flow's lane global route stage now repairs slew with a 15% margin; the lane-slew-1 trial below runs that flow.
+
+Lane trial lane-slew-1: slew repair with a margin
+-------------------------------------------------
+
+lane-slew-1 is lane-route-4's flow with ``repair_design -slew_margin 15`` in the lane's global route stage, built by make from synthesis in a scratch folder.
+``signoff run signoff/sar_lane.toml --only electrical,slack,clocks,routing`` on it: electrical 19 of 19 (lane-route-4: 10 of 19), slack 54 of 54 with setup +25.5 ps at SS and hold +6.4 ps (scan_shift, FF), clocks 27 of 27, routing 6 of 6 with 0 router violations.
+The other checks were not run on it.
+The flow change is committed after top-route-19's sign-off run, which uses lane-route-4, so the next top run builds on this lane.
