@@ -21,7 +21,10 @@ report_tns
 
 # repair against routed parasitics, rerouting only what moves
 global_route -start_incremental
-repair_design
+# This is the lane's last slew repair, on global route parasitics. On the routed and extracted lane of
+# top-route-19, sign-off found 27 to 36 pins of one 81-load buffer net at 0.330 to 0.349 ns against
+# 0.32 ns, so repair aims 15% below the limit.
+repair_design -slew_margin 15
 repair_timing -setup -setup_margin 5 -max_utilization 75
 repair_timing -hold -hold_margin [dict get $settings HOLD_MARGIN] -max_utilization 75
 detailed_placement
