@@ -143,8 +143,8 @@ The lanes see ``clk_scan`` on their clock pins and contain no test mux.
 In shift every functional path between domains becomes a path of one clock.
 The lane's ``scan_shift`` views are written with one clock on each of its four clock pins, all in phase, so that each arc names the pin whose tree launches or captures it (``ing_data`` and ``egr_data``: ``clk_core``; ``pcs_rx_block``, ``scan_in`` and ``scan_out``: ``clk_rx``). With the lane's own single ``clk_scan`` on all four pins, ``write_timing_model`` related every arc to all four, and the top launched the lanes' outputs from the earliest pin and captured at the latest (top-route-18: 4,293 shift hold buffers on the lanes' writes into the ingress SRAMs).
 The trees behind the muxes differ in depth: the ``clk_core`` tree reaches a lane's pin about 670 ps after ``clk_scan`` enters (SS), where the receive muxes reached theirs 220 to 260 ps earlier, and ``clk_ctl``'s registers came 360 ps before the register tree's (top-route-17's tree at placement estimates).
-The early muxes therefore take ``clk_scan`` through chains of BUFx4 stages 2 um apart: 11 to 13 stages for the receive muxes, 5 for the transmit muxes and 15 for ``clk_ctl``.
-The counts were set with the earlier views, under which the ingress SRAMs' writes from the lanes failed hold first at FF; at SS the receive pins then come up to 60 ps after the lane's ``clk_core`` pin. They have not been set again for the mended views, under which those writes launch from the lane's ``clk_core`` pin, and the receive pins' lateness then costs 1,604 hold buffers in front of the lanes' ``pcs_rx_block``, ``pcs_rx_valid`` and ``scan_in`` pins (top-trial-u).
+The early muxes therefore take ``clk_scan`` through chains of BUFx4 stages 2 um apart: 8 to 10 stages for the receive muxes, 5 for the transmit muxes and 15 for ``clk_ctl``.
+The transmit and ``clk_ctl`` counts match the FF gaps in mid arrival on top-route-17's tree at placement estimates. A receive pin launches only the lane's ``scan_out`` into the top's scan flops and captures only ``pcs_rx_block``, ``pcs_rx_valid`` and ``scan_in`` from their ports; with 11 to 13 stages (top-route-19's tree) the first had +60.7 to +72.5 ps of shift hold at FF and the second -51.5 to -62.7 ps, and three stages fewer put both near the middle of that window (top-trial-v: 4,330 shift hold buffers instead of 6,742).
 The functional clock paths through the muxes do not pass the chains.
 The shift hold stage repairs against the lanes' ``scan_shift`` views, which hold the paths through the receive FIFO's read mux that the functional views lack.
 

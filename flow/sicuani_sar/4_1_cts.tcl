@@ -267,17 +267,19 @@ set scan_east [new_buffer BUFx12f_ASAP7_75t_L clk_scan_branch_east [expr {$betwe
 set scan_north [new_buffer BUFx12f_ASAP7_75t_L clk_scan_branch_north [expr {$between - 4.0}] [expr {$ram_y + $ram_height + 4.0}] $scan_hub]
 
 # shift delay ahead of the early muxes
-# Below the muxes the clk_core tree is far deeper than the others. The lanes' scan_shift views
-# relate every arc to all four of the lane's clock pins, so the receive and transmit pins must not
-# see clk_scan before the lane's clk_core pin does, and clk_ctl's registers must see it with the
-# register tree. Each early mux therefore takes clk_scan through BUFx4 stages 2 um apart (14.7 ps
-# at FF, 25.3 ps at SS). The counts match the FF gaps in mid arrival on top-route-17's tree at
-# placement estimates, because the ingress SRAM writes from the lanes miss shift hold at FF first:
-# receive pins 150 to 179 ps ahead of clk_core, transmit pins 74 to 89 ps, and clk_ctl's registers
-# 221 ps ahead of the register tree. At SS the receive pins then trail clk_core by up to 60 ps.
+# Below the muxes the clk_core tree is far deeper than the others, and clk_ctl's registers must see
+# clk_scan with the register tree. Each early mux therefore takes clk_scan through BUFx4 stages 2 um
+# apart (14.7 ps at FF, 25.3 ps at SS). The transmit count and clk_ctl's match the FF gaps in mid
+# arrival on top-route-17's tree at placement estimates: transmit pins 74 to 89 ps ahead of clk_core,
+# clk_ctl's registers 221 ps ahead of the register tree.
+# The receive pins launch the lanes' scan_out (clk_rx arcs in the lane's scan_shift views) into the
+# top's scan flops and capture pcs_rx_block, pcs_rx_valid and scan_in from their ports. With 11 to
+# 13 stages, top-route-19's tree at placement estimates gave the first +60.7 to +72.5 ps at FF
+# (+104.4 to +105.8 ps at SS) and the second -51.5 to -62.7 ps at FF (-58.5 to -70.3 ps at SS), so
+# three stages fewer put both sides near the middle of that window.
 set scan_middle [new_buffer BUFx12f_ASAP7_75t_L clk_scan_branch_middle $between [expr {$margin_row + 0.27}] \
   [delay_chain clk_scan_delay_tx 5 $scan_hub $between [expr {$margin_row + 0.54}] 2.0]]
-set receive_stages {11 12 13 12 11 12 13 12}
+set receive_stages {8 9 10 9 8 9 10 9}
 foreach iterm $scan_muxes {
   set name [[$iterm getInst] getName]
   lassign [pin_center $iterm] x y
