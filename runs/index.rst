@@ -593,3 +593,14 @@ A dash marks a figure that the stage does not give.
      - -
      - -
      - :doc:`top_route`
+   * - top-route-19
+     - sicuani_sar
+     - flow of commit 85da3a0 (ECO stage of 2170436) built by make; lanes' shift views one clock a pin; global route, detailed route, repair, ECO and final stages and GDS; the ECO route pass did not converge
+     - +0.3 (ECO pass, own timing, func_50G at SS); -16.7 at the global route
+     - 0 (ECO pass)
+     - +10.0 (ECO pass, FF)
+     - 0 after 9 rip-up iterations
+     - 7,574 router violations after the ECO route pass (114 after the repair stage)
+     - 95,794 top, 294,602 in all
+     - 41% (global route)
+     - :doc:`top_route`
