@@ -1,3 +1,17 @@
+# The last pass's detailed route runs in a session of its own, with this file as its script (see
+# the route at the end): a session that reads only the database and the guides, routes, and writes
+# the stage's database.
+if {[info exists ::env(SAR_ECO_ROUTE_DB)]} {
+  read_db $::env(SAR_ECO_ROUTE_DB)
+  read_guides $::env(SAR_ECO_ROUTE_GUIDE)
+  set_thread_count $::env(SAR_ROUTE_THREADS)
+  set_routing_layers -signal M2-M7
+  detailed_route -output_drc $::env(SAR_BUILD)/reports/5_4_eco_route_drc.rpt -droute_end_iter 6 -verbose 1
+  write_db $::env(SAR_BUILD)/$::env(SAR_ECO_OUT).odb
+  exit
+}
+set eco_script [file normalize [info script]]
+
 set both_corners 1
 source [file join [file dirname [info script]] setup.tcl]
 read_db $build/$::env(SAR_ECO_IN).odb
@@ -157,17 +171,30 @@ if {$route} {
   # The router reads the whole top again, however few nets changed, and needs about as much
   # memory as the first detailed route. A run on 4 threads, beside other runs, was killed for memory
   # at 33 GB.
-  set_thread_count $::env(SAR_ROUTE_THREADS)
-  set_routing_layers -signal M2-M7
   # The router can stop with DRT-1231 on a pin that it finds without an access point, on a net that
   # no pass touched (top-route-19: a counter flop's SE pin, 11 minutes into the first iteration).
-  # The wires of each named pin's net are then destroyed and the route runs again, at most three times.
+  # The wires of each named pin's net are then destroyed and the route runs again, at most three
+  # times. A second route in the same session started from the first one's leftovers (top-route-19:
+  # 8,506 violations at 10% of the first iteration against 963, and 7,574 left after four
+  # iterations, 4,601 of them shorts), so every route runs in a fresh session that reads this
+  # session's database and guides.
+  set route_db $build/$::env(SAR_ECO_OUT)_unrouted.odb
+  set route_guide $build/$::env(SAR_ECO_OUT).guide
+  write_guides $route_guide
+  file mkdir $build/logs
   set attempt 0
-  set route_command [list detailed_route -output_drc $build/reports/5_4_eco_route_drc.rpt -droute_end_iter 4 -verbose 1]
-  while {[catch {tee -variable route_log $route_command} message]} {
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {![llength $pins] || [incr attempt] > 3} {
-      error "detailed route: $message"
+  while 1 {
+    incr attempt
+    write_db $route_db
+    set route_log $build/logs/$::env(SAR_ECO_OUT)_route_$attempt.log
+    set failed [catch {exec env SAR_ECO_ROUTE_DB=$route_db SAR_ECO_ROUTE_GUIDE=$route_guide \
+      openroad -no_init -no_splash -exit $eco_script |& tee $route_log >@ stdout} message]
+    if {!$failed} break
+    set log [open $route_log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $log]]
+    close $log
+    if {![llength $pins] || $attempt > 3} {
+      error "detailed route attempt $attempt: $message"
     }
     set destroyed 0
     foreach {- pin} $pins {
@@ -184,6 +211,7 @@ if {$route} {
     }
     puts "route attempt $attempt stopped with DRT-1231 on [expr {[llength $pins] / 2}] pins: wires of $destroyed nets destroyed, routing again"
   }
+  file delete $route_db
+} else {
+  write_db $build/$::env(SAR_ECO_OUT).odb
 }
-
-write_db $build/$::env(SAR_ECO_OUT).odb
