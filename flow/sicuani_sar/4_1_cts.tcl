@@ -441,12 +441,15 @@ read_sdc $sdc_dir/func_50G.sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_in*]
 
-# The lanes close their receive inputs' hold against their own trees, and only wire joins these
-# ports to the lane pins. Here the lane's clk_rx pin is the clock's only sink, so the input delay
-# is taken from it, about the lane's own insertion ahead of the lane's registers, and repair would
-# pad every receive input (528 endpoints, up to 177 ps, top-trial-d). Flat timing takes the
-# reference among the lane's registers and checks these paths in full.
-set_false_path -hold -from [get_ports pcs_rx*]
+# The receive inputs are repaired for hold here too. The constraints take each receive port's
+# budget from the mean arrival of its clock at the top's registers, and the lanes, as blocks, are
+# no such register, so the budget stands at the port: data leaves the port at the clock's edge and
+# must reach a lane's pcs_rx_block pin after the clock that reaches its clk_rx pin through the test
+# mux (82.1 ps at SS) and the lane view's hold time there (38.1 ps). top-route-20's global route,
+# without this repair, gave func_50G hold -83.3 ps at SS on lane 0's pcs_rx_block with 44.9 ps of
+# data delay. In top-route-19 the shift hold stage's buffers on the same inputs (948) had covered
+# it; with three receive clk_scan stages fewer that stage pads them less. Flat timing, which takes
+# the reference among the lanes' registers, checks these paths in full.
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
