@@ -604,3 +604,36 @@ A dash marks a figure that the stage does not give.
      - 95,794 top, 294,602 in all
      - 41% (global route)
      - :doc:`top_route`
+   * - lane-route-5
+     - sar_lane
+     - flow of commit 0cfbdc4 (slew margin) built by make; GDS, whole sign-off run: SIGNOFF PASS
+     - +25.5
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - -
+     - -
+     - :doc:`lane_route`
+   * - top-trial-w
+     - sicuani_sar
+     - top-route-19's placement, SRAM clock buffers built before the branch repeaters; tree stage and placement estimate
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`top_route`
+   * - top-route-20
+     - sicuani_sar
+     - flow of commit 9518144 built by make; global route, stopped 13 minutes into the detailed route (receive inputs' hold)
+     - -15.2 (global route, SS)
+     - -106
+     - -81.6 (SS, receive inputs)
+     - 0 after 11 rip-up iterations
+     - -
+     - -
+     - -
+     - :doc:`top_route`

@@ -213,3 +213,39 @@ lane-slew-1 is lane-route-4's flow with ``repair_design -slew_margin 15`` in the
 ``signoff run signoff/sar_lane.toml --only electrical,slack,clocks,routing`` on it: electrical 19 of 19 (lane-route-4: 10 of 19), slack 54 of 54 with setup +25.5 ps at SS and hold +6.4 ps (scan_shift, FF), clocks 27 of 27, routing 6 of 6 with 0 router violations.
 The other checks were not run on it.
 The flow change is committed after top-route-19's sign-off run, which uses lane-route-4, so the next top run builds on this lane.
+
+Run lane-route-5: the lane with slew repair at a margin
+-------------------------------------------------------
+
+lane-route-5 is the lane that make built on 2026-12-26 from commit 0cfbdc4, which carries the slew margin of commit 772b2dd (lane-slew-1's flow), from the lane's global route stage on; the earlier lane stages were unchanged and kept. The lane's flow files are unchanged through commit fa83d0d, so top-route-20 and top-route-21 carry this lane.
+The whole sign-off run, ``signoff run signoff/sar_lane.toml -j 4`` (35.6 minutes), gave **SIGNOFF PASS**: 28 checks passed, and frozen, macros, antenna, rebuilt, levels and faults do not apply. Its output is in ``runs/excerpts/lane_route_5_signoff.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-route-5
+     - lane-route-4
+   * - setup, worst mode, SS
+     - +25.5 ps (``egr_data[221]`` to ``u_fill.held[0][263]``)
+     - +24.4 ps
+   * - hold, worst mode and corner
+     - +6.4 ps
+     - +5.7 ps
+   * - slew over 0.32 ns
+     - none (worst 0.235 ns at FF)
+     - 27 to 36 pins
+   * - static IR drop
+     - 0.261% (1.83 mV) on VDD, 0.230% on VSS
+     - 0.261%
+   * - power, workload
+     - 11.56 mW
+     - 11.56 mW
+   * - wire length, router violations
+     - 111,164 um, 0
+     - 0
+   * - DRC
+     - 0 on the 36 of 64 windows that the deck ran
+     - 0 on 36 of 64
+
+The mutant run kept the survivors of lane-route-4 (``sar_lane_fill.sv`` line 111, ``sar_sync.sv`` line 11 twice, ``sar_lane_fill.sv`` line 164, ``sar_lane.sv`` line 181) and passed with them, as the specification's mutant targets allow.
