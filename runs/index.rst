@@ -626,6 +626,17 @@ A dash marks a figure that the stage does not give.
      - -
      - -
      - :doc:`top_route`
+   * - top-trial-x
+     - sicuani_sar
+     - top-route-21's placement, top-trial-w's order and each repeater chain one tree level higher; tree stage and placement estimate
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`top_route`
    * - top-route-20
      - sicuani_sar
      - flow of commit 9518144 built by make; global route, stopped 13 minutes into the detailed route (receive inputs' hold)
