@@ -525,7 +525,7 @@ Run                         Checks
 ``test=workload``           eight lanes at 50G, ``FIGURE lane_gbps`` and ``FIGURE cell_latency_cycles``
 ``test=rate25``             eight lanes at 25G
 ``test=mixed``              lanes at both rates at once
-``test=rate_switch``        ``TX25`` changed under traffic
+``test=rate_switch``        ``TX25`` changed under traffic, ``clk_core`` stopped until the transmit FIFO runs dry
 ``test=resets``             each reset alone in mid-traffic, an access in the first cycle after each
 ``test=reset_min``          resets at 40 ns, alone and together, from a random state, in each cycle of a crossing
 ``test=fabric_faults``      lost, duplicated, corrupted and misrouted cells, window moves
@@ -533,9 +533,18 @@ Run                         Checks
 ``test=bursts``             back-to-back cells of one lane, eight cells ending together, pending descriptor writes
 ``test=rx_errors``          bad sync headers and block types, error counts
 ``test=registers``          register map, error responses, counter reads
-``test=ppm``                plus and minus 100 ppm between receive and transmit clocks
+``test=ppm``                plus and minus 100 ppm between receive and transmit clocks, idle insertion forced
 ``make depths``             ``test=workload`` and ``test=ppm`` at depths 8, 16 and 24
 ==========================  ====================================================================================
+
+The fill loop is also checked where it must edit, not only where it may.
+After ``rst_core_n``, with no cell sent, the lane is between packets at level 0, below ``FILL_LOW``, so every error word played gets one inserted idle block and ``IDLE_INSERTED`` must grow by at least one in every ten transmit periods (half the rate of five-block words).
+With ``FILL_LOW`` at 127, a gap of n blocks between packets must carry at least (n + 4) / 4 inserted idle blocks, one for each word that holds a position of the gap.
+While ``clk_core`` is stopped the transmit FIFO runs dry, and ``TX_UNDERRUNS`` must advance.
+The count is not checked exactly, because underruns that arrive while ``clk_core`` is stopped merge in the pulse synchronizer.
+
+One mutant of the lane is not observable at the ports of either level, the ingress output register loaded in every cycle rather than only on a receive FIFO read.
+It changes ``ing_data``, ``ing_ctrl`` and ``ing_errors`` only while ``ing_valid`` is low, where the Interface page, section Lane partition ports, leaves them undefined, and the top qualifies every use of them by ``ing_valid``, so it remains a survivor of the lane's mutants check.
 
 Scripts of the project cover what the sign-off command does not measure.
 

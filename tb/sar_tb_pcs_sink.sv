@@ -18,7 +18,8 @@ module sar_tb_pcs_sink
   longint samples = 0;
   longint valid_drops = 0;
   bit in_gap = 1'b0;
-  bit gap_has_idle = 1'b0;
+  int gap_idles = 0;
+  int gap_others = 0;
   bit power_on = 1'b1;
   realtime first_tx50_edge = -1.0;
 
@@ -84,18 +85,26 @@ module sar_tb_pcs_sink
     sar_ref_model::egress_block(LANE, '{ctrl: pcs_tx_block[1], payload: pcs_tx_block[65:2]}, $realtime, period);
   endfunction
 
-  // with insertion forced and no idle blocks sent, every gap between packets holds an inserted idle
+  // with insertion forced and no idle blocks sent, every word that holds a position between packets
+  // carries one inserted idle. a gap of n other blocks and the start block span at least (n + 4) / 4
+  // words, and no word holds two gaps because packets are longer than a word
   function automatic void check_gap(input block_t block);
     if (is_terminate(block)) begin
       in_gap = 1'b1;
-      gap_has_idle = 1'b0;
+      gap_idles = 0;
+      gap_others = 0;
     end else if (is_idle(block)) begin
-      gap_has_idle = 1'b1;
+      gap_idles++;
     end else if (is_start(block)) begin
-      if (in_gap && !gap_has_idle && tx_gap_idle_check[LANE]) begin
+      if (in_gap && tx_gap_idle_check[LANE] && gap_idles == 0) begin
         fail($sformatf("lane %0d transmitted a gap between packets with no idle block inserted", LANE));
+      end else if (in_gap && tx_gap_idle_check[LANE] && gap_idles < (gap_others + 4) / 4) begin
+        fail($sformatf("lane %0d transmitted a gap of %0d blocks between packets with %0d idle blocks inserted, expected %0d",
+                       LANE, gap_others, gap_idles, (gap_others + 4) / 4));
       end
       in_gap = 1'b0;
+    end else if (in_gap) begin
+      gap_others++;
     end
   endfunction
 

@@ -763,12 +763,34 @@ module sicuani_sar_tb;
 
   task automatic test_ppm();
     logic [31:0] inserted [LANES];
+    realtime inserted_at [LANES];
     for (int lane = 0; lane < LANES; lane++) begin
       rx_ppm[lane] = (lane % 2 == 0) ? 100.0 : -100.0;
     end
     release_all();
     for (int lane = 4; lane < LANES; lane++) begin
       reg_write(lane_reg(lane, LANE_FILL), 32'h0010_120e);
+    end
+
+    // after rst_core_n the lanes are between packets and play error words at level 0, below FILL_LOW.
+    // each word then leaves as five blocks, so the count grows by one every five transmit periods
+    note("case fill_after_reset: no cell sent since rst_core_n, one idle block inserted in every word played");
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_lane_counter(lane, IDLE_INSERTED, inserted[lane]);
+      inserted_at[lane] = $realtime;
+    end
+    #(1000.0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [31:0] inserted_now;
+      int words;
+      read_lane_counter(lane, IDLE_INSERTED, inserted_now);
+      words = int'(($realtime - inserted_at[lane]) / (5.0 * PERIOD_50G));
+      note($sformatf("fill_after_reset: lane %0d inserted %0d idle blocks in about %0d words", lane,
+                     inserted_now - inserted[lane], words));
+      if (inserted_now - inserted[lane] < 32'(words / 2)) begin
+        fail($sformatf("fill_after_reset: lane %0d inserted %0d idle blocks in about %0d words after rst_core_n", lane,
+                       inserted_now - inserted[lane], words));
+      end
     end
     start_traffic();
     measure(1500.0, 3000.0 * PERIOD_50G);
@@ -894,9 +916,11 @@ module sicuani_sar_tb;
   // every lane completes one word more than its receive fifo holds while clk_core is held low
   task automatic stop_core_clock(input realtime offset);
     logic [31:0] overflows [LANES];
+    logic [31:0] underruns [LANES];
     bit sending;
     for (int lane = 0; lane < LANES; lane++) begin
       read_lane_counter(lane, RX_OVERFLOW, overflows[lane]);
+      read_lane_counter(lane, TX_UNDERRUNS, underruns[lane]);
       rx_allowance[lane] = 0;
     end
     #(20.0 + offset);
@@ -927,6 +951,16 @@ module sicuani_sar_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       rx_overflow_expected[lane]++;
       expect_lane_delta(lane, RX_OVERFLOW, overflows[lane], 1, "core_stop: RX_OVERFLOW");
+    end
+
+    // the transmit fifo ran dry in the stop, and events while clk_core is held low can merge, so only
+    // an advance is required
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [31:0] underruns_now;
+      read_lane_counter(lane, TX_UNDERRUNS, underruns_now);
+      if (underruns_now == underruns[lane]) begin
+        fail($sformatf("core_stop: TX_UNDERRUNS of lane %0d did not advance although its transmit fifo ran dry", lane));
+      end
     end
   endtask
 
