@@ -542,6 +542,8 @@ After ``rst_core_n``, with no cell sent, the lane is between packets at level 0,
 With ``FILL_LOW`` at 127, a gap of n blocks between packets must carry at least (n + 4) / 4 inserted idle blocks, one for each word that holds a position of the gap.
 While ``clk_core`` is stopped the transmit FIFO runs dry, and ``TX_UNDERRUNS`` must advance.
 The count is not checked exactly, because underruns that arrive while ``clk_core`` is stopped merge in the pulse synchronizer.
+The receive sources pause only about 20 ns before each stop, so every lane still has cells to play when its transmit FIFO runs dry.
+The blocks on either side of the error blocks must then follow the cells sent, with none lost or repeated.
 
 One mutant of the lane is not observable at the ports of either level, the ingress output register loaded in every cycle rather than only on a receive FIFO read.
 It changes ``ing_data``, ``ing_ctrl`` and ``ing_errors`` only while ``ing_valid`` is low, where the Interface page, section Lane partition ports, leaves them undefined, and the top qualifies every use of them by ``ing_valid``, so it remains a survivor of the lane's mutants check.

@@ -921,6 +921,11 @@ module sicuani_sar_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       read_lane_counter(lane, RX_OVERFLOW, overflows[lane]);
       read_lane_counter(lane, TX_UNDERRUNS, underruns[lane]);
+    end
+
+    // pause the receive sources only just before the stop, so that every lane still has cells to play
+    // when its transmit fifo runs dry
+    for (int lane = 0; lane < LANES; lane++) begin
       rx_allowance[lane] = 0;
     end
     #(20.0 + offset);
@@ -933,6 +938,9 @@ module sicuani_sar_tb;
     core_stopped = 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
       rx_allowance[lane] = 4 * (RX_FIFO_WORDS + 1);
+      if (sar_ref_model::egr_queue[lane].size() == 0) begin
+        fail($sformatf("core_stop: lane %0d had no cell left to play when clk_core stopped", lane));
+      end
     end
     do begin
       #(1.0);
