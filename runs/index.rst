@@ -612,8 +612,8 @@ A dash marks a figure that the stage does not give.
      - +6.4
      - 0
      - 0
-     - -
-     - -
+     - 24,852
+     - 64.3%
      - :doc:`lane_route`
    * - top-trial-w
      - sicuani_sar
@@ -647,4 +647,15 @@ A dash marks a figure that the stage does not give.
      - -
      - -
      - -
+     - :doc:`top_route`
+   * - top-route-21
+     - sicuani_sar
+     - flow of commit fa83d0d built by make; tree, global route, detailed route, ECO and final stages, GDS; make signoff: SIGNOFF FAIL on slack, electrical, clocks and routing (3 violations), on levels and record, and on four stale pending rows
+     - -87.2 (sign-off, SS, 57 endpoints)
+     - -1,043
+     - -15.7 (sign-off, FF, 2 endpoints)
+     - 0 after 9 rip-up iterations
+     - 3 router violations; DRC 0 on 441 of 2,201 windows
+     - 95,841 top, 294,657 in all
+     - 41% (global route)
      - :doc:`top_route`

@@ -1,19 +1,24 @@
 #!/bin/bash
 # the sign-off command on each level and the project's own checks
-# The three run side by side, since they only read the built views; each writes its own log.
+# The project's checks run beside the two levels' runs, since they only read the built views; each writes its own log.
 set -u
 cd "$(dirname "$0")/.."
 
 checks="flat-timing clock-targets cell-targets scan-shift-lane scan-shift-top four-state-rtl four-state-netlist
   rate-switch-netlist scan-enable-proof"
 
-for level in sar_lane sicuani_sar; do
-  { signoff run signoff/$level.toml > build/signoff_$level.log 2>&1; echo $? > build/signoff_$level.status; } &
-done
-for check in $checks; do
-  make --no-print-directory $check > build/check_$check.log 2>&1
-  echo $? > build/check_$check.status
-done
+{
+  for check in $checks; do
+    make --no-print-directory $check > build/check_$check.log 2>&1
+    echo $? > build/check_$check.status
+  done
+} &
+
+# the top's levels check reads the lane's own run on the same GDS, so the lane's run ends first
+signoff run signoff/sar_lane.toml > build/signoff_sar_lane.log 2>&1
+echo $? > build/signoff_sar_lane.status
+signoff run signoff/sicuani_sar.toml > build/signoff_sicuani_sar.log 2>&1
+echo $? > build/signoff_sicuani_sar.status
 wait
 
 failed=()

@@ -5,13 +5,13 @@ It carries eight 25/50GbE clients as 64b/66b block streams between the PCS on it
 Ingress packs each client's blocks into 16-block cells with a 64-bit header, and egress puts them back in order, replaces lost cells with error blocks and plays each client out at the local transmit rate.
 The block is eight hardened lane partitions (`sar_lane`, `u_lane0` to `u_lane7`) under the top (`sicuani_sar`), which holds the 18 SRAMs.
 
-![Routed top (run top-route-19 after its ECO stage, final stage and GDS, with 7,574 router violations left by the ECO route pass, drawn by flow/common/image.py): metal layers of sicuani_sar, 707.24 x 306.72 um, with the eight lanes along the south edge, the SRAM band above them and the notch in the north-east quarter](runs/images/sicuani_sar_routed_top_route_19.png)
+![Routed top (run top-route-21 after its ECO stage, final stage and GDS, drawn by flow/common/image.py): metal layers of sicuani_sar, 707.24 x 306.72 um, with the eight lanes along the south edge, the SRAM band above them and the notch in the north-east quarter](runs/images/sicuani_sar_routed_top_route_21.png)
 
 The design is **not signed off**.
-The lane partition is routed to GDS, and its whole sign-off run gave SIGNOFF PASS on lane-route-3. The lane that the current top carries, lane-route-4 (a shorter transmit path), fails its whole sign-off run on one check alone: electrical, 27 to 36 pins of one buffer net at 0.330 to 0.349 ns of slew against 0.32 ns. The flow now repairs the lane's slew with a margin, and on that flow (trial lane-slew-1) the electrical, slack, clocks and routing checks pass. The next top run builds on that flow.
-The top is built on the 2.3 to 1 outline of the requirements, 707.24 by 306.72 um.
-top-route-19 is the current top run. It takes the lanes' shift-mode timing views with one clock on each lane clock pin, which cuts the shift hold buffers from 11,414 (top-route-18) to 6,742. Its global route has no overflow after 9 iterations. Detailed routing left 7,106 violations, and the repair stage brought them down to 114. The ECO passes met setup and hold at SS and FF in all three modes by the stage's own timing, with func_50G at SS +0.3 ps. The ECO stage's route pass stopped on DRT-1231, a pin without an access point. With the flow's new handling of that case it routed again but did not converge: it left 7,574 router violations, 4,601 of them shorts, most of them on the ingress gather chain in the channel below the SRAM band (`runs/top_route.rst`, "Run top-route-19"). The final database and GDS were written (flow of commit 2170436), but with those violations they are no candidate for sign-off, and no sign-off check has run on them.
-The only top with a whole sign-off run is still top-route-11, on an earlier 707.24 by 324.00 um outline, which fails on timing, electrical limits, DRC, LVS shorts, static drop and die area.
+The lane partition, lane-route-5, gives SIGNOFF PASS in its whole sign-off run, in func_50G, func_25G and scan_shift at every corner (`runs/excerpts/lane_route_5_signoff.txt`).
+The top is built on the 2.3 to 1 outline of the requirements, 707.24 by 306.72 um. top-route-21 is the first top on that outline that is routed through its ECO and final stages with almost no router violations: its global route has no overflow, the detailed route leaves 62 violations, and the ECO stage's route pass, which now routes in a fresh session, leaves 3, all metal spacings to the notch's obstruction (`runs/top_route.rst`, "Run top-route-21"). The ECO passes met setup and hold at SS and FF in all three modes by the stage's own timing.
+`make signoff` on top-route-21 (`runs/excerpts/top_route_21_signoff.txt`) gives the top SIGNOFF FAIL. Twenty checks pass, among them LVS, DRC on the windows that the deck ran, static IR drop (0.88% against 2.0%), power, bench, coverage and mutants. The top fails on its own layout in four items, each listed in `signoff/pending`: setup by 87.2 ps at SS on 57 endpoints and hold by 15.7 ps at FF on 2, 47 pins over the slew limit, `clk_core` port skew of 62.3 ps against 50 ps on 2 port registers, and the 3 router violations. The project's own checks pass except flat timing (the same setup and hold misses, and scan_shift hold by up to 24.8 ps at FF) and the clock targets (`clk_core` insertion 655.3 ps and skew 194.7 ps against 600 ps and 100 ps). The setup, skew and port skew misses all come from the `clk_core` tree's late branches.
+The run also failed `levels` ("no run of its own has judged this GDS" for the lane), whose check needs the lane's own run on the same GDS, while `scripts/signoff.sh` started the top's run beside the lane's rather than after it as the command's help asks (the script now runs the lane first, and has not yet run so), `record`, because `runs/signoff.csv` still holds top-route-11's figures and this run did not record its own, and `lvs`, `drc`, `ir` and `goals`, only because their pending rows had nothing left under them (the rows are removed).
 The open items are listed in `signoff/pending`, and `runs/top_route.rst` gives the runs, their causes and what comes next.
 
 ## Targets and results
@@ -23,38 +23,38 @@ Figures before routing use placement parasitics and the top's rest on timing vie
 |---|---|---|---|
 | Client throughput, lowest lane and direction | at least 51.5 Gb/s | 51.5625 Gb/s | testbench `test=workload` |
 | Cell latency, receive FIFO read to beat 0 | at most 11 cycles | 9 (upper bound) | testbench `test=workload` |
-| Lane cells | 25,000 planned | 24,099 synthesized, 24,873 placed (no fill or taps) at depth 24 | lane-route-3 |
+| Lane cells | 25,000 planned | 24,099 synthesized, 24,852 placed (no fill or taps) at depth 24 | lane-route-5 (`make cell-targets`) |
 | Top cells of its own | 60,000 planned | 65,060 standard cells synthesized, 59,882 of them without buffers and ties (sign-off's count); by unit in the specification (`make unit-cells`) | top-route-11 |
-| Die area | at most 218,000 um2 (goal) | 216,925 um2 (707.24 x 306.72 um) routed in detail, with router violations left and no whole sign-off run; 229,145 um2 (707.24 x 324.00 um) in the last whole sign-off run | top-route-16, top-route-17, top-route-11 |
-| Placed cells | | on the 2.3 to 1 outline 95,794 in the top and 294,602 with the eight lanes in top-route-19's final database, SLVT 10.8% of the top and 13.1% of the lane (`make cell-targets`); 91,348 and 290,332 in top-route-17 after the shift hold stage (the project's count by odb, without taps); 96,756 and 295,740 in top-route-11 (`make cell-targets`) | top-route-19, top-route-17, top-route-11 |
-| Lane utilization | 58% | 58% at the floorplan, 64.2% routed with taps, tree and hold buffers | lane-route-3 |
-| SLVT share | at most 35% | 13.0% of the routed lane; 11.8% of top-route-17's top after the shift hold stage, 10.4% of the routed top-route-11 | lane-route-3, top-route-17, top-route-11 (`make cell-targets`) |
-| Lane setup and hold, every mode, SS and FF, extracted | 0 ps | setup +10.6 ps, hold +8.6 ps (lane-route-3, SIGNOFF PASS); setup +24.4 ps, hold +5.7 ps with 36 slew pins over the limit (lane-route-4, SIGNOFF FAIL on electrical); setup +25.5 ps, hold +6.4 ps, electrical passes (lane-slew-1, `--only`) | lane-route-3, lane-route-4, lane-slew-1 |
-| Top setup and hold, every mode, both corners | 0 ps | top-route-19 after its ECO passes, by the stage's own timing on extracted parasitics with the nets that they changed estimated: func_50G setup +0.3 ps at SS (-174.7 ps before), hold +13.2 ps at SS and +10.0 ps at FF; func_25G +2.1 ps, +14.0 ps, +10.0 ps; scan_shift +751.5 ps, +14.0 ps, +10.0 ps; top-route-18 at its global route, func_50G at SS: setup -23.4 ps (`clk_core`, TNS -0.27 ns), `pcs_tx*` +85.1 ps, hold -21.5 ps; top-route-17 after its ECO stage, by the stage's own timing: func_50G setup -110.8 ps on `pcs_tx*` at SS, hold met at SS and FF in every mode (shift hold into SRAM inputs and outputs left out); sign-off's slack check on top-route-16 before any ECO: setup -320.0 ps, `pcs_tx*` -121.4 ps, hold -112.7 ps (SS) and -77.5 ps (FF) | top-route-19 (`make sicuani_sar-eco`, passes before the route), top-route-18 (global route), top-route-17 (`make sicuani_sar-eco`), top-route-16 (`signoff --only slack`) |
-| clk_core insertion and skew | 600 ps, 100 ps | 657.5 ps and 198.8 ps at SS, flat, on top-route-19's final database with its 7,574 router violations (FF: 407.6 ps and 139.2 ps in func_25G); 671.8 ps and 199.1 ps at SS, flat (top-route-17 after the ECO, with 4,889 data nets unrouted); sign-off's port skew passes on top-route-16, where 24 clock pins exceed 60 ps of slew at TT (worst 68.7 ps) | top-route-19, top-route-17 (`make clock-targets`), top-route-16 (`signoff --only clocks`) |
-| Lane transmit insertion and skew | 350 ps, 80 ps | flat, routed: 156.1 ps and 38.9 ps at SS with lane-route-4 (top-route-19's final database, router violations left); 275.2 ps and 40.8 ps at SS with lane-route-3; lane-tx-1 reaches its launch flops at 126 to 166 ps from its pin (40.7 ps skew) | top-route-19, top-route-17 (`make clock-targets`), lane-tx-1 |
-| Static IR drop | 0.5% lane, 2.0% top | lane 0.23% (1.6 mV), lane-tx-1 0.243%, lane-route-4 0.261% (1.83 mV); top 2.16% on VDD (15.2 mV) and 2.09% on VSS at the descriptor SRAM, at most 4.6 mV elsewhere (sign-off's ir check on top-route-16); with the descriptor SRAMs' own grid, which top-route-18 carries, an own analysis of the grid gives 0.73% (not a sign-off figure) | lane-route-3, lane-tx-1, lane-route-4, top-route-16, top-grid-d |
-| Power, workload | | lane 11.5 mW (lane-route-3), 11.56 mW (lane-route-4); whole block 227.9 mW (sign-off's power check, detailed route before the ECO) | lane-route-3, lane-route-4, top-route-16 |
-| Global route overflow | none | none on the 2.3 to 1 outline, after 18 rip-up iterations (top-route-16), 9 (top-route-17), 23 (top-route-18, resistance-aware) and 9 (top-route-19); top-route-11 left 177 | top-route-16, top-route-17, top-route-18, top-route-19, top-route-11 |
-| DRC, router violations | none | lane 0 and 0 (lane-route-3; lane-route-4 0 and 0 on the 36 of 64 windows that the deck ran); top on the 2.3 to 1 outline: 114 router violations after top-route-19's repair stage and 7,574 after its ECO stage's route pass; 8 router violations after top-route-17's ECO stage (which left 4,889 nets unrouted), 50 after its repair stage, no DRC run; top-route-11: 16 DRC markers on the windows the deck ran and 94 router violations | lane-route-3, top-route-17, top-route-11 |
-| Rate switch, zero-delay final netlists | no phase under 640 ps, error-free in 200 cycles | every lane passes, table below | `make rate-switch-netlist` on top-route-17 after its ECO with lane-route-3, and on top-route-11 with the same figures |
-| Scan shift through every chain | every chain | lane 24 of 24, top 256 of 256, on the routed netlists | top-route-11 (`make scan-shift-lane`, `make scan-shift-top`) |
-| Scan enable in scan_shift | every SE pin at 1 | 51,372 of 51,372 | top-route-11 (`make scan-enable-proof`) |
-| Four-state, no control output unknown after reset | none unknown | passes on the RTL and on the final netlists (flops without a reset two-state there) | top-route-11, top-route-17 after its ECO (`make four-state-rtl`, `four-state-netlist`) |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | lane 28 and 17, top 26 and 16 | `signoff --only mutants` |
+| Die area | at most 218,000 um2 (goal) | 216,924 um2 (707.24 x 306.72 um) | top-route-21 (`make cell-targets`, sign-off run) |
+| Placed cells | | 95,841 in the top and 294,657 with the eight lanes (`make cell-targets`) | top-route-21 |
+| Lane utilization | 58% | 58% at the floorplan, 64.3% routed with taps, tree and hold buffers | lane-route-5 |
+| SLVT share | at most 35% | 13.1% of the routed lane, 10.8% of the routed top | lane-route-5, top-route-21 (`make cell-targets`) |
+| Lane setup and hold, every mode, SS and FF, extracted | 0 ps | setup +25.5 ps at SS, hold +6.4 ps (SIGNOFF PASS) | lane-route-5 (whole sign-off run) |
+| Top setup and hold, every mode, both corners | 0 ps | sign-off, by the lane's func_50G views: setup -87.2 ps at SS on 57 endpoints (TNS -1.04 ns) in func_50G and func_25G, hold -15.7 ps at FF on 2 endpoints in every mode; flat, extracted: the same setup and FF hold, scan_shift hold -10.1 ps at SS and -24.8 ps at FF; the ECO passes had met setup and hold in every mode by their own timing (func_50G +0.4 ps at SS) | top-route-21 (sign-off run, `make flat-timing`, `make sicuani_sar-eco`) |
+| clk_core insertion and skew | 600 ps, 100 ps | 655.3 ps and 194.7 ps at SS, 405.2 ps and 135.0 ps at FF, flat; sign-off's port skew 62.3 ps at SS against 50 ps on 2 of 1,338 port registers, clock pin slew passes | top-route-21 (`make clock-targets`, sign-off run) |
+| Lane transmit insertion and skew | 350 ps, 80 ps | 155.8 ps and 38.5 ps at SS, flat, routed | top-route-21 with lane-route-5 (`make clock-targets`) |
+| Static IR drop | 0.5% lane, 2.0% top | lane 0.261% on VDD (1.83 mV); top 0.82% on VDD (5.75 mV) and 0.88% on VSS (6.17 mV) | lane-route-5, top-route-21 (sign-off runs) |
+| Power, workload | | lane 11.56 mW; whole block 135.5 mW, leakage 2.5 mW | lane-route-5, top-route-21 (sign-off runs) |
+| Global route overflow | none | none after 9 rip-up iterations | top-route-21 |
+| DRC, router violations | none | lane: 0 router violations, DRC 0 on the 36 of 64 windows that the deck ran; top: 3 router violations after the ECO route pass (metal spacing to the notch's obstruction), DRC 0 on the 441 of 2,201 windows that the deck ran, LVS passes | lane-route-5, top-route-21 (sign-off runs) |
+| Rate switch, zero-delay final netlists | no phase under 640 ps, error-free in 200 cycles | every lane passes, table below | top-route-21 with lane-route-5 (`make rate-switch-netlist`) |
+| Scan shift through every chain | every chain | lane 24 of 24, top 256 of 256, on the final netlists | top-route-21 with lane-route-5 (`make scan-shift-lane`, `make scan-shift-top`) |
+| Scan enable in scan_shift | every SE pin at 1 | 51,372 of 51,372 | top-route-21 (`make scan-enable-proof`) |
+| Four-state, no control output unknown after reset | none unknown | passes on the RTL and on the final netlists (flops without a reset two-state there) | top-route-21 with lane-route-5 (`make four-state-rtl`, `four-state-netlist`) |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | lane-route-5 and top-route-21 sign-off runs |
+| Mutants | 26 of 30, 14 of 20 in control | lane 30 and 19, top 26 and 16 | lane-route-5 and top-route-21 sign-off runs (`make signoff`) |
 
-Each lane was switched from 50G to 25G and back under traffic while the other seven carried traffic, on the final netlists of top-route-17 (after its ECO stage) and lane-route-3; top-route-11 gave the same figures:
+Each lane was switched from 50G to 25G and back under traffic while the other seven carried traffic, on the final netlists of top-route-21 and lane-route-5:
 
 | Lane | Shortest mux-output phase | Core cycles until error-free | Switches |
 |---|---|---|---|
-| 0 | 640 ps | 11 | 20 |
-| 1 | 640 ps | 10 | 20 |
+| 0 | 640 ps | 9 | 20 |
+| 1 | 640 ps | 11 | 20 |
 | 2 | 640 ps | 11 | 21 |
 | 3 | 640 ps | 11 | 20 |
 | 4 | 640 ps | 11 | 20 |
 | 5 | 640 ps | 17 | 20 |
-| 6 | 640 ps | 12 | 20 |
+| 6 | 640 ps | 11 | 20 |
 | 7 | 640 ps | 13 | 20 |
 
 The runs are listed in `runs/index.rst`.
