@@ -13,6 +13,7 @@ The top is built on the 2.3 to 1 outline of the requirements, 707.24 by 306.72 u
 `make signoff` on top-route-21 (`runs/excerpts/top_route_21_signoff.txt`) gives the top SIGNOFF FAIL. Twenty checks pass, among them LVS, DRC on the windows that the deck ran, static IR drop (0.88% against 2.0%), power, bench, coverage and mutants. The top fails on its own layout in four items, each listed in `signoff/pending`: setup by 87.2 ps at SS on 57 endpoints and hold by 15.7 ps at FF on 2, 47 pins over the slew limit, `clk_core` port skew of 62.3 ps against 50 ps on 2 port registers, and the 3 router violations. The project's own checks pass except flat timing (the same setup and hold misses, and scan_shift hold by up to 24.8 ps at FF) and the clock targets (`clk_core` insertion 655.3 ps and skew 194.7 ps against 600 ps and 100 ps). The setup, skew and port skew misses all come from the `clk_core` tree's late branches.
 The run also failed `levels` ("no run of its own has judged this GDS" for the lane), whose check needs the lane's own run on the same GDS, while `scripts/signoff.sh` started the top's run beside the lane's rather than after it as the command's help asks (the script now runs the lane first; `signoff run signoff/sicuani_sar.toml --only levels` after the lane's run had ended passes levels), `record`, because `runs/signoff.csv` still holds top-route-11's figures and this run did not record its own, and `lvs`, `drc`, `ir` and `goals`, only because their pending rows had nothing left under them (the rows are removed).
 Beyond those rows: the top's mutants check passes with 4 survivors of 30 and 4 of 20 in control logic (reset synchronizer stages, a descriptor arbiter request, a gather enable, the configuration toggle, a playout window drain and an ingress writer hold), which still want better tests; the lane's one survivor is argued unobservable in the specification's verification section. `TX_UNDERRUNS` undercounts while `clk_core` is stopped, because underruns merge in the pulse synchronizer, which the Interface page does not allow for. The testbench's catch of the transmit FIFO pointer fault depends on the pointer's parity at a `clk_core` stop (two of six stops).
+`make handoff` on the same databases builds every view; the lane's and the top's LEF and scan_shift views read back clean, but 15 of the top's 6,356 func_50G and func_25G figures at SS (8 at FF), late `scan_out` output arrivals, differ from the routed timing by up to 10.2 ps, more than the read-back check allows, so the target fails.
 The open items are listed in `signoff/pending`, and `runs/top_route.rst` gives the runs, their causes and what comes next.
 
 ## Targets and results
