@@ -9,13 +9,18 @@ if {[info exists ::env(SAR_ECO_ROUTE_DB)]} {
   # Keep-out strips along the notch's two inner edges while the router runs. The notch's
   # obstruction is wide metal, which needs 72 nm to a wire, and top-route-21's route pass left
   # three wires of repaired nets 13 to 61 nm from its west edge on M2 and M4 after six iterations.
-  # With a 0.1 um strip beside it the router keeps its wires at least 172 nm away; the strips go
-  # again before the database is written, so the abstract keeps the notch as it was drawn. M6 and
-  # M7 get none, since the core clock's pin sits on the west edge on M6.
+  # With a strip beside it the router keeps its wires the strip's width plus its own spacing away;
+  # the strips go again before the database is written, so the abstract keeps the notch as it was
+  # drawn. M6 and M7 get none, since the core clock's pin sits on the west edge on M6. top-route-22
+  # used 0.1 um strips, and its two route passes ended with 77 and 38 router markers, every one on
+  # a strip (wires that the strip covers, up to 172 nm from the notch, are a violation only while
+  # it stands). A 0.06 um strip plus the minimum spacing (18 nm on M2 and M3, 24 nm on M4 and M5)
+  # still keeps a new wire at least 78 nm from the notch, past the 72 nm that the wide metal needs,
+  # and covers less of what was routed before.
   source $::env(SAR_BUILD)/geometry.tcl
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set strip 0.1
+  set strip 0.06
   set strips {}
   foreach layer {M2 M3 M4 M5} {
     set tech_layer [[ord::get_db_tech] findLayer $layer]
@@ -337,7 +342,9 @@ if {$mode eq "scan_shift"} {
     for {set stage 1} {$stage <= $stages} {incr stage} {
       set name ${lane}_tx25_shift_delay_$::env(SAR_ECO_OUT)_$stage
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
-      set output [odb::dbNet_create $block $name]
+      # the net gets a name of its own: a net named as a cell stops yosys and the SPEF reader on
+      # the final netlist (top-route-22's delay nets, renamed there by the final stage)
+      set output [odb::dbNet_create $block ${name}_out]
       $output setSigType CLOCK
       [$buffer findITerm A] connect $input
       [$buffer findITerm Y] connect $output
