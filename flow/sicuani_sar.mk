@@ -100,7 +100,9 @@ sicuani_sar-route: sicuani_sar-cts
 	$(call sar_openroad_stage,5_3_detail_route_repair,5_2_detail_route.odb)
 
 sicuani_sar-final: sicuani_sar-eco
-	$(call sar_openroad_stage,6_final,5_4_eco.odb)
+	$(call sar_stage,6_final.odb,$(SAR_BUILD)/$(SAR_ECO_LAST).odb $(SAR_FLOW)/6_final.tcl $(SAR_VIEWS), \
+	  SAR_FINAL_IN=$(SAR_ECO_LAST) $(SAR_OPENROAD) $(SAR_FLOW)/6_final.tcl > $(SAR_BUILD)/logs/6_final.log 2>&1 \
+	    || { tail -20 $(SAR_BUILD)/logs/6_final.log; false; })
 
 # gds with the lanes' own and the platform's cell layouts; the fakerams have an abstract only
 SAR_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -153,16 +155,23 @@ sicuani_sar-estimate: sicuani_sar-cts
 # and slew on 47 pins. So the four passes run twice: the second round starts from the first
 # round's routed database, where every net has its extracted figures, and its incremental global
 # route starts from the first round's guides. The final database is the second round's.
+# SAR_ECO_ROUNDS=1 stops after the first round, and the final stage then reads its database: each
+# round's route pass takes 50 to 100 minutes at the top (top-route-22: 47.8 and 68.7 minutes of
+# detailed routing), and the first round's stages are the same in both cases.
+SAR_ECO_ROUNDS ?= 2
+SAR_ECO_LAST := $(if $(filter 1,$(SAR_ECO_ROUNDS)),5_4_eco_1,5_4_eco)
 .PHONY: sicuani_sar-eco
 sicuani_sar-eco: sicuani_sar-route
 	$(call sar_eco_pass,func_50G,5_3_detail_route_repair,5_4_eco_1_func_50G,0,5_1_global_route)
 	$(call sar_eco_pass,func_25G,5_4_eco_1_func_50G,5_4_eco_1_func_25G,0,5_1_global_route)
 	$(call sar_eco_pass,scan_shift,5_4_eco_1_func_25G,5_4_eco_1_scan_shift,0,5_1_global_route)
 	$(call sar_eco_pass,func_50G,5_4_eco_1_scan_shift,5_4_eco_1,1,5_1_global_route)
+ifneq ($(SAR_ECO_LAST),5_4_eco_1)
 	$(call sar_eco_pass,func_50G,5_4_eco_1,5_4_eco_2_func_50G,0,5_4_eco_1)
 	$(call sar_eco_pass,func_25G,5_4_eco_2_func_50G,5_4_eco_2_func_25G,0,5_4_eco_1)
 	$(call sar_eco_pass,scan_shift,5_4_eco_2_func_25G,5_4_eco_2_scan_shift,0,5_4_eco_1)
 	$(call sar_eco_pass,func_50G,5_4_eco_2_scan_shift,5_4_eco,1,5_4_eco_1)
+endif
 
 define sar_eco_pass
 	$(call sar_stage,$(3).odb,$(SAR_BUILD)/$(2).odb $(SAR_BUILD)/$(5).guide $(SAR_FLOW)/5_4_eco.tcl $(SAR_FLOW)/extract.tcl $(SAR_VIEWS) \

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-read_db $build/5_4_eco.odb
+read_db $build/$::env(SAR_FINAL_IN).odb
 
 # every signal net with two pins or more is routed
 set unrouted {}
