@@ -381,10 +381,13 @@ set_case_analysis [expr {$mode eq "scan_shift"}] [get_ports test_mode]
 
 # timing
 # Pin swaps, gate cloning and buffer removal are left out, since they change a net's pins
-# without adding or resizing a cell, and the wires to destroy are found from the cells. The setup
-# margin is for the same estimates (top-route-21: +0.4 ps by the passes, -87.2 ps routed).
-repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin 10
+# without adding or resizing a cell, and the wires to destroy are found from the cells. The
+# margins are for the same estimates: top-route-21 went from +0.4 ps by the passes to -87.2 ps
+# routed; top-route-22's second round, with every net extracted but those that it changed, went from
+# setup +11.0 ps to -14.7 ps at sign-off (25.7 ps), and its first round from hold +10.0 ps to
+# -4.6 ps at FF once routed (14.6 ps). The margins were 10 ps for both until then.
+repair_timing -setup -setup_margin 25 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin 15
 report_corners repaired
 report_check_types -max_slew -max_capacitance -violators
 
