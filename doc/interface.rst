@@ -226,7 +226,7 @@ The outcome of each meeting is fixed, except where the table says the order is f
    * - Requests that meet
      - Outcome
    * - a lane word and a port read on one ingress buffer in one cycle
-     - the read is done and the word waits in the lane's one-word hold register, which is written to the buffer in a later cycle; reads of one lane are at least four cycles apart and a lane delivers at most two words in consecutive cycles, so no word is lost
+     - the read is done and the word waits in the lane's one-word hold register, which is written to the buffer in a later cycle; reads of one lane are at least four cycles apart and, while ``clk_core`` runs, a lane delivers at most two words in consecutive cycles, so no word is lost. After a ``clk_core`` stop that overflows the receive FIFO, the held words arrive in consecutive cycles and one of them can be lost without a count (see the Specification, section Verification)
    * - reads of two lanes of one port
      - never in one cycle: each port cycle belongs to one of its four lanes in turn, and a lane sends at most one beat in four cycles
    * - ingress descriptor write and read

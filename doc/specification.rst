@@ -536,7 +536,7 @@ Run                         Checks
 ``test=resets``             each reset alone in mid-traffic, an access in the first cycle after each
 ``test=reset_min``          resets at 40 ns, alone and together, from a random state, in each cycle of a crossing
 ``test=fabric_faults``      lost, duplicated, corrupted and misrouted cells, window moves
-``test=credits``            credit conservation at both ports, full ingress buffer
+``test=credits``            credit conservation at both ports, full ingress buffer, a window drain right after reset on every lane
 ``test=bursts``             back-to-back cells of one lane, eight cells ending together, pending descriptor writes
 ``test=rx_errors``          bad sync headers and block types, error counts
 ``test=registers``          register map, error responses, counter reads
@@ -549,8 +549,19 @@ After ``rst_core_n``, with no cell sent, the lane is between packets at level 0,
 With ``FILL_LOW`` at 127, a gap of n blocks between packets must carry at least (n + 4) / 4 inserted idle blocks, one for each word that holds a position of the gap.
 While ``clk_core`` is stopped the transmit FIFO runs dry, and ``TX_UNDERRUNS`` must advance.
 The count is not checked exactly, because underruns that arrive while ``clk_core`` is stopped merge in the pulse synchronizer.
-The receive sources pause only about 20 ns before each stop, so every lane still has cells to play when its transmit FIFO runs dry.
+The receive sources pause 20 to 40 ns before each stop, three words into a cell, so every lane still has cells to play when its transmit FIFO runs dry.
+Six stops are made.
+In the first four each lane sends four words while ``clk_core`` is stopped, which its receive FIFO holds, and ``RX_OVERFLOW`` must not advance.
+Each of the four starts in a different cycle of the port's four-slot rotation, so the first held word meets every lane's read slot once.
+Ingress is then checked strictly, with every cell matching the received blocks in order.
+In the last two each lane sends one word more than its receive FIFO holds, and ingress order is not checked for 1.5 us, because the lost word breaks one cell and the burst of held words can overrun the ingress writer's hold register (see the weakness below).
 The blocks on either side of the error blocks must then follow the cells sent, with none lost or repeated.
+
+One weakness was found by the strict check after the overflow stops.
+After a ``clk_core`` stop that overflows the receive FIFO, the 24-block FIFO delivers the held words to the ingress writer in consecutive cycles.
+Where a port read meets that burst, the one-word hold register is overwritten and a word is lost without being counted, so the cell goes to the fabric with a word from 64 words earlier.
+While ``clk_core`` runs a lane never delivers more than two words in consecutive cycles, and no word is lost.
+The RTL is not changed for it, and it stays open.
 
 One mutant of the lane is not observable at the ports of either level, the ingress output register loaded in every cycle rather than only on a receive FIFO read.
 It changes ``ing_data``, ``ing_ctrl`` and ``ing_errors`` only while ``ing_valid`` is low, where the Interface page, section Lane partition ports, leaves them undefined, and the top qualifies every use of them by ``ing_valid``, so it remains a survivor of the lane's mutants check.

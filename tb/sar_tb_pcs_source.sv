@@ -86,6 +86,7 @@ module sar_tb_pcs_source
         rx_allowance[LANE]--;
       end
       pcs_rx_block = next_block();
+      rx_sent[LANE] = index;
       if (rx_bad_inject[LANE] > 0) begin
         pcs_rx_block = corrupt(pcs_rx_block);
         rx_bad_inject[LANE]--;

@@ -87,6 +87,7 @@ package sar_tb_pkg;
   bit rx_gap_ordered = 1'b0;
   bit tx_gap_idle_check [LANES];
   int rx_allowance [LANES];
+  longint rx_sent [LANES];
   bit rx_in_reset [LANES];
   bit tx_in_reset [LANES];
   realtime tx_reset_at [LANES];

@@ -16,6 +16,9 @@ module sicuani_sar_tb;
   localparam int COUNTER_WAIT_LIMIT = 16;
   localparam int RX_FIFO_WORDS = sar_pkg::LANE_FIFO_DEPTH / 4;
 
+  // the most words that the ingress writer takes in consecutive cycles without a loss
+  localparam int BURST_WORDS = (RX_FIFO_WORDS < 4) ? RX_FIFO_WORDS : 4;
+
   string test_name = "workload";
   int seed = 1;
   longint rx_overflow_expected [LANES];
@@ -394,7 +397,7 @@ module sicuani_sar_tb;
       sar_ref_model::watch_seen[lane].delete();
       sar_ref_model::ing_aligned[lane] = 1'b0;
       sar_ref_model::ing_next[lane] = 0;
-      sar_ref_model::ing_loose_until[lane] = 1.0e9;
+      sar_ref_model::ing_loose_until[lane] = 0.0;
       sar_ref_model::egr_strict[lane] = 1'b0;
       sar_ref_model::egr_recover_by[lane] = 1.0e9;
       sar_ref_model::egr_late_reported[lane] = 1'b0;
@@ -632,6 +635,17 @@ module sicuani_sar_tb;
     if (fab_egr_credits[lane] != 16) begin
       fail($sformatf("%s: lane %0d holds %0d of 16 egress credits", name, lane, fab_egr_credits[lane]));
     end
+  endtask
+
+  task automatic wait_released();
+    bit releasing;
+    do begin
+      @(posedge clk_core);
+      releasing = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        releasing = releasing || fab_release[lane] != 0;
+      end
+    end while (releasing);
   endtask
 
   task automatic expect_lane_delta(input int lane, input logic [11:0] offset, input logic [31:0] start_value,
@@ -913,35 +927,8 @@ module sicuani_sar_tb;
     tx_in_reset[lane] = 1'b0;
   endtask
 
-  // every lane completes one word more than its receive fifo holds while clk_core is held low
-  task automatic stop_core_clock(input realtime offset);
-    logic [31:0] overflows [LANES];
-    logic [31:0] underruns [LANES];
+  task automatic wait_sources();
     bit sending;
-    for (int lane = 0; lane < LANES; lane++) begin
-      read_lane_counter(lane, RX_OVERFLOW, overflows[lane]);
-      read_lane_counter(lane, TX_UNDERRUNS, underruns[lane]);
-    end
-
-    // pause the receive sources only just before the stop, so that every lane still has cells to play
-    // when its transmit fifo runs dry
-    for (int lane = 0; lane < LANES; lane++) begin
-      rx_allowance[lane] = 0;
-    end
-    #(20.0 + offset);
-    for (int lane = 0; lane < LANES; lane++) begin
-      sar_ref_model::ingress_loose(lane, $realtime + 1500.0);
-      sar_ref_model::ing_order_off_until[lane] = $realtime + 1500.0;
-      sar_ref_model::egr_stall_until[lane] = $realtime + 200.0;
-    end
-    @(negedge clk_core);
-    core_stopped = 1'b1;
-    for (int lane = 0; lane < LANES; lane++) begin
-      rx_allowance[lane] = 4 * (RX_FIFO_WORDS + 1);
-      if (sar_ref_model::egr_queue[lane].size() == 0) begin
-        fail($sformatf("core_stop: lane %0d had no cell left to play when clk_core stopped", lane));
-      end
-    end
     do begin
       #(1.0);
       sending = 1'b0;
@@ -949,6 +936,56 @@ module sicuani_sar_tb;
         sending = sending || rx_allowance[lane] != 0;
       end
     end while (sending);
+  endtask
+
+  // every lane sends the given number of words while clk_core is held low
+  task automatic stop_core_clock(input int phase, input int words);
+    logic [31:0] overflows [LANES];
+    logic [31:0] underruns [LANES];
+    longint position;
+    bit overflow;
+    overflow = words > RX_FIFO_WORDS;
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_lane_counter(lane, RX_OVERFLOW, overflows[lane]);
+      read_lane_counter(lane, TX_UNDERRUNS, underruns[lane]);
+    end
+
+    // pause the receive sources only just before the stop, so that every lane still has cells to play
+    // when its transmit fifo runs dry. each source stops three words into a cell, so that the port reads
+    // the lane in every one of its slots while the words held over the stop arrive in consecutive cycles
+    for (int lane = 0; lane < LANES; lane++) begin
+      position = sar_ref_model::ing_next[lane] + 12;
+      while (position < rx_sent[lane]) begin
+        position += 16;
+      end
+      rx_allowance[lane] = sar_ref_model::ing_aligned[lane] ? int'(position - rx_sent[lane]) : 0;
+    end
+    wait_sources();
+    #(20.0);
+
+    // the word lost to overflow breaks one cell of each lane. order is not checked after such a stop
+    // either, because more than BURST_WORDS words then arrive in consecutive cycles and can overrun the
+    // ingress writer's hold register
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (overflow) begin
+        sar_ref_model::ingress_loose(lane, $realtime + 1500.0);
+        sar_ref_model::ing_order_off_until[lane] = $realtime + 1500.0;
+      end
+      sar_ref_model::egr_stall_until[lane] = $realtime + 200.0;
+    end
+
+    // a stop in each cycle of the four-slot rotation puts the first held word in every lane's slot once
+    do begin
+      @(negedge clk_core);
+    end while (core_cycle % 4 != phase);
+    core_stopped = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_allowance[lane] = 4 * words;
+      if (sar_ref_model::egr_queue[lane].size() == 0) begin
+        fail($sformatf("core_stop: lane %0d had no cell left to play when clk_core stopped", lane));
+      end
+    end
+    wait_sources();
     #(40.0);
     core_stopped = 1'b0;
     #(50.0);
@@ -957,8 +994,8 @@ module sicuani_sar_tb;
     end
     #(300.0);
     for (int lane = 0; lane < LANES; lane++) begin
-      rx_overflow_expected[lane]++;
-      expect_lane_delta(lane, RX_OVERFLOW, overflows[lane], 1, "core_stop: RX_OVERFLOW");
+      rx_overflow_expected[lane] += overflow;
+      expect_lane_delta(lane, RX_OVERFLOW, overflows[lane], overflow, "core_stop: RX_OVERFLOW");
     end
 
     // the transmit fifo ran dry in the stop, and events while clk_core is held low can merge, so only
@@ -994,9 +1031,10 @@ module sicuani_sar_tb;
     #(400.0);
 
     // clk_core stopped with the receive and transmit fifos running
-    note("case core_stop: clk_core stopped six times while every lane sends one word more than its receive fifo holds");
+    note($sformatf("case core_stop: clk_core stopped four times while every lane sends %0d words, then twice while it sends one word more than its receive fifo holds",
+                   BURST_WORDS));
     for (int stop = 0; stop < 6; stop++) begin
-      stop_core_clock(0.37 * real'(stop));
+      stop_core_clock(stop % 4, (stop < 4) ? BURST_WORDS : RX_FIFO_WORDS + 1);
     end
     #(400.0);
 
@@ -1511,29 +1549,43 @@ module sicuani_sar_tb;
     #(1500.0);
 
     // window move below PLAY_START after rst_core_n
-    note("case window_after_reset: after rst_core_n lane 2 holds one cell, then gets cells 40 and 41 beyond it");
-    fab_hold[2] = 1'b1;
+    note("case window_after_reset: after rst_core_n every lane holds one cell, then gets cells 40 and 41 beyond it");
+    for (int lane = 0; lane < LANES; lane++) begin
+      fab_hold[lane] = 1'b1;
+    end
     pulse_core(RESET_MIN_NS);
     #(300.0);
-    fab_watch[2] = 1;
-    fab_release[2] = 1;
-    wait (fab_release[2] == 0);
-    #(100.0);
-    if (fab_egr_credits[2] != 15) begin
-      fail($sformatf("window_after_reset: lane 2 holds %0d egress credits with one cell held", fab_egr_credits[2]));
+    for (int lane = 0; lane < LANES; lane++) begin
+      fab_watch[lane] = 1;
+      fab_release[lane] = 1;
     end
-    fab_lose[2] = 1;
-    fab_seq_skip[2] = 38;
-    fab_release[2] = 3;
-    wait (fab_release[2] == 0);
-    sar_ref_model::egress_recover(2, $realtime + 1.0e6);
-    wait_credits(2, 1000.0, "window_after_reset");
+    wait_released();
     #(100.0);
-    check_watched(2, "window_after_reset");
-    expect_lane_counter(2, EGR_CELLS, 1, "window_after_reset: EGR_CELLS");
-    expect_lane_counter(2, EGR_DROPS, 2, "window_after_reset: EGR_DROPS");
-    fab_hold[2] = 1'b0;
-    sar_ref_model::egress_recover(2, $realtime + CORE_RESET_BOUND_NS);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (fab_egr_credits[lane] != 15) begin
+        fail($sformatf("window_after_reset: lane %0d holds %0d egress credits with one cell held", lane, fab_egr_credits[lane]));
+      end
+      fab_lose[lane] = 1;
+      fab_seq_skip[lane] = 38;
+      fab_release[lane] = 3;
+    end
+    wait_released();
+    for (int lane = 0; lane < LANES; lane++) begin
+      sar_ref_model::egress_recover(lane, $realtime + 1.0e6);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      wait_credits(lane, 1000.0, "window_after_reset");
+    end
+    #(100.0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      check_watched(lane, "window_after_reset");
+      expect_lane_counter(lane, EGR_CELLS, 1, "window_after_reset: EGR_CELLS");
+      expect_lane_counter(lane, EGR_DROPS, 2, "window_after_reset: EGR_DROPS");
+      fab_hold[lane] = 1'b0;
+    end
+
+    // rst_core_n clears the counters, so the two dropped cells of lanes 4 to 7 stay out of the last check
+    pulse_core(RESET_MIN_NS);
     #(1500.0);
 
     // starve port 0 of ingress credits until its lanes drop cells
