@@ -566,6 +566,20 @@ The RTL is not changed for it, and it stays open.
 One mutant of the lane is not observable at the ports of either level, the ingress output register loaded in every cycle rather than only on a receive FIFO read.
 It changes ``ing_data``, ``ing_ctrl`` and ``ing_errors`` only while ``ing_valid`` is low, where the Interface page, section Lane partition ports, leaves them undefined, and the top qualifies every use of them by ``ing_valid``, so it remains a survivor of the lane's mutants check.
 
+Five survivors of the top's mutants check (top-route-22's draw) are not caught by any run.
+
+======================================================================  ==============================================================================================================
+Mutant                                                                  Why no run catches it
+======================================================================  ==============================================================================================================
+``u_ingress.u_desc.u_write_arbiter.request[1]`` stuck at 1 in a reduce  the arbiter's pointer is kept over an idle cycle, but every write still ends within eight cycles, ahead of the lane's next cell, so only the order of internal descriptor writes changes
+``u_ingress.g_gather[1].u_gather.enable[3]`` stuck at 1                 lane 7's SRAM output is gated in only in cycles where it was not read, where the SRAM model's output is undefined and Verilator's seed 1 fills it with zeros; ``test=workload`` fails on it with seeds 2, 4 and 7
+``u_ctl.u_config.toggle_last`` stuck at 1                               register writes reach ``clk_core`` about two cycles sooner, within the eight cycles allowed, and the sampling hazard that the toggle guards against does not show in a zero-delay simulation
+``u_lane0.u_core_reset_sync.stage1`` never reset                        lane 0 leaves reset one cycle sooner after ``rst_core_n``, and no cycle-level bound is set on when egress restarts
+``u_lane1.u_core_rx_reset_sync.stage1`` stuck at 1                      the read side of the receive FIFO is released one cycle sooner, while the FIFO is still empty
+======================================================================  ==============================================================================================================
+
+The second is a weakness of the SRAM model rather than of the tests, since a real SRAM keeps its last read word.
+
 Scripts of the project cover what the sign-off command does not measure.
 
 ==================================  ========================================================================
