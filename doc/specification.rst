@@ -578,7 +578,7 @@ Mutant                                                                  Why no r
 ``u_lane1.u_core_rx_reset_sync.stage1`` stuck at 1                      the read side of the receive FIFO is released one cycle sooner, while the FIFO is still empty
 ======================================================================  ==============================================================================================================
 
-The second is a weakness of the SRAM model rather than of the tests, since a real SRAM keeps its last read word.
+The second depends on what the SRAM model gives while a RAM is not read, so it stays listed as a weakness of the tests and the model.
 
 Scripts of the project cover what the sign-off command does not measure.
 
