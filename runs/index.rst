@@ -681,3 +681,14 @@ A dash marks a figure that the stage does not give.
      - -
      - -
      - :doc:`top_route`
+   * - top-route-23
+     - sicuani_sar
+     - flow of commit bf1eff9 built by make from the tree stage with ``SAR_ECO_ROUNDS=1`` (band feeds, one ECO round); sign-off run of the top (``make signoff``)
+     - -232.8 (sign-off, SS, 91 endpoints)
+     - -4,778
+     - -6.3 (sign-off, FF, 4 endpoints)
+     - 0 after 9 rip-up iterations
+     - 56 router violations (47 on the notch keep-out strips); LVS 2 shorts
+     - 96,038 top, 294,854 in all
+     - 41% (global route)
+     - :doc:`top_route`
