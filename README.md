@@ -66,7 +66,7 @@ The runs are listed in `runs/index.rst`.
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off, and OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, OpenROAD, Yosys, Verilator and Icarus Verilog.
-The command times a hardened block through one Liberty view a corner in every mode, so at the top it times func_25G and scan_shift with the lane's func_50G views; `make flat-timing`, which reads both levels' netlists flat in every mode, stands in for those two modes (`signoff/pending`, row `sicuani_sar:slack`).
+The top's sign-off configuration gives each mode corners of its own, so that the command times func_50G, func_25G and scan_shift each with the lane's views of that mode; `make flat-timing` reads both levels' netlists flat in every mode beside it.
 `make model` also needs the Debian package `rumur`.
 
 ## Building
@@ -85,7 +85,7 @@ The command times a hardened block through one Liberty view a corner in every mo
 | `make scan-shift-lane`, `scan-shift-top`, `four-state-rtl`, `four-state-netlist`, `rate-switch-netlist`, `scan-enable-proof` | the netlist and four-state simulations and the proof that scan_en holds every SE pin in shift; each check has a `-fails` target that runs it on a broken input |
 | `make images` | the pictures of the routed levels in `runs/images` |
 | `make drop-map` | a picture of the top's static drop on VDD from the sign-off run's `ir` output |
-| `make sicuani_sar-eco` | two rounds of repair passes on the routed top with extracted parasitics, one for each mode at both corners, each round ending in a pass that routes the changed nets; the second round starts from the first round's routed database; the final stage reads its database and stops on any unrouted net |
+| `make sicuani_sar-eco` | two rounds of repair passes on the routed top with extracted parasitics, one for each mode at both corners, each round ending in a pass that routes the changed nets; the second round starts from the first round's routed database (`SAR_ECO_ROUNDS=1` stops after the first); the final stage reads the last round's database and stops on any unrouted net |
 | `make unit-cells` | the top's cells and flops by unit, from a synthesis that keeps the hierarchy |
 | `make depths` | the workload, ppm and bursts runs at LANE_FIFO_DEPTH 8, 16 and 24 |
 | `make model` | the two Murphi models of the cell link and the egress pipeline |
