@@ -692,3 +692,14 @@ A dash marks a figure that the stage does not give.
      - 96,038 top, 294,854 in all
      - 41% (global route)
      - :doc:`top_route`
+   * - top-route-24
+     - sicuani_sar
+     - top-route-23 continued by ``make sicuani_sar-gds`` (flow of commit bf1eff9, second ECO round); flat timing, own checks and a sign-off run of some checks
+     - -69.3 (flat, SS, 11 endpoints)
+     - -243
+     - met (flat, +2.2 at FF)
+     - 0 after 9 rip-up iterations (top-route-23's)
+     - 10 router violations, all at the notch keep-out strips; LVS passes
+     - see the record
+     - 41% (global route)
+     - :doc:`top_route`

@@ -5,16 +5,16 @@ It carries eight 25/50GbE clients as 64b/66b block streams between the PCS on it
 Ingress packs each client's blocks into 16-block cells with a 64-bit header, and egress puts them back in order, replaces lost cells with error blocks and plays each client out at the local transmit rate.
 The block is eight hardened lane partitions (`sar_lane`, `u_lane0` to `u_lane7`) under the top (`sicuani_sar`), which holds the 18 SRAMs.
 
-![Routed top (run top-route-22 after its ECO stage, final stage and GDS, drawn by flow/common/image.py): metal layers of sicuani_sar, 707.24 x 306.72 um, with the eight lanes along the south edge, the SRAM band above them and the notch in the north-east quarter](runs/images/sicuani_sar_routed_top_route_22.png)
+![Routed top (run top-route-24, drawn by flow/common/image.py from its GDS): metal layers of sicuani_sar, 707.24 x 306.72 um, with the eight lanes along the south edge, the SRAM band above them and the notch in the north-east quarter](runs/images/sicuani_sar_routed_top_route_24.png)
 
 The design is **not signed off**.
-The lane partition, lane-route-5, gives SIGNOFF PASS in its whole sign-off run, in func_50G, func_25G and scan_shift at every corner (run again in this form on 2026-12-26 with its figures recorded, `runs/excerpts/lane_route_5_signoff.txt`).
-The top is built on the 2.3 to 1 outline of the requirements, 707.24 by 306.72 um. Its latest database, top-route-22, is top-route-21's detailed route taken through an ECO stage that now repairs in two rounds, the second on the first round's routed database with every net extracted (`runs/top_route.rst`, "Run top-route-22").
-By the sign-off command on top-route-22, the top misses only setup, by 14.7 ps at SS on 5 of 33,378 endpoints in func_50G and func_25G (top-route-21: 87.2 ps on 57), on the path from the ingress gather to the far route that a late `clk_core` leaf behind a branch repeater launches; hold passes at every corner (worst +3.5 ps at FF), no pin is over the slew or capacitance limits (top-route-21: 47), and LVS, DRC on the windows that the deck ran, gate-level simulation, equivalence, crossings, bench, coverage and mutants pass. That slack item stays open in any case under its `tool:` row, because the command times the top's func_25G and scan_shift with the lane's func_50G views. The whole top sign-off run on top-route-22 had not ended when these records were written; what it and the shorter run gave is in `runs/excerpts/top_route_22_signoff.txt`.
-The project's own checks on top-route-22 pass except flat timing (setup -18.6 ps at SS on 7 endpoints in func_50G and func_25G; hold and scan_shift now pass) and the clock targets (`clk_core` insertion 656.5 ps and skew 196.3 ps at SS against 600 ps and 100 ps).
-The `clk_core` tree is the remaining cause. The tree stage now puts the register tree's far leaves on feeds beside the writer roots in the SRAM band (commit 2d4c639), which gives 582.0 ps and 66.8 ps at SS and 378.5 ps and 72.1 ps at FF at the placement estimate on the same placement (trial top-trial-y), with a global route without overflow; it has not yet been routed in detail, so top-route-22 does not carry it.
-Beyond the pending rows: the top's mutants check passes with 4 survivors of 30 and 4 of 20 in control logic (reset synchronizer stages, a descriptor arbiter request, a gather enable, the configuration toggle, a playout window drain and an ingress writer hold), which still want better tests; the lane's one survivor is argued unobservable in the specification's verification section. `TX_UNDERRUNS` undercounts while `clk_core` is stopped, because underruns merge in the pulse synchronizer, which the Interface page does not allow for. The testbench's catch of the transmit FIFO pointer fault depends on the pointer's parity at a `clk_core` stop (two of six stops).
-`make handoff` last ran on top-route-21, where 15 of the top's functional figures failed the read-back; they were taken without the output ports' parasitics, and with the session mended the six views of top-route-21 pass the unchanged check on copies (worst 1.29 ps), but `make handoff` has not been run on top-route-22.
+The lane partition, lane-route-5, gives SIGNOFF PASS in its whole sign-off run, in func_50G, func_25G and scan_shift at every corner, last run on 2026-12-26 with the strengthened testbench (`--record`, `runs/excerpts/lane_route_5_signoff.txt`).
+The top is built on the 2.3 to 1 outline of the requirements, 707.24 by 306.72 um. Its latest database, top-route-24, is what the committed flow builds from the tree stage on: the register tree's far leaves on band feeds beside the writer roots, and two ECO rounds on the routed database (`runs/top_route.rst`, "Run top-route-23" and "Run top-route-24").
+On top-route-24 the clock targets now pass (`clk_core` insertion 533.2 ps and skew 71.7 ps at SS, 341.1 ps and 70.7 ps at FF, against 600 ps and 100 ps), hold passes flat in every mode (+2.2 ps at FF), LVS passes, and the router leaves only markers on the temporary keep-out strips along the notch.
+Setup is still missed: by 69.3 ps at SS on 11 endpoints flat (func_50G and func_25G), on paths from the writers' SRAMs across the band into port 0's ingress registers, which carry about 108 ps of clock skew against them and which the ECO stage repairs on placement estimates that the route then misses. The best setup so far is top-route-22's, 14.7 ps at SS on 5 endpoints by the sign-off command, on the older tree that failed the clock targets.
+The sign-off command now times each mode with the lane's views of that mode (corners by mode in `signoff/sicuani_sar.toml`); with that, the false path from the idle transmit clock to `pcs_tx*` matches no path and fails the exceptions check until the constraints lose it, which reruns the whole top (`signoff/pending`).
+The testbench's ingress data check had never been live; it now is, and three more of the top's mutants are caught (survivors 5 of 50, argued in the specification's Verification section). The strict check found one weakness of the design: after a `clk_core` stop that overflows a receive FIFO, the held words can overrun the ingress writer's hold register and a word is lost without a count. The RTL is frozen and this stays open. `TX_UNDERRUNS` also undercounts underruns that arrive while `clk_core` is stopped.
+`make handoff` has not been run on top-route-24 (its last full run was on top-route-21). The DRC deck of the sign-off command runs on a drawn fifth of the top's windows, so DRC has not covered the whole die.
 The open items are listed in `signoff/pending`, and `runs/top_route.rst` gives the runs, their causes and what comes next.
 
 ## Targets and results
@@ -29,36 +29,36 @@ Figures before routing use placement parasitics and the top's rest on timing vie
 | Lane cells | 25,000 planned | 24,099 synthesized, 24,852 placed (no fill or taps) at depth 24 | lane-route-5 (`make cell-targets`) |
 | Top cells of its own | 60,000 planned | 65,060 standard cells synthesized, 59,882 of them without buffers and ties (sign-off's count); by unit in the specification (`make unit-cells`) | top-route-11 |
 | Die area | at most 218,000 um2 (goal) | 216,924 um2 (707.24 x 306.72 um) | top-route-21 (`make cell-targets`, sign-off run) |
-| Placed cells | | 95,841 in the top and 294,657 with the eight lanes (`make cell-targets`) | top-route-21 |
+| Placed cells | | 96,038 in the top and 294,854 with the eight lanes (`make cell-targets`) | top-route-23 |
 | Lane utilization | 58% | 58% at the floorplan, 64.3% routed with taps, tree and hold buffers | lane-route-5 |
-| SLVT share | at most 35% | 13.1% of the routed lane, 10.8% of the routed top | lane-route-5, top-route-21 (`make cell-targets`) |
+| SLVT share | at most 35% | 13.1% of the routed lane, 10.8% of the routed top | lane-route-5, top-route-23 (`make cell-targets`) |
 | Lane setup and hold, every mode, SS and FF, extracted | 0 ps | setup +25.5 ps at SS, hold +6.4 ps (SIGNOFF PASS) | lane-route-5 (whole sign-off run) |
-| Top setup and hold, every mode, both corners | 0 ps | sign-off, by the lane's func_50G views: setup -14.7 ps at SS on 5 endpoints (TNS -0.036 ns) in func_50G and func_25G, +150.9 ps at TT, +249.2 ps at FF; hold +12.8 ps at SS, +17.5 ps at TT, +3.5 ps at FF; flat, extracted: setup -18.6 ps at SS on 7 endpoints in func_50G and func_25G, hold met in every mode (+3.5 ps at FF), scan_shift met | top-route-22 (sign-off run `--only slack,electrical,clocks,routing`, `make flat-timing`) |
-| Top slew and capacitance, every mode and corner | 0.32 ns, Liberty's capacitance | no pin over (top-route-21: 47 pins over the slew limit at SS, a tie net among them) | top-route-22 (sign-off run `--only slack,electrical,clocks,routing`) |
-| clk_core insertion and skew | 600 ps, 100 ps | 656.5 ps and 196.3 ps at SS, 406.4 ps and 136.4 ps at FF, flat, routed (top-route-22); the tree stage of commit 2d4c639: 582.0 ps and 66.8 ps at SS, 378.5 ps and 72.1 ps at FF at the placement estimate, not routed | top-route-22 (`make clock-targets`), top-trial-y |
+| Top setup and hold, every mode, both corners | 0 ps | flat, extracted: setup -69.3 ps at SS on 11 endpoints (TNS -0.243 ns) in func_50G and func_25G, +177.5 ps at FF; hold +26.5 ps at SS and +2.2 ps at FF; scan_shift met (top-route-24, `make flat-timing`). Best sign-off figure so far: setup -14.7 ps at SS on 5 endpoints, hold met (top-route-22) | top-route-24, top-route-22 |
+| Top slew and capacitance, every mode and corner | 0.32 ns, Liberty's capacitance | top-route-23 (one ECO round): 82 pins over at SS; top-route-22: none; top-route-24: see `runs/top_route.rst` | sign-off runs |
+| clk_core insertion and skew | 600 ps, 100 ps | 533.2 ps and 71.7 ps at SS, 341.1 ps and 70.7 ps at FF, flat, routed (top-route-22: 656.5 ps and 196.3 ps at SS) | top-route-23 (`make clock-targets`) |
 | Lane transmit insertion and skew | 350 ps, 80 ps | 155.8 ps and 38.5 ps at SS, flat, routed | top-route-21 with lane-route-5 (`make clock-targets`) |
 | Static IR drop | 0.5% lane, 2.0% top | lane 0.261% on VDD (1.83 mV); top 0.82% on VDD (5.75 mV) and 0.88% on VSS (6.17 mV) | lane-route-5, top-route-21 (sign-off runs) |
 | Power, workload | | lane 11.56 mW; whole block 135.5 mW, leakage 2.5 mW | lane-route-5, top-route-21 (sign-off runs) |
-| Global route overflow | none | none after 9 rip-up iterations | top-route-21 |
-| DRC, router violations | none | lane: 0 router violations, DRC 0 on the 36 of 64 windows that the deck ran; top-route-21: 3 router violations after the ECO route pass (metal spacing to the notch's obstruction), DRC 0 on the 441 of 2,201 windows that the deck ran, LVS passes; top-route-22: 38 by the router's own report, all against the temporary keep-out strips along the notch, LVS passes | lane-route-5, top-route-21 (sign-off runs) |
-| Rate switch, zero-delay final netlists | no phase under 640 ps, error-free in 200 cycles | every lane passes, table below | top-route-21 with lane-route-5 (`make rate-switch-netlist`) |
-| Scan shift through every chain | every chain | lane 24 of 24, top 256 of 256, on the final netlists | top-route-21 with lane-route-5 (`make scan-shift-lane`, `make scan-shift-top`) |
-| Scan enable in scan_shift | every SE pin at 1 | 51,372 of 51,372 | top-route-21 (`make scan-enable-proof`) |
-| Four-state, no control output unknown after reset | none unknown | passes on the RTL and on the final netlists (flops without a reset two-state there) | top-route-21 with lane-route-5 (`make four-state-rtl`, `four-state-netlist`) |
+| Global route overflow | none | none after 9 rip-up iterations | top-route-23 |
+| DRC, router violations | none | lane: 0 router violations, DRC 0 on the 36 of 64 windows that the deck ran; top-route-24: 10 by the router's own report, all at the temporary keep-out strips along the notch, LVS passes; top-route-21: DRC 0 on the 441 of 2,201 windows that the deck ran | lane-route-5, top-route-24, top-route-21 |
+| Rate switch, zero-delay final netlists | no phase under 640 ps, error-free in 200 cycles | every lane passes, table below | top-route-23 with lane-route-5 (`make rate-switch-netlist`) |
+| Scan shift through every chain | every chain | lane 24 of 24, top 256 of 256, on the final netlists | top-route-23 with lane-route-5 (`make scan-shift-lane`, `make scan-shift-top`) |
+| Scan enable in scan_shift | every SE pin at 1 | 51,372 of 51,372 | top-route-23 (`make scan-enable-proof`) |
+| Four-state, no control output unknown after reset | none unknown | passes on the RTL and on the final netlists (flops without a reset two-state there) | top-route-23 with lane-route-5 (`make four-state-rtl`, `four-state-netlist`) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | lane-route-5 and top-route-21 sign-off runs |
-| Mutants | 26 of 30, 14 of 20 in control | lane 30 and 19, top 26 and 16 | lane-route-5 and top-route-21 sign-off runs (`make signoff`) |
+| Mutants | 26 of 30, 14 of 20 in control | lane 30 and 19, top 26 and 19 | `signoff run --only lock,design,bench,mutants,coverage` at both levels with the testbench of commit 5edf79d; lane also in its whole run |
 
-Each lane was switched from 50G to 25G and back under traffic while the other seven carried traffic, on the final netlists of top-route-21 and lane-route-5:
+Each lane was switched from 50G to 25G and back under traffic while the other seven carried traffic, on the final netlists of top-route-23 and lane-route-5:
 
 | Lane | Shortest mux-output phase | Core cycles until error-free | Switches |
 |---|---|---|---|
-| 0 | 640 ps | 9 | 20 |
+| 0 | 640 ps | 10 | 20 |
 | 1 | 640 ps | 11 | 20 |
 | 2 | 640 ps | 11 | 21 |
 | 3 | 640 ps | 11 | 20 |
 | 4 | 640 ps | 11 | 20 |
 | 5 | 640 ps | 17 | 20 |
-| 6 | 640 ps | 11 | 20 |
+| 6 | 640 ps | 13 | 20 |
 | 7 | 640 ps | 13 | 20 |
 
 The runs are listed in `runs/index.rst`.
