@@ -10,8 +10,8 @@ The block is eight hardened lane partitions (`sar_lane`, `u_lane0` to `u_lane7`)
 The design is **not signed off**.
 The lane partition, lane-route-5, gives SIGNOFF PASS in its whole sign-off run, in func_50G, func_25G and scan_shift at every corner, last run on 2026-12-26 with the strengthened testbench (`--record`, `runs/excerpts/lane_route_5_signoff.txt`).
 The top is built on the 2.3 to 1 outline of the requirements, 707.24 by 306.72 um. Its latest database, top-route-24, is what the committed flow builds from the tree stage on: the register tree's far leaves on band feeds beside the writer roots, and two ECO rounds on the routed database (`runs/top_route.rst`, "Run top-route-23" and "Run top-route-24").
-On top-route-24 the clock targets now pass (`clk_core` insertion 533.2 ps and skew 71.7 ps at SS, 341.1 ps and 70.7 ps at FF, against 600 ps and 100 ps), hold passes flat in every mode (+2.2 ps at FF), LVS passes, and the router leaves only markers on the temporary keep-out strips along the notch.
-Setup is still missed: by 69.3 ps at SS on 11 endpoints flat (func_50G and func_25G), on paths from the writers' SRAMs across the band into port 0's ingress registers, which carry about 108 ps of clock skew against them and which the ECO stage repairs on placement estimates that the route then misses. The best setup so far is top-route-22's, 14.7 ps at SS on 5 endpoints by the sign-off command, on the older tree that failed the clock targets.
+On top-route-24 the clock targets now pass (`clk_core` insertion 533.0 ps and skew 71.9 ps at SS, 340.9 ps and 70.9 ps at FF, against 600 ps and 100 ps), hold passes in every mode at every corner by the sign-off command and flat (+2.2 ps at FF flat), LVS and power pass, and the router leaves only markers on the temporary keep-out strips along the notch. Seven pins remain over the 0.32 ns slew limit at SS (worst 0.393 ns).
+Setup is still missed: by 69.6 ps at SS on 10 endpoints by the sign-off command and 69.3 ps on 11 flat (func_50G and func_25G), on paths from the writers' SRAMs across the band into port 0's ingress registers, which carry about 108 ps of clock skew against them and which the ECO stage repairs on placement estimates that the route then misses. The best setup so far is top-route-22's, 14.7 ps at SS on 5 endpoints by the sign-off command, on the older tree that failed the clock targets.
 The sign-off command now times each mode with the lane's views of that mode (corners by mode in `signoff/sicuani_sar.toml`); with that, the false path from the idle transmit clock to `pcs_tx*` matches no path and fails the exceptions check until the constraints lose it, which reruns the whole top (`signoff/pending`).
 The testbench's ingress data check had never been live; it now is, and three more of the top's mutants are caught (survivors 5 of 50, argued in the specification's Verification section). The strict check found one weakness of the design: after a `clk_core` stop that overflows a receive FIFO, the held words can overrun the ingress writer's hold register and a word is lost without a count. The RTL is frozen and this stays open. `TX_UNDERRUNS` also undercounts underruns that arrive while `clk_core` is stopped.
 `make handoff` has not been run on top-route-24 (its last full run was on top-route-21). The DRC deck of the sign-off command runs on a drawn fifth of the top's windows, so DRC has not covered the whole die.
@@ -33,9 +33,9 @@ Figures before routing use placement parasitics and the top's rest on timing vie
 | Lane utilization | 58% | 58% at the floorplan, 64.3% routed with taps, tree and hold buffers | lane-route-5 |
 | SLVT share | at most 35% | 13.1% of the routed lane, 10.8% of the routed top | lane-route-5, top-route-23 (`make cell-targets`) |
 | Lane setup and hold, every mode, SS and FF, extracted | 0 ps | setup +25.5 ps at SS, hold +6.4 ps (SIGNOFF PASS) | lane-route-5 (whole sign-off run) |
-| Top setup and hold, every mode, both corners | 0 ps | flat, extracted: setup -69.3 ps at SS on 11 endpoints (TNS -0.243 ns) in func_50G and func_25G, +177.5 ps at FF; hold +26.5 ps at SS and +2.2 ps at FF; scan_shift met (top-route-24, `make flat-timing`). Best sign-off figure so far: setup -14.7 ps at SS on 5 endpoints, hold met (top-route-22) | top-route-24, top-route-22 |
-| Top slew and capacitance, every mode and corner | 0.32 ns, Liberty's capacitance | top-route-23 (one ECO round): 82 pins over at SS; top-route-22: none; top-route-24: see `runs/top_route.rst` | sign-off runs |
-| clk_core insertion and skew | 600 ps, 100 ps | 533.2 ps and 71.7 ps at SS, 341.1 ps and 70.7 ps at FF, flat, routed (top-route-22: 656.5 ps and 196.3 ps at SS) | top-route-23 (`make clock-targets`) |
+| Top setup and hold, every mode, both corners | 0 ps | sign-off: setup -69.6 ps at SS on 10 endpoints (TNS -0.244 ns) in func_50G and func_25G, hold met at every corner in every mode, scan_shift met; flat, extracted: setup -69.3 ps at SS on 11 endpoints (TNS -0.243 ns) in func_50G and func_25G, +177.5 ps at FF; hold +26.5 ps at SS and +2.2 ps at FF; scan_shift met (top-route-24, `make flat-timing`). Best sign-off figure so far: setup -14.7 ps at SS on 5 endpoints, hold met (top-route-22) | top-route-24, top-route-22 |
+| Top slew and capacitance, every mode and corner | 0.32 ns, Liberty's capacitance | 7 pins over the slew limit at SS (worst 0.393 ns at `_068298_/B`), 2 at TT and FF, no capacitance miss (top-route-23: 82 at SS; top-route-22: none) | top-route-24 (sign-off run `--only`) |
+| clk_core insertion and skew | 600 ps, 100 ps | 533.0 ps and 71.9 ps at SS, 340.9 ps and 70.9 ps at FF, flat, routed (top-route-22: 656.5 ps and 196.3 ps at SS) | top-route-24 (`make clock-targets`) |
 | Lane transmit insertion and skew | 350 ps, 80 ps | 155.8 ps and 38.5 ps at SS, flat, routed | top-route-21 with lane-route-5 (`make clock-targets`) |
 | Static IR drop | 0.5% lane, 2.0% top | lane 0.261% on VDD (1.83 mV); top 0.82% on VDD (5.75 mV) and 0.88% on VSS (6.17 mV) | lane-route-5, top-route-21 (sign-off runs) |
 | Power, workload | | lane 11.56 mW; whole block 135.5 mW, leakage 2.5 mW | lane-route-5, top-route-21 (sign-off runs) |
