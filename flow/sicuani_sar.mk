@@ -99,9 +99,17 @@ sicuani_sar-route: sicuani_sar-cts
 	$(call sar_openroad_stage,5_2_detail_route,5_1_global_route.odb)
 	$(call sar_openroad_stage,5_3_detail_route_repair,5_2_detail_route.odb)
 
-sicuani_sar-final: sicuani_sar-eco
-	$(call sar_stage,6_final.odb,$(SAR_BUILD)/$(SAR_ECO_LAST).odb $(SAR_FLOW)/6_final.tcl $(SAR_VIEWS), \
-	  SAR_FINAL_IN=$(SAR_ECO_LAST) $(SAR_OPENROAD) $(SAR_FLOW)/6_final.tcl > $(SAR_BUILD)/logs/6_final.log 2>&1 \
+# loads that the ECO rounds leave over the slew limit, on buffers halfway along their nets
+.PHONY: sicuani_sar-slew
+sicuani_sar-slew: sicuani_sar-eco
+	$(call sar_stage,5_5_slew.odb,$(SAR_BUILD)/$(SAR_ECO_LAST).odb $(SAR_BUILD)/$(SAR_ECO_LAST).guide $(SAR_FLOW)/5_5_slew.tcl \
+	    $(SAR_FLOW)/5_4_eco.tcl $(SAR_FLOW)/extract.tcl $(SAR_VIEWS), \
+	  SAR_SLEW_IN=$(SAR_ECO_LAST) SAR_SLEW_OUT=5_5_slew SAR_SLEW_GUIDE=$(SAR_ECO_LAST) $(SAR_OPENROAD) $(SAR_FLOW)/5_5_slew.tcl \
+	    > $(SAR_BUILD)/logs/5_5_slew.log 2>&1 || { tail -20 $(SAR_BUILD)/logs/5_5_slew.log; false; })
+
+sicuani_sar-final: sicuani_sar-slew
+	$(call sar_stage,6_final.odb,$(SAR_BUILD)/5_5_slew.odb $(SAR_FLOW)/6_final.tcl $(SAR_VIEWS), \
+	  SAR_FINAL_IN=5_5_slew $(SAR_OPENROAD) $(SAR_FLOW)/6_final.tcl > $(SAR_BUILD)/logs/6_final.log 2>&1 \
 	    || { tail -20 $(SAR_BUILD)/logs/6_final.log; false; })
 
 # gds with the lanes' own and the platform's cell layouts; the fakerams have an abstract only
@@ -158,8 +166,14 @@ sicuani_sar-estimate: sicuani_sar-cts
 # SAR_ECO_ROUNDS=1 stops after the first round, and the final stage then reads its database: each
 # round's route pass takes 50 to 100 minutes at the top (top-route-22: 47.8 and 68.7 minutes of
 # detailed routing), and the first round's stages are the same in both cases.
-SAR_ECO_ROUNDS ?= 2
-SAR_ECO_LAST := $(if $(filter 1,$(SAR_ECO_ROUNDS)),5_4_eco_1,5_4_eco)
+# A third round (SAR_ECO_ROUNDS=3, the default) starts from the second round's routed database and
+# guides: top-route-24's second round met setup by +25.4 ps on the placement estimates of the 722
+# nets that it changed, and routed they missed it by 69.6 ps at SS on 10 endpoints, each path
+# behind one or two of those nets (an AND2x2 driving 33 fF across the band in the worst), with 7
+# pins over the slew limit; the third round repairs them with those nets extracted. The rounds keep
+# their databases' names, so that adding one leaves the earlier rounds' stages up to date.
+SAR_ECO_ROUNDS ?= 3
+SAR_ECO_LAST := $(if $(filter 1,$(SAR_ECO_ROUNDS)),5_4_eco_1,$(if $(filter 2,$(SAR_ECO_ROUNDS)),5_4_eco,5_4_eco_3))
 .PHONY: sicuani_sar-eco
 sicuani_sar-eco: sicuani_sar-route
 	$(call sar_eco_pass,func_50G,5_3_detail_route_repair,5_4_eco_1_func_50G,0,5_1_global_route)
@@ -171,6 +185,12 @@ ifneq ($(SAR_ECO_LAST),5_4_eco_1)
 	$(call sar_eco_pass,func_25G,5_4_eco_2_func_50G,5_4_eco_2_func_25G,0,5_4_eco_1)
 	$(call sar_eco_pass,scan_shift,5_4_eco_2_func_25G,5_4_eco_2_scan_shift,0,5_4_eco_1)
 	$(call sar_eco_pass,func_50G,5_4_eco_2_scan_shift,5_4_eco,1,5_4_eco_1)
+endif
+ifeq ($(SAR_ECO_LAST),5_4_eco_3)
+	$(call sar_eco_pass,func_50G,5_4_eco,5_4_eco_3_func_50G,0,5_4_eco)
+	$(call sar_eco_pass,func_25G,5_4_eco_3_func_50G,5_4_eco_3_func_25G,0,5_4_eco)
+	$(call sar_eco_pass,scan_shift,5_4_eco_3_func_25G,5_4_eco_3_scan_shift,0,5_4_eco)
+	$(call sar_eco_pass,func_50G,5_4_eco_3_scan_shift,5_4_eco_3,1,5_4_eco)
 endif
 
 define sar_eco_pass
