@@ -25,6 +25,18 @@ foreach net [$block getNets] {
   }
 }
 
+# names that start with a digit
+# write_verilog writes them unescaped, and Yosys, Icarus and Verilator then read a time literal
+# (top-route-25's slew stage named its buffers after the stage, 5_5_slew_buffer_0 and so on, and
+# every netlist reader of its first sign-off run stopped on them). Such cells and nets get a prefix.
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[regexp {^[0-9]} $name]} {
+    $object rename eco_$name
+    puts "$name renamed eco_$name"
+  }
+}
+
 # database and def first, because extraction drops the router's patches
 write_db $build/final.odb
 write_def $build/final.def
