@@ -108,9 +108,6 @@ Every exception in them is listed here with its reason.
 =======================================================  ===========================  ============================================================
 Exception                                                Modes                        Reason
 =======================================================  ===========================  ============================================================
-``pcs_tx*`` from the transmit clock that the mode does   ``func_50G``, ``func_25G``   every lane's mux selects the mode's clock (``TX25`` of
-not select, false path                                                                ``LANE_CTRL``), so the view's arcs from the other clock
-                                                                                      launch nothing
 ``scan_out*`` from the receive and transmit clocks,      ``func_50G``, ``func_25G``   those chains shift only in ``scan_shift``
 false path
 ``rst_*`` inputs and the lanes' ``rst_core_n`` and       all                          asynchronous assertion, release through synchronizers, so

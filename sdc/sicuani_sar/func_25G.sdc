@@ -1,5 +1,4 @@
 set line_period 2560
 set tx_clock clk_tx25
-set idle_tx_clock clk_tx50
 
 source [file join [file dirname [info script]] functional.sdc]

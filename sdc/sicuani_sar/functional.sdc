@@ -56,9 +56,6 @@ foreach lane $lanes {
 # pcs transmit
 set_output_delay -clock $tx_clock -max [expr {0.45 * $line_period}] [get_ports pcs_tx*]
 set_output_delay -clock $tx_clock -min 0 [get_ports pcs_tx*]
-# every lane's transmit mux selects $tx_clock in this mode (TX25 of LANE_CTRL), so the lane
-# view's arcs from the other transmit clock pin launch no pcs_tx data
-set_false_path -from [get_clocks $idle_tx_clock] -to [get_ports pcs_tx*]
 
 # fabric ports
 set outside [at_mean_arrival clk_core]
