@@ -703,3 +703,14 @@ A dash marks a figure that the stage does not give.
      - see the record
      - 41% (global route)
      - :doc:`top_route`
+   * - top-route-25
+     - sicuani_sar
+     - top-route-24 continued by ``make sicuani_sar-gds`` (flow of commit 6d926c3 with the final stage of 4e0f830: third ECO round and the slew stage); whole sign-off run of the top with the constraints of commit 972e1da, and the own checks
+     - +3.9 (sign-off, SS); flat -2.9 (1 endpoint)
+     - 0 (sign-off); flat -2.9
+     - +8.4 (sign-off, FF); flat +7.1
+     - 0 after 9 rip-up iterations (top-route-23's)
+     - 0 router violations; DRC 0 on 441 of 2,201 windows; LVS passes
+     - 96,290 top, 295,106 in all
+     - 41.1% (sign-off)
+     - :doc:`top_route`

@@ -16,16 +16,16 @@ sar_lane,timed_endpoints,29824
 sar_lane,wire_length_um,111164
 sicuani_sar,bench_cell_latency_cycles,9
 sicuani_sar,bench_lane_gbps,51.5625
-sicuani_sar,cell_area_um2,13698.4
-sicuani_sar,core_area_um2,226922
-sicuani_sar,die_area_um2,229145
-sicuani_sar,excepted_endpoints,2648
+sicuani_sar,cell_area_um2,13122.9
+sicuani_sar,core_area_um2,214739
+sicuani_sar,die_area_um2,216924
+sicuani_sar,excepted_endpoints,14611
 sicuani_sar,exceptions,19
-sicuani_sar,hold_slack_ns,-0.237429
+sicuani_sar,hold_slack_ns,0.00843
 sicuani_sar,max_delays_ns,1
 sicuani_sar,period_ns,1
-sicuani_sar,power_mw,230.916
-sicuani_sar,setup_slack_ns,-0.417125
-sicuani_sar,synth_cells,65060
-sicuani_sar,timed_endpoints,104028
-sicuani_sar,wire_length_um,2.03037e+06
+sicuani_sar,power_mw,228.137
+sicuani_sar,setup_slack_ns,0.003864
+sicuani_sar,synth_cells,66154
+sicuani_sar,timed_endpoints,104556
+sicuani_sar,wire_length_um,1.70789e+06
