@@ -152,7 +152,7 @@ Views
 
 ``make handoff`` builds the views of both levels from their routed databases, into ``build/handoff/sicuani_sar`` and ``build/handoff/sar_lane``, and reads each view back once.
 What the checks printed is kept with the views in ``checks.txt``, and ``make handoff-check-fails`` shows each check failing on a damaged copy.
-The views were last built from runs top-route-21 and lane-route-5. On top-route-21 the top's functional views failed the read-back on 15 late output figures, which the figure session had taken without the output ports' parasitics, and the session now reads them again (``runs/top_route.rst``, "Top views: the port figures"); ``make handoff`` has not been run since that change.
+The views were last built from runs top-route-26 and lane-route-5, and every read-back check passed: the LEFs' pins, size and obstructions agree with the DEFs, and each Liberty view's port figures agree with timing of the routed database (the top's functional views 6,356 figures each and its scan_shift views 7,380, the lane's 1,808 and 1,852, no failure; worst difference 1.30 ps). That run read the constraints from before the false path from the idle transmit clock to ``pcs_tx*`` was removed, so the top's func_50G and func_25G SDC files in that build still carry it; it matches no path, and the chip's constraints need not copy it.
 
 The files of the top are listed below, and the lane's are named the same way.
 

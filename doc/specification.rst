@@ -603,5 +603,5 @@ In the netlist run of the four-state simulation, the flops that synthesis built 
 A register that needs a reset and lacks one is therefore found only by the RTL run.
 
 The sign-off command runs at each level, with the configurations ``signoff/sar_lane.toml`` and ``signoff/sicuani_sar.toml``, and its crossings, timing, sdc and clocks checks cover the budgets above.
-The lane's whole sign-off run passes on its routed layout (run lane-route-3), and the top has not been routed yet, so the flat timing and clock checks have not run. The run records give the figures.
+The lane's release run passes on its routed layout (lane-route-5), the top's sign-off runs on top-route-25 and top-route-26 are recorded in the run records, and ``make flat-timing`` and ``make clock-targets`` pass on top-route-26 with lane-route-5. The run records give the figures.
 The design review and the tests that cover each of its findings are listed in the Design review page.

@@ -714,3 +714,14 @@ A dash marks a figure that the stage does not give.
      - 96,290 top, 295,106 in all
      - 41.1% (sign-off)
      - :doc:`top_route`
+   * - top-route-26
+     - sicuani_sar
+     - top-route-25 continued by ``make sicuani_sar-gds`` (flow of commit ca4429d: resize stage); own checks, ``make handoff`` and the release run of the top (commit 843470b), whose verdict had not come when the records were written
+     - +3.9 (sign-off, SS); flat +0.6
+     - 0
+     - +8.4 (sign-off, FF); flat +7.1
+     - 0 after 9 rip-up iterations (top-route-23's)
+     - 0 router violations; DRC 0 on 441 of 2,201 windows; LVS passes
+     - 96,290 top, 295,106 in all
+     - 41.1% (sign-off of top-route-25)
+     - :doc:`top_route`

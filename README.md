@@ -5,17 +5,17 @@ It carries eight 25/50GbE clients as 64b/66b block streams between the PCS on it
 Ingress packs each client's blocks into 16-block cells with a 64-bit header, and egress puts them back in order, replaces lost cells with error blocks and plays each client out at the local transmit rate.
 The block is eight hardened lane partitions (`sar_lane`, `u_lane0` to `u_lane7`) under the top (`sicuani_sar`), which holds the 18 SRAMs.
 
-![Routed top (run top-route-24, drawn by flow/common/image.py from its GDS): metal layers of sicuani_sar, 707.24 x 306.72 um, with the eight lanes along the south edge, the SRAM band above them and the notch in the north-east quarter](runs/images/sicuani_sar_routed_top_route_24.png)
+![Routed top (run top-route-26, drawn by flow/common/image.py from its GDS): metal layers of sicuani_sar, 707.24 x 306.72 um, with the eight lanes along the south edge, the SRAM band above them and the notch in the north-east quarter](runs/images/sicuani_sar_routed_top_route_26.png)
 
-The design is **not signed off**.
-The lane partition, lane-route-5, gives SIGNOFF PASS in its whole sign-off run, in func_50G, func_25G and scan_shift at every corner, last run on 2026-12-26 with the strengthened testbench (`--record`, `runs/excerpts/lane_route_5_signoff.txt`).
-The top is built on the 2.3 to 1 outline of the requirements, 707.24 by 306.72 um. Its latest database, top-route-24, is what the committed flow builds from the tree stage on: the register tree's far leaves on band feeds beside the writer roots, and two ECO rounds on the routed database (`runs/top_route.rst`, "Run top-route-23" and "Run top-route-24").
-On top-route-24 the clock targets now pass (`clk_core` insertion 533.0 ps and skew 71.9 ps at SS, 340.9 ps and 70.9 ps at FF, against 600 ps and 100 ps), hold passes in every mode at every corner by the sign-off command and flat (+2.2 ps at FF flat), LVS and power pass, and the router leaves only markers on the temporary keep-out strips along the notch. Seven pins remain over the 0.32 ns slew limit at SS (worst 0.393 ns).
-Setup is still missed: by 69.6 ps at SS on 10 endpoints by the sign-off command and 69.3 ps on 11 flat (func_50G and func_25G), on paths from the writers' SRAMs across the band into port 0's ingress registers, which carry about 108 ps of clock skew against them and which the ECO stage repairs on placement estimates that the route then misses. The best setup so far is top-route-22's, 14.7 ps at SS on 5 endpoints by the sign-off command, on the older tree that failed the clock targets.
-The sign-off command now times each mode with the lane's views of that mode (corners by mode in `signoff/sicuani_sar.toml`); with that, the false path from the idle transmit clock to `pcs_tx*` matches no path and fails the exceptions check until the constraints lose it, which reruns the whole top (`signoff/pending`).
-The testbench's ingress data check had never been live; it now is, and three more of the top's mutants are caught (survivors 5 of 50, argued in the specification's Verification section). The strict check found one weakness of the design: after a `clk_core` stop that overflows a receive FIFO, the held words can overrun the ingress writer's hold register and a word is lost without a count. The RTL is frozen and this stays open. `TX_UNDERRUNS` also undercounts underruns that arrive while `clk_core` is stopped.
-`make handoff` has not been run on top-route-24 (its last full run was on top-route-21). The DRC deck of the sign-off command runs on a drawn fifth of the top's windows, so DRC has not covered the whole die.
-The open items are listed in `signoff/pending`, and `runs/top_route.rst` gives the runs, their causes and what comes next.
+The design is **not signed off**. The lane, lane-route-5, passes its release run (`signoff run --release`, SIGNOFF PASS, 28 checks, `runs/excerpts/lane_route_5_release.txt`). The top's release run on top-route-26 had passed every check that had ended when these records were written (slack, electrical, drc, lvs, ir, power, corners, parasitics, macros, grid, rtl, equiv, gatesim, crossings, structure, bench, coverage, mutants, design, size, placement and lock) and had not yet given its verdict; `runs/top_route.rst`, "Release runs", says which checks were still running. The project's own checks all pass on top-route-26 with lane-route-5. No version is tagged.
+The lane partition is lane-route-5 and the top top-route-26, built on the 2.3 to 1 outline of the requirements, 707.24 by 306.72 um: the register tree's far leaves on band feeds beside the writer roots, three ECO rounds on the routed database, the slew stage and the resize stage (`runs/top_route.rst`, "Run top-route-25" and "Run top-route-26").
+On top-route-26 setup and hold are met in every mode at every corner by the sign-off command (setup +3.9 ps at SS, hold +8.4 ps at FF) and flat (`make flat-timing`: setup +0.6 ps at SS, hold +7.1 ps at FF), no pin is over the slew limit, the router ends with 0 violations, DRC finds none on the windows that the deck ran, LVS passes, and the static IR drop is 1.17%.
+The top's whole sign-off run of top-route-25, one stage earlier, passed every check but routing's rules item, which was killed for memory while a route ran beside it, and failed only on pending rows that no longer had a miss under them (`runs/excerpts/top_route_25_signoff.txt`).
+What is not shown: `make signoff` from a clean checkout on an empty build has not been run. A build of both levels from nothing takes about seven hours on this machine, with about one more for the sign-off runs (top-route-21 to top-route-26: 78 minutes of first detailed route, then five more route passes of 36 to 68 minutes each), longer than the runs of a working session may last, so top-route-26 was built stage by stage over several sessions, each stage by the committed flow of its time.
+The top's databases were built with the constraints as they stood before commit 972e1da, which only removed the false path from the idle transmit clock to `pcs_tx*`, an exception that matched no path in any mode (`runs/top_route.rst`, "Constraints without the dead false path"); its sign-off runs read the new constraints. Every top stage hashes the constraint files, so `make` at this commit rebuilds the top from synthesis; that rebuild has not been run.
+`make handoff` ran on top-route-26 with the constraints before commit 972e1da, so the SDC files that it wrote for func_50G and func_25G still carry that false path; every view was read back with no failure (`doc/integration.rst`, Views).
+The DRC deck of the sign-off command runs on a drawn fifth of the top's windows (441 of 2,201), so DRC has not covered the whole die.
+Listed weaknesses of the design, with the RTL frozen: after a `clk_core` stop that overflows a receive FIFO, the held words can overrun the ingress writer's hold register and a word is lost without a count; `TX_UNDERRUNS` undercounts underruns that arrive while `clk_core` is stopped; the top keeps 5 mutant survivors, argued in the specification's Verification section.
 
 ## Targets and results
 
@@ -27,28 +27,28 @@ Figures before routing use placement parasitics and the top's rest on timing vie
 | Client throughput, lowest lane and direction | at least 51.5 Gb/s | 51.5625 Gb/s | testbench `test=workload` |
 | Cell latency, receive FIFO read to beat 0 | at most 11 cycles | 9 (upper bound) | testbench `test=workload` |
 | Lane cells | 25,000 planned | 24,099 synthesized, 24,852 placed (no fill or taps) at depth 24 | lane-route-5 (`make cell-targets`) |
-| Top cells of its own | 60,000 planned | 65,060 standard cells synthesized, 59,882 of them without buffers and ties (sign-off's count); by unit in the specification (`make unit-cells`) | top-route-11 |
-| Die area | at most 218,000 um2 (goal) | 216,924 um2 (707.24 x 306.72 um) | top-route-21 (`make cell-targets`, sign-off run) |
-| Placed cells | | 96,038 in the top and 294,854 with the eight lanes (`make cell-targets`) | top-route-23 |
+| Top cells of its own | 60,000 planned | 66,154 standard cells synthesized, 60,806 logic cells (the sign-off command's figures); by unit in the specification (`make unit-cells`, top-route-11's synthesis) | top-route-25 (sign-off run) |
+| Die area | at most 218,000 um2 (goal) | 216,924 um2 (707.24 x 306.72 um), goal met | top-route-26 (`make cell-targets`, sign-off run) |
+| Placed cells | | 96,290 in the top and 295,106 with the eight lanes (`make cell-targets`) | top-route-26 |
 | Lane utilization | 58% | 58% at the floorplan, 64.3% routed with taps, tree and hold buffers | lane-route-5 |
-| SLVT share | at most 35% | 13.1% of the routed lane, 10.8% of the routed top | lane-route-5, top-route-23 (`make cell-targets`) |
-| Lane setup and hold, every mode, SS and FF, extracted | 0 ps | setup +25.5 ps at SS, hold +6.4 ps (SIGNOFF PASS) | lane-route-5 (whole sign-off run) |
-| Top setup and hold, every mode, both corners | 0 ps | sign-off: setup -69.6 ps at SS on 10 endpoints (TNS -0.244 ns) in func_50G and func_25G, hold met at every corner in every mode, scan_shift met; flat, extracted: setup -69.3 ps at SS on 11 endpoints (TNS -0.243 ns) in func_50G and func_25G, +177.5 ps at FF; hold +26.5 ps at SS and +2.2 ps at FF; scan_shift met (top-route-24, `make flat-timing`). Best sign-off figure so far: setup -14.7 ps at SS on 5 endpoints, hold met (top-route-22) | top-route-24, top-route-22 |
-| Top slew and capacitance, every mode and corner | 0.32 ns, Liberty's capacitance | 7 pins over the slew limit at SS (worst 0.393 ns at `_068298_/B`), 2 at TT and FF, no capacitance miss (top-route-23: 82 at SS; top-route-22: none) | top-route-24 (sign-off run `--only`) |
-| clk_core insertion and skew | 600 ps, 100 ps | 533.0 ps and 71.9 ps at SS, 340.9 ps and 70.9 ps at FF, flat, routed (top-route-22: 656.5 ps and 196.3 ps at SS) | top-route-24 (`make clock-targets`) |
-| Lane transmit insertion and skew | 350 ps, 80 ps | 155.8 ps and 38.5 ps at SS, flat, routed | top-route-21 with lane-route-5 (`make clock-targets`) |
-| Static IR drop | 0.5% lane, 2.0% top | lane 0.261% on VDD (1.83 mV); top 0.82% on VDD (5.75 mV) and 0.88% on VSS (6.17 mV) | lane-route-5, top-route-21 (sign-off runs) |
-| Power, workload | | lane 11.56 mW; whole block 135.5 mW, leakage 2.5 mW | lane-route-5, top-route-21 (sign-off runs) |
-| Global route overflow | none | none after 9 rip-up iterations | top-route-23 |
-| DRC, router violations | none | lane: 0 router violations, DRC 0 on the 36 of 64 windows that the deck ran; top-route-24: 10 by the router's own report, all at the temporary keep-out strips along the notch, LVS passes; top-route-21: DRC 0 on the 441 of 2,201 windows that the deck ran | lane-route-5, top-route-24, top-route-21 |
-| Rate switch, zero-delay final netlists | no phase under 640 ps, error-free in 200 cycles | every lane passes, table below | top-route-23 with lane-route-5 (`make rate-switch-netlist`) |
-| Scan shift through every chain | every chain | lane 24 of 24, top 256 of 256, on the final netlists | top-route-23 with lane-route-5 (`make scan-shift-lane`, `make scan-shift-top`) |
-| Scan enable in scan_shift | every SE pin at 1 | 51,372 of 51,372 | top-route-23 (`make scan-enable-proof`) |
-| Four-state, no control output unknown after reset | none unknown | passes on the RTL and on the final netlists (flops without a reset two-state there) | top-route-23 with lane-route-5 (`make four-state-rtl`, `four-state-netlist`) |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | lane-route-5 and top-route-21 sign-off runs |
-| Mutants | 26 of 30, 14 of 20 in control | lane 30 and 19, top 26 and 19 | `signoff run --only lock,design,bench,mutants,coverage` at both levels with the testbench of commit 5edf79d; lane also in its whole run |
+| SLVT share | at most 35% | 13.1% of the routed lane, 10.8% of the routed top | lane-route-5, top-route-26 (`make cell-targets`) |
+| Lane setup and hold, every mode, SS and FF, extracted | 0 ps | setup +25.5 ps at SS, hold +6.4 ps (SIGNOFF PASS, release bars) | lane-route-5 (release run) |
+| Top setup and hold, every mode, both corners | 0 ps | release run: setup +3.9 ps at SS, +163.7 ps at TT, +246.1 ps at FF in func_50G and func_25G, TNS 0; hold +27.0 ps at SS, +22.0 ps at TT, +8.4 ps at FF; scan_shift setup +748.8 ps at SS, hold +8.4 ps at FF. Flat, extracted (`make flat-timing`): setup +0.6 ps at SS and +237.6 ps at FF, hold +26.5 ps at SS and +7.1 ps at FF, scan_shift met (top-route-25: -2.9 ps on one endpoint, mended by the resize stage) | top-route-26 |
+| Top slew and capacitance, every mode and corner | 0.32 ns, Liberty's capacitance | no pin over either limit in any mode at any corner (top-route-24: 7 slew pins at SS) | top-route-26 (release run) |
+| clk_core insertion and skew | 600 ps, 100 ps | 533.0 ps and 71.9 ps at SS, 340.9 ps and 70.9 ps at FF, flat, routed (top-route-22: 656.5 ps and 196.3 ps at SS) | top-route-26 (`make clock-targets`) |
+| Lane transmit insertion and skew | 350 ps, 80 ps | 155.9 ps and 38.5 ps at SS, flat, routed | top-route-26 with lane-route-5 (`make clock-targets`) |
+| Static IR drop | 0.5% lane, 2.0% top | lane 0.261% on VDD (1.83 mV); top 0.93% on VDD (6.53 mV) and 1.17% on VSS (8.19 mV) | lane-route-5, top-route-26 (release runs) |
+| Power, workload | | lane 11.56 mW; top 228.1 mW (top-route-25's sign-off run) in the sign-off command's figures, the lanes counted at their own run's power | lane-route-5, top-route-26 (release runs) |
+| Global route overflow | none | none after 9 rip-up iterations (the global route under every ECO round since) | top-route-23 |
+| DRC, router violations | none | lane: 0 router violations, DRC 0 on the 36 of 64 windows that the deck ran; top: 0 router violations after each of the last three route passes, DRC 0 on the 441 of 2,201 windows that the deck ran, LVS passes | lane-route-5, top-route-26 (release runs) |
+| Rate switch, zero-delay final netlists | no phase under 640 ps, error-free in 200 cycles | every lane passes, table below | top-route-26 with lane-route-5 (`make rate-switch-netlist`) |
+| Scan shift through every chain | every chain | lane 24 of 24, top 256 of 256, on the final netlists | top-route-26 with lane-route-5 (`make scan-shift-lane`, `make scan-shift-top`) |
+| Scan enable in scan_shift | every SE pin at 1 | 51,372 of 51,372 | top-route-26 (`make scan-enable-proof`) |
+| Four-state, no control output unknown after reset | none unknown | passes on the RTL and on the final netlists (flops without a reset two-state there) | top-route-26 with lane-route-5 (`make four-state-rtl`, `four-state-netlist`) |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | lane-route-5 and top-route-26 release runs |
+| Mutants | 26 of 30, 14 of 20 in control | lane 30 and 19, top 26 and 19 | lane-route-5 and top-route-26 release runs |
 
-Each lane was switched from 50G to 25G and back under traffic while the other seven carried traffic, on the final netlists of top-route-23 and lane-route-5:
+Each lane was switched from 50G to 25G and back under traffic while the other seven carried traffic, on the final netlists of top-route-26 and lane-route-5:
 
 | Lane | Shortest mux-output phase | Core cycles until error-free | Switches |
 |---|---|---|---|
