@@ -716,7 +716,7 @@ A dash marks a figure that the stage does not give.
      - :doc:`top_route`
    * - top-route-26
      - sicuani_sar
-     - top-route-25 continued by ``make sicuani_sar-gds`` (flow of commit ca4429d: resize stage); own checks, ``make handoff`` and the release run of the top (commit 843470b), whose verdict had not come when the records were written
+     - top-route-25 continued by ``make sicuani_sar-gds`` (flow of commit ca4429d: resize stage); own checks, ``make handoff`` and the release run of the top (commit 843470b): SIGNOFF PASS
      - +3.9 (sign-off, SS); flat +0.6
      - 0
      - +8.4 (sign-off, FF); flat +7.1

@@ -7,7 +7,7 @@ The block is eight hardened lane partitions (`sar_lane`, `u_lane0` to `u_lane7`)
 
 ![Routed top (run top-route-26, drawn by flow/common/image.py from its GDS): metal layers of sicuani_sar, 707.24 x 306.72 um, with the eight lanes along the south edge, the SRAM band above them and the notch in the north-east quarter](runs/images/sicuani_sar_routed_top_route_26.png)
 
-The design is **not signed off**. The lane, lane-route-5, passes its release run (`signoff run --release`, SIGNOFF PASS, 28 checks, `runs/excerpts/lane_route_5_release.txt`). The top's release run on top-route-26 had passed every check that had ended when these records were written (slack, electrical, drc, lvs, ir, power, corners, parasitics, macros, grid, rtl, equiv, gatesim, crossings, structure, bench, coverage, mutants, design, size, placement and lock) and had not yet given its verdict; `runs/top_route.rst`, "Release runs", says which checks were still running. The project's own checks all pass on top-route-26 with lane-route-5. No version is tagged.
+Both levels pass their release runs (`signoff run --release`, commit 843470b): the lane, lane-route-5, SIGNOFF PASS with 28 checks (`runs/excerpts/lane_route_5_release.txt`), and the top, top-route-26, SIGNOFF PASS with 30 checks (`runs/excerpts/top_route_26_release.txt`). The project's own checks all pass on top-route-26 with lane-route-5. The release procedure is not complete, so no version is tagged: the run of `make signoff` from a clean checkout on an empty build is missing, and the top's database predates the constraints commit (below).
 The lane partition is lane-route-5 and the top top-route-26, built on the 2.3 to 1 outline of the requirements, 707.24 by 306.72 um: the register tree's far leaves on band feeds beside the writer roots, three ECO rounds on the routed database, the slew stage and the resize stage (`runs/top_route.rst`, "Run top-route-25" and "Run top-route-26").
 On top-route-26 setup and hold are met in every mode at every corner by the sign-off command (setup +3.9 ps at SS, hold +8.4 ps at FF) and flat (`make flat-timing`: setup +0.6 ps at SS, hold +7.1 ps at FF), no pin is over the slew limit, the router ends with 0 violations, DRC finds none on the windows that the deck ran, LVS passes, and the static IR drop is 1.17%.
 The top's whole sign-off run of top-route-25, one stage earlier, passed every check but routing's rules item, which was killed for memory while a route ran beside it, and failed only on pending rows that no longer had a miss under them (`runs/excerpts/top_route_25_signoff.txt`).
