@@ -465,3 +465,5 @@ With continuous idle deletes a word carries only three blocks, and a longer answ
 
 The receive path takes 2 ``clk_rx`` cycles plus 1 to 2 ``clk_core`` cycles from the edge that captures a word's fourth block to the receive FIFO read of that word (cycle 0 of the ingress latency).
 ``ing_valid`` is high in the next cycle.
+``ing_data``, ``ing_ctrl`` and ``ing_errors`` change only on an edge that sets ``ing_valid`` high, so while ``ing_valid`` is low they hold the last word sent.
+This holds whenever the core side and the receive FIFO are out of reset; during a reset of either they can change with ``ing_valid`` low.

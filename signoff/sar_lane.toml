@@ -112,3 +112,9 @@ scheme = "other"
 from = ["cfg_tx25"]
 to = ["u_tx_clock_mux.u_stage_tx25", "u_tx_clock_mux.u_stage_tx50"]
 reason = "glitch-free transmit clock mux: each side's first stage takes the select together with both flops of the other side, which keeps the two enables apart; switching under traffic is tested by test=rate_switch and the rate switch simulation on the netlist"
+
+# the lane's own ports, which the top's bench does not see: every received word and the ingress outputs held while ing_valid is low
+[[extra_bench]]
+top = "sar_lane_tb"
+files = ["tb/sar_tb_pkg.sv", "tb/sar_lane_tb.sv"]
+plusargs = ["+seed=1"]
