@@ -401,6 +401,15 @@ Every reset must be held low for at least 40 ns, which covers four cycles of the
      - lane L's transmit side and its transmit FIFO, whose core side is cleared through a synchronizer
      - ``pcs_txL_valid`` low from the next transmit clock edge, the transmit side restarts with an empty FIFO
 
+``rst_core_n`` is released by the top's synchronizer in ``clk_core``, whose output drives the ``rst_core_n`` pin of every lane, and each lane releases it again through its own.
+Counting the rising edges of ``clk_core`` after ``rst_core_n`` rises, the top's core logic leaves reset on the third and the core side of every lane on the fifth, all eight lanes on the same edge.
+At the ports this is seen on ``pcs_txL_block``.
+The first word that a lane plays after the reset carries an inserted idle block (see Lane transmit and the fill loop) while ``FILL_LOW`` is above 0, and lanes that run from one transmit clock send that idle block on the same transmit clock edge, unless a lane's transmit side is reset or switched meanwhile.
+This holds in a zero-delay simulation for any relation between ``clk_core`` and the transmit clocks, which is how the testbench checks it; in silicon the lanes' synchronizers can resolve a cycle apart.
+
+The read side of a lane's receive FIFO leaves ``rst_rxL_n`` on the third rising edge of ``clk_core`` after the rise.
+The receive side needs two ``clk_rx`` edges to leave reset and four blocks to fill a word, so the FIFO is still empty then and the release is not seen at the ports.
+
 Lane partition ports
 --------------------
 

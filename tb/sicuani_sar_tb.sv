@@ -270,6 +270,49 @@ module sicuani_sar_tb;
     finish_bench();
   end
 
+  // core reset release, seen on pcs_tx. every lane leaves rst_core_n on the same clk_core edge, so
+  // lanes on one transmit clock send their first played word, with its inserted idle, on one edge
+  localparam realtime RELEASE_WATCH_NS = 100.0;
+
+  int core_reset_edges = 0;
+  int core_releases_checked = 0;
+
+  always @(rst_core_n) begin
+    core_reset_edges++;
+    if (rst_core_n) begin
+      core_released_at = $realtime;
+      for (int lane = 0; lane < LANES; lane++) begin
+        first_idle_at[lane] = -1.0;
+      end
+      fork
+        check_core_release(core_released_at, core_reset_edges);
+      join_none
+    end
+  end
+
+  task automatic check_core_release(input realtime released, input int edges);
+    int first [2] = '{-1, -1};
+    #(RELEASE_WATCH_NS);
+    if (core_reset_edges != edges) begin
+      return;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      int rate;
+      rate = lane_tx25[lane];
+      if (tx_in_reset[lane] || (tx_reset_at[lane] > 0.0 && tx_reset_at[lane] > released - 1000.0) ||
+          lane_tx_settled[lane] > released) begin
+        continue;
+      end
+      if (first[rate] < 0) begin
+        first[rate] = lane;
+      end else if (first_idle_at[lane] > first_idle_at[first[rate]] + 0.01 || first_idle_at[lane] < first_idle_at[first[rate]] - 0.01) begin
+        fail($sformatf("core_release: first idle block after rst_core_n rose at %0.3f ns on pcs_tx%0d at +%0.3f ns and on pcs_tx%0d at +%0.3f ns",
+                       released, first[rate], first_idle_at[first[rate]] - released, lane, first_idle_at[lane] - released));
+      end
+    end
+    core_releases_checked++;
+  endtask
+
   // register access
 
   function automatic bit is_counter(input logic [11:0] address);
@@ -712,6 +755,7 @@ module sicuani_sar_tb;
   endtask
 
   task automatic finish_bench();
+    note($sformatf("core_release: %0d releases of rst_core_n compared across the lanes", core_releases_checked));
     if (fail_count == 0) begin
       $display("BENCH PASS");
     end else begin
