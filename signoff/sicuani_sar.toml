@@ -224,6 +224,26 @@ lib = [
   "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_FF_nldm_211120.lib.gz",
 ]
 
+# The SRAM model's read data is undefined in a cycle with no read, and Verilator fixes each such value
+# from its seed. At the default seed the read bus of lane 7's buffer is 0 there, so the workload is also
+# run at seed 2, where it is not and a buffer gated onto the bus out of turn corrupts the cells.
+[[extra_bench]]
+top = "sicuani_sar_tb"
+files = [
+  "rtl/models/fakeram7_128x64.sv",
+  "rtl/models/fakeram7_64x256.sv",
+  "rtl/models/fakeram_256x64.sv",
+  "tb/sar_tb_pkg.sv",
+  "tb/sar_ref_model.sv",
+  "tb/sar_tb_ahb_master.sv",
+  "tb/sar_tb_fabric.sv",
+  "tb/sar_tb_pcs_sink.sv",
+  "tb/sar_tb_pcs_source.sv",
+  "tb/sicuani_sar_tb.sv",
+]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload +verilator+seed+2"]
+
 # scan flops are swapped in after the floorplan and stitched after global placement
 [[inserted]]
 hold = { scan_en = 0 }
