@@ -368,6 +368,7 @@ While the control side is in reset, which lasts two ``clk_ctl`` cycles beyond th
 Counters are 32 bits, wrap, and are not cleared by a read.
 A read returns the count of every event up to and including the ``clk_core`` cycle in which the request is taken, and events in later cycles are not lost.
 A write of ``LANE_CTRL``, ``LANE_FILL`` or ``ING_CREDITS`` reaches ``clk_core`` within 8 ``clk_core`` cycles after its data phase.
+It does not arrive before the third rising edge of ``clk_core`` after the data phase ends, because the copy waits for the write to pass a two-flop synchronizer, so a beat on ``fab_ingP_data`` carries a newly written ``ING_FLOW`` from the fourth edge at the soonest.
 Writes of ``TX25`` during a rate switch are followed in order, and the clock settles on the last value written.
 The ``clk_core`` copies of the registers are not cleared by ``rst_core_n``, so a value written to ``ING_CREDITS`` is the one loaded during every later core reset.
 Writes to ``ID``, ``STATUS`` and the counters are ignored with an OKAY response, and undefined bits read as 0 and are ignored when written.

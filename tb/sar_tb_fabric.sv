@@ -168,6 +168,11 @@ module sar_tb_fabric
       return;
     end
     lane = PORT * 4 + l;
+    if (header[63:56] == ing_flow[lane] && header[63:56] != ing_flow_old[lane] &&
+        $realtime - core_period / 2.0 < ing_flow_written_at[lane] + 3.0 * core_period) begin
+      fail($sformatf("fab_ing%0d lane %0d beat left with the new flow %02h %0.3f ns after the data phase of its write", PORT,
+                     lane, header[63:56], $realtime - core_period / 2.0 - ing_flow_written_at[lane]));
+    end
     beat = int'(header[9:8]);
     seq = header[55:40];
     if (ing_last_beat[l] == cycle - 1) begin

@@ -72,6 +72,7 @@ package sar_tb_pkg;
   logic [7:0] ing_flow_old [LANES];
   logic [7:0] ing_flow_older [LANES];
   realtime ing_flow_loose_until [LANES];
+  realtime ing_flow_written_at [LANES];
   logic [31:0] ing_credits_reg = ING_CREDITS_RESET;
 
   // traffic control

@@ -370,6 +370,11 @@ module sicuani_sar_tb;
 
   task automatic program_lane(input int lane, input bit tx25, input logic [7:0] ingress_flow, input logic [7:0] egress_flow);
     reg_write(lane_reg(lane, LANE_CTRL), {8'h00, egress_flow, ingress_flow, 7'h00, tx25});
+
+    // the data phase ends on the clk_ctl edge after the transfer returns
+    if (ingress_flow != ing_flow[lane]) begin
+      ing_flow_written_at[lane] = $realtime + PERIOD_CTL / 2.0;
+    end
     ing_flow_older[lane] = ing_flow_old[lane];
     ing_flow_old[lane] = ing_flow[lane];
     ing_flow_loose_until[lane] = $realtime + 2000.0;
@@ -387,6 +392,7 @@ module sicuani_sar_tb;
       ing_flow_older[lane] = ing_flow_old[lane];
       ing_flow_old[lane] = ing_flow[lane];
       ing_flow_loose_until[lane] = $realtime + 2000.0;
+      ing_flow_written_at[lane] = -1.0e9;
       ing_flow[lane] = 8'(lane);
       egr_flow[lane] = 8'(lane);
       if (lane_tx25[lane]) begin
@@ -408,6 +414,7 @@ module sicuani_sar_tb;
       ing_flow_old[lane] = 8'(lane);
       ing_flow_older[lane] = 8'(lane);
       ing_flow_loose_until[lane] = 0.0;
+      ing_flow_written_at[lane] = -1.0e9;
       rx_enable[lane] = 1'b0;
       rx_stop[lane] = 1'b0;
       rx_bad_inject[lane] = 0;
@@ -1899,6 +1906,14 @@ module sicuani_sar_tb;
     start_traffic();
     #(1500.0);
     snapshot_idle_edits();
+
+    // a new ING_FLOW must not reach a beat before the write has passed the toggle synchronizer
+    note("case flow_writes: ING_FLOW of every lane rewritten 16 times under traffic");
+    for (int round = 0; round < 16; round++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        program_lane(lane, 1'b0, ((round % 2 == 0) ? 8'ha0 : 8'hb0) + 8'(lane), 8'h60 + 8'(lane));
+      end
+    end
     #(1000.0);
     stop_traffic_and_drain();
     check_drained();
