@@ -539,10 +539,26 @@ Run                         Checks
 ``test=credits``            credit conservation at both ports, full ingress buffer, a window drain right after reset on every lane
 ``test=bursts``             back-to-back cells of one lane, eight cells ending together, pending descriptor writes
 ``test=rx_errors``          bad sync headers and block types, error counts
-``test=registers``          register map, error responses, counter reads
+``test=registers``          register map, error responses, counter reads, ``ING_FLOW`` rewritten under traffic
 ``test=ppm``                plus and minus 100 ppm between receive and transmit clocks, idle insertion forced
 ``make depths``             ``test=workload`` and ``test=ppm`` at depths 8, 16 and 24
 ==========================  ====================================================================================
+
+Two more runs stand in the sign-off configurations as extra benches.
+The sign-off command counts them for coverage and mutants, but not at a release.
+
+=========================================  ==========================================================================
+Run                                        Checks
+=========================================  ==========================================================================
+``sar_lane_tb``, lane configuration        the lane partition alone: every received word against the blocks sent,
+                                           and ``ing_data``, ``ing_ctrl`` and ``ing_errors`` held while
+                                           ``ing_valid`` is low
+``test=workload`` at Verilator seed 2      the workload with other values for undefined bits, so that an SRAM's
+                                           read data in a cycle with no read is not all zeros
+=========================================  ==========================================================================
+
+Every run of the top-level testbench also checks each rise of ``rst_core_n``.
+Lanes that run from one transmit clock must send their first idle block after it on the same edge (Interface page, section Resets).
 
 The fill loop is also checked where it must edit, not only where it may.
 After ``rst_core_n``, with no cell sent, the lane is between packets at level 0, below ``FILL_LOW``, so every error word played gets one inserted idle block and ``IDLE_INSERTED`` must grow by at least one in every ten transmit periods (half the rate of five-block words).
@@ -563,22 +579,28 @@ Where a port read meets that burst, the one-word hold register is overwritten an
 While ``clk_core`` runs a lane never delivers more than two words in consecutive cycles, and no word is lost.
 The RTL is not changed for it, and it stays open.
 
-One mutant of the lane is not observable at the ports of either level, the ingress output register loaded in every cycle rather than only on a receive FIFO read.
-It changes ``ing_data``, ``ing_ctrl`` and ``ing_errors`` only while ``ing_valid`` is low, where the Interface page, section Lane partition ports, leaves them undefined, and the top qualifies every use of them by ``ing_valid``, so it remains a survivor of the lane's mutants check.
+One mutant of the lane, the ingress output register loaded in every cycle rather than only on a receive FIFO read, is seen only at the lane's own ports.
+It changes ``ing_data``, ``ing_ctrl`` and ``ing_errors`` while ``ing_valid`` is low, which the Interface page, section Lane partition ports, rules out, and the top qualifies every use of them by ``ing_valid``.
+``sar_lane_tb`` catches it, but a release run leaves that bench out and still lists the mutant as a survivor.
 
-Five survivors of the top's mutants check (top-route-22's draw) are not caught by any run.
+The top's release run on top-route-26 left five survivors, and three of them are now caught.
+``u_lane0.u_core_reset_sync.stage1`` never reset lets lane 0 leave ``rst_core_n`` one cycle sooner than the other lanes, and the check of each rise of ``rst_core_n`` sees it on ``pcs_tx0``.
+``u_ctl.u_config.toggle_last`` stuck at 1 lets every other register write reach ``clk_core`` two cycles sooner, before its toggle has passed the synchronizer, and ``test=registers`` sees the new ``ING_FLOW`` in a beat too soon (Interface page, section Registers).
+``u_ingress.g_gather[1].u_gather.enable[3]`` stuck at 1 gates lane 7's SRAM output onto port 1's read bus in cycles where it was not read, where the SRAM model's output is undefined.
+Verilator's default seed fills that output with zeros, so only the workload run at seed 2 catches it, and a release run, which leaves that run out, still lists it.
+It depends on what the SRAM model gives while a RAM is not read, so it stays listed as a weakness of the tests and the model.
+
+Two survivors are caught by no run, because neither changes anything at the ports.
 
 ======================================================================  ==============================================================================================================
 Mutant                                                                  Why no run catches it
 ======================================================================  ==============================================================================================================
-``u_ingress.u_desc.u_write_arbiter.request[1]`` stuck at 1 in a reduce  the arbiter's pointer is kept over an idle cycle, but every write still ends within eight cycles, ahead of the lane's next cell, so only the order of internal descriptor writes changes
-``u_ingress.g_gather[1].u_gather.enable[3]`` stuck at 1                 lane 7's SRAM output is gated in only in cycles where it was not read, where the SRAM model's output is undefined and Verilator's seed 1 fills it with zeros; ``test=workload`` fails on it with seeds 2, 4 and 7
-``u_ctl.u_config.toggle_last`` stuck at 1                               register writes reach ``clk_core`` about two cycles sooner, within the eight cycles allowed, and the sampling hazard that the toggle guards against does not show in a zero-delay simulation
-``u_lane0.u_core_reset_sync.stage1`` never reset                        lane 0 leaves reset one cycle sooner after ``rst_core_n``, and no cycle-level bound is set on when egress restarts
-``u_lane1.u_core_rx_reset_sync.stage1`` stuck at 1                      the read side of the receive FIFO is released one cycle sooner, while the FIFO is still empty
+``u_ingress.u_desc.u_write_arbiter.request[1]`` stuck at 1 in a reduce  the arbiter starts again from lane 0 after a cycle with no request, but a lane has at most one descriptor write pending and every pending write still ends within eight cycles, ahead of its read and of the lane's next cell, so only the order of internal descriptor writes changes
+``u_lane1.u_core_rx_reset_sync.stage1`` stuck at 1                      the read side of lane 1's receive FIFO leaves ``rst_rx1_n`` one cycle sooner, while the FIFO is still empty (Interface page, section Resets)
 ======================================================================  ==============================================================================================================
 
-The second depends on what the SRAM model gives while a RAM is not read, so it stays listed as a weakness of the tests and the model.
+With the two extra benches, the mutants check, run alone with the same draw as the release runs, catches 29 of 30 and 19 of 20 at the top and 30 of 30 and 20 of 20 in the lane.
+The testbench's own runs, which are what a release counts, catch 28 of 30 and 19 of 20 at the top and 30 of 30 and 19 of 20 in the lane.
 
 Scripts of the project cover what the sign-off command does not measure.
 
