@@ -15,7 +15,7 @@ What is not shown: `make signoff` from a clean checkout on an empty build has no
 The top's databases were built with the constraints as they stood before commit 972e1da, which only removed the false path from the idle transmit clock to `pcs_tx*`, an exception that matched no path in any mode (`runs/top_route.rst`, "Constraints without the dead false path"); its sign-off runs read the new constraints. Every top stage hashes the constraint files, so `make` at this commit rebuilds the top from synthesis; that rebuild has not been run.
 `make handoff` ran on top-route-26 with the constraints before commit 972e1da, so the SDC files that it wrote for func_50G and func_25G still carry that false path; every view was read back with no failure (`doc/integration.rst`, Views).
 The DRC deck of the sign-off command runs on a drawn fifth of the top's windows (441 of 2,201), so DRC has not covered the whole die.
-Listed weaknesses of the design, with the RTL frozen: after a `clk_core` stop that overflows a receive FIFO, the held words can overrun the ingress writer's hold register and a word is lost without a count; `TX_UNDERRUNS` undercounts underruns that arrive while `clk_core` is stopped; the top keeps 5 mutant survivors, argued in the specification's Verification section.
+Listed weaknesses of the design, with the RTL frozen: after a `clk_core` stop that overflows a receive FIFO, the held words can overrun the ingress writer's hold register and a word is lost without a count; `TX_UNDERRUNS` undercounts underruns that arrive while `clk_core` is stopped; two of the top's mutants change nothing at the ports and survive every run, and two more (the lane's ingress output register, and lane 7's SRAM output gated in out of turn) are caught only by extra benches, which a release run leaves out (specification, Verification).
 
 ## Targets and results
 
@@ -46,7 +46,7 @@ Figures before routing use placement parasitics and the top's rest on timing vie
 | Scan enable in scan_shift | every SE pin at 1 | 51,372 of 51,372 | top-route-26 (`make scan-enable-proof`) |
 | Four-state, no control output unknown after reset | none unknown | passes on the RTL and on the final netlists (flops without a reset two-state there) | top-route-26 with lane-route-5 (`make four-state-rtl`, `four-state-netlist`) |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | lane-route-5 and top-route-26 release runs |
-| Mutants | 26 of 30, 14 of 20 in control | lane 30 and 19, top 26 and 19 | lane-route-5 and top-route-26 release runs |
+| Mutants | 26 of 30, 14 of 20 in control | release runs: lane 30 and 19, top 26 and 19; with the testbench checks of commit f91d056, mutants alone (same draw): lane 30 and 20, top 29 and 19, of which the release bench alone catches lane 30 and 19, top 28 and 19 | lane-route-5 and top-route-26 release runs; `signoff run --only design,bench,mutants,coverage` at f91d056 |
 
 Each lane was switched from 50G to 25G and back under traffic while the other seven carried traffic, on the final netlists of top-route-26 and lane-route-5:
 
