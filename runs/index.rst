@@ -725,3 +725,14 @@ A dash marks a figure that the stage does not give.
      - 96,290 top, 295,106 in all
      - 41.1% (sign-off of top-route-25)
      - :doc:`top_route`
+   * - top-route-27
+     - sicuani_sar
+     - ``make signoff`` from an empty build on a clean clone of commit 5faaa7f; stopped by the session's end in the second ECO round (first round routed to 45 router violations)
+     - -20.5 (global route, SS)
+     - -295.7
+     - -6.7 (global route)
+     - 0 after 9 rip-up iterations
+     - 45 router violations after the first ECO round
+     - -
+     - -
+     - :doc:`top_route`

@@ -7,11 +7,11 @@ The block is eight hardened lane partitions (`sar_lane`, `u_lane0` to `u_lane7`)
 
 ![Routed top (run top-route-26, drawn by flow/common/image.py from its GDS): metal layers of sicuani_sar, 707.24 x 306.72 um, with the eight lanes along the south edge, the SRAM band above them and the notch in the north-east quarter](runs/images/sicuani_sar_routed_top_route_26.png)
 
-Both levels pass their release runs (`signoff run --release`, commit 843470b): the lane, lane-route-5, SIGNOFF PASS with 28 checks (`runs/excerpts/lane_route_5_release.txt`), and the top, top-route-26, SIGNOFF PASS with 30 checks (`runs/excerpts/top_route_26_release.txt`). The project's own checks all pass on top-route-26 with lane-route-5. The release procedure is not complete, so no version is tagged: the run of `make signoff` from a clean checkout on an empty build is missing, and the top's database predates the constraints commit (below).
+Both levels pass their release runs (`signoff run --release`, commit 843470b): the lane, lane-route-5, SIGNOFF PASS with 28 checks (`runs/excerpts/lane_route_5_release.txt`), and the top, top-route-26, SIGNOFF PASS with 30 checks (`runs/excerpts/top_route_26_release.txt`). The project's own checks all pass on top-route-26 with lane-route-5. The release procedure is not complete, so no version is tagged: the run of `make signoff` from a clean checkout on an empty build has not ended, and top-route-26 predates the constraints commit (below).
 The lane partition is lane-route-5 and the top top-route-26, built on the 2.3 to 1 outline of the requirements, 707.24 by 306.72 um: the register tree's far leaves on band feeds beside the writer roots, three ECO rounds on the routed database, the slew stage and the resize stage (`runs/top_route.rst`, "Run top-route-25" and "Run top-route-26").
 On top-route-26 setup and hold are met in every mode at every corner by the sign-off command (setup +3.9 ps at SS, hold +8.4 ps at FF) and flat (`make flat-timing`: setup +0.6 ps at SS, hold +7.1 ps at FF), no pin is over the slew limit, the router ends with 0 violations, DRC finds none on the windows that the deck ran, LVS passes, and the static IR drop is 1.17%.
 The top's whole sign-off run of top-route-25, one stage earlier, passed every check but routing's rules item, which was killed for memory while a route ran beside it, and failed only on pending rows that no longer had a miss under them (`runs/excerpts/top_route_25_signoff.txt`).
-What is not shown: `make signoff` from a clean checkout on an empty build has not been run. A build of both levels from nothing takes about seven hours on this machine, with about one more for the sign-off runs (top-route-21 to top-route-26: 78 minutes of first detailed route, then five more route passes of 36 to 68 minutes each), longer than the runs of a working session may last, so top-route-26 was built stage by stage over several sessions, each stage by the committed flow of its time.
+What is not shown: a `make signoff` from a clean checkout on an empty build that ran to its end. top-route-26 was built stage by stage over several sessions, each stage by the committed flow of its time. The run from an empty build, top-route-27, started on a clean clone of commit 5faaa7f and was stopped by the session's end in the second ECO round, after about six hours: the lane came out equal to lane-route-5, and the top's databases equal top-route-26's up to global placement, then differ from detailed placement on (57 cells flipped), so top-route-27's figures will be its own (`runs/top_route.rst`, "Run top-route-27"). A build of both levels from nothing takes about nine hours on this machine (six whole-die route passes of 40 to 80 minutes, and a router stop with DRT-1231 costs one more), and the sign-off runs about two more, so the run continues from its finished stages.
 The top's databases were built with the constraints as they stood before commit 972e1da, which only removed the false path from the idle transmit clock to `pcs_tx*`, an exception that matched no path in any mode (`runs/top_route.rst`, "Constraints without the dead false path"); its sign-off runs read the new constraints. Every top stage hashes the constraint files, so `make` at this commit rebuilds the top from synthesis; that rebuild has not been run.
 `make handoff` ran on top-route-26 with the constraints before commit 972e1da, so the SDC files that it wrote for func_50G and func_25G still carry that false path; every view was read back with no failure (`doc/integration.rst`, Views).
 The DRC deck of the sign-off command runs on a drawn fifth of the top's windows (441 of 2,201), so DRC has not covered the whole die.
