@@ -727,7 +727,7 @@ A dash marks a figure that the stage does not give.
      - :doc:`top_route`
    * - top-route-27
      - sicuani_sar
-     - ``make signoff`` from an empty build on a clean clone of commit 5faaa7f; stopped by the session's end in the second ECO round (first round routed to 45 router violations)
+     - ``make signoff`` from an empty build on a clean clone of commit 5faaa7f; stopped by the session's end in the second ECO round's route pass (first round routed to 45 router violations)
      - -20.5 (global route, SS)
      - -295.7
      - -6.7 (global route)
