@@ -97,7 +97,7 @@ Test
 ``test_mode`` and ``scan_en`` are held at 0 in functional operation.
 In ``scan_shift`` both are 1 and ``clk_scan`` clocks every scan flop through the block's test muxes.
 Chains hold at most 250 flops, so 250 shift cycles load them.
-Bits 24 L to 24 L + 23 of ``scan_in`` and ``scan_out`` are lane L's chains, and bits 192 to 223 are the top's.
+Bits 24 L to 24 L + 23 of ``scan_in`` and ``scan_out`` are lane L's chains, and bits 192 to 255 are the top's 64 chains.
 
 Exceptions
 ----------
@@ -140,7 +140,7 @@ PCS receive and transmit, ``clk_rxL``, ``rst_rxL_n``,   south                   
 fabric port 0 (``fab_ing0_*``, ``fab_egr0_*``)          north, west of the notch  649    west half, over port 0's logic, M5 and M7
 fabric port 1 (``fab_ing1_*``, ``fab_egr1_*``)          north, west of the notch  649    east half, up to the notch, M5 and M7
 ``clk_core``                                            notch's west edge         1      near the inner corner
-AHB-Lite, ``clk_ctl``, ``clk_scan``, ``rst_core_n``,    west                      163    control and resets first, top scan chains after
+AHB-Lite, ``clk_ctl``, ``clk_scan``, ``rst_core_n``,    west                      227    control and resets first, top scan chains after
 ``rst_ctl_n``, ``test_mode``, ``scan_en``,
 top scan chains
 ======================================================  ========================  =====  ==================================================

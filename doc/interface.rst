@@ -93,7 +93,7 @@ The error block is a control block with payload 64'h3C78_F1E3_C78F_1E1E (type 0x
 The idle block is a control block with payload 64'h0000_0000_0000_001E (type 0x1E and eight /I/ characters).
 
 A start block has type 0x78 or 0x33 and a terminate block has type 0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1 or 0xFF.
-A stream is between packets after a terminate block and until the next start block, and after reset.
+A stream is between packets after a terminate block and until the next start block, and after ``rst_core_n`` or ``rst_txL_n``.
 
 Receive path
 ------------
@@ -159,11 +159,12 @@ Beats of different cells on a port are interleaved, one beat a cycle.
 Two beats of one lane are never sent in consecutive cycles.
 The beats of one cell are sent in order 0 to 3, and the cells of one lane in sequence order.
 A complete cell whose lane has a credit waits for at most three beats of the other lanes of its port before its beat 0 is sent.
+A returned credit goes to the next lane in the rotation whose cell is complete, so while credits are short the lanes of a port need not share them evenly, and one lane can take every credit.
 
 Each lane has 16 cells of ingress buffer.
 If no cell of buffer is free when the first word of a cell arrives, the whole cell is discarded.
 Its sequence number is used anyway, so the far end sees a gap, and ``ING_DROPS`` counts it.
-The ingress latency, from the cycle in which a cell's last word is read from the lane's receive FIFO to the cycle in which its beat 0 is on ``fab_ingP_data``, is at most 11 ``clk_core`` cycles with a credit in hand.
+The ingress latency, from the cycle in which a cell's last word is read from the lane's receive FIFO to the cycle in which its beat 0 is on ``fab_ingP_data``, is at most 11 ``clk_core`` cycles with a credit in hand and no older cell of the lane waiting.
 
 Egress
 ------
@@ -175,7 +176,7 @@ A beat of one lane in the cycle after another beat of the same lane is still tak
 The fabric keeps the cells of one lane in order.
 
 A cell is accepted when all four beats have a good HEC, carry the flow in ``EGR_FLOW`` of their lane, carry beat indices 0 to 3 in order and carry the same sequence number.
-Otherwise it is dropped, and ``HEC_ERRORS`` or ``FLOW_ERRORS`` of its port counts it.
+Otherwise it is dropped, and ``HEC_ERRORS`` of its port counts it if any beat failed its HEC, and ``FLOW_ERRORS`` otherwise.
 The sequence window of a lane is the 32 sequence numbers from the next one to play, E.
 An accepted cell inside the window is stored, unless a cell of that sequence number is already held, in which case it is a duplicate and is dropped.
 An accepted cell outside the window is dropped.
@@ -203,12 +204,14 @@ When a lane has no cell to play, it plays words of error blocks, and E stays whe
 After reset or a window move, the lane plays error blocks until its first cell has arrived and its level has reached ``PLAY_START``.
 
 The level of a lane is the number of words held in its egress buffer that are not yet played, 0 to 64.
+A cell counts in the level from the cycle in which its descriptor is written, after its last beat.
 
 Lane transmit and the fill loop
 -------------------------------
 
 The lane pulls words from playout into a two-word prefetch buffer and receives the level with each word.
 When the level is above ``FILL_HIGH`` the lane deletes one idle block, and when it is below ``FILL_LOW`` it inserts one idle block.
+Where both hold (``FILL_LOW`` above ``FILL_HIGH``), the lane deletes.
 Edits are made only between packets, at most one in a word.
 ``IDLE_DELETED`` and ``IDLE_INSERTED`` count them.
 The transmit side starts once its FIFO holds half its depth, and from then on sends one block on every transmit clock with ``pcs_txL_valid`` high.
@@ -252,7 +255,7 @@ The outcome of each meeting is fixed, except where the table says the order is f
    * - ``rst_core_n`` during a counter read
      - the read completes with OKAY, with data 0, or with the count if it was taken before the reset reached ``clk_ctl``; the order is free
    * - ``rst_ctl_n`` while a write is on its way to ``clk_core``
-     - the ``clk_core`` copies take the register reset values, and a read in progress is abandoned
+     - the ``clk_core`` copies take the register reset values on the first ``clk_core`` edge after ``rst_ctl_n`` falls and keep them until a later write reaches ``clk_core``, and a read in progress is abandoned
 
 Registers
 ---------
@@ -260,7 +263,8 @@ Registers
 Registers are 32 bits wide and are accessed by word-aligned AHB-Lite transfers of 32 bits (``ahb_hsize`` = 2).
 A transfer of another size, or to an address not listed, gets an ERROR response and changes nothing.
 Register reads and writes complete with no wait state.
-Counter reads insert wait states while the value is fetched from ``clk_core``, at most 16 ``clk_ctl`` cycles.
+Counter reads insert wait states while the value is fetched from ``clk_core``, at most 16 ``clk_ctl`` cycles while ``clk_core`` runs.
+While ``clk_core`` is stopped, a counter read waits until it runs again.
 Each beat of a burst is decoded from its own address and taken as a single transfer.
 For that reason ``ahb_hburst`` is not read, and neither is ``ahb_htrans[0]``, so a SEQ transfer is taken as NONSEQ and BUSY as IDLE.
 No register depends on the kind of access, and ``ahb_hprot`` is not read.
@@ -369,11 +373,12 @@ Counters are 32 bits, wrap, and are not cleared by a read.
 A read returns the count of every event up to and including the ``clk_core`` cycle in which the request is taken, and events in later cycles are not lost.
 A write of ``LANE_CTRL``, ``LANE_FILL`` or ``ING_CREDITS`` reaches ``clk_core`` within 8 ``clk_core`` cycles after its data phase.
 It does not arrive before the third rising edge of ``clk_core`` after the data phase ends, because the copy waits for the write to pass a two-flop synchronizer, so a beat on ``fab_ingP_data`` carries a newly written ``ING_FLOW`` from the fourth edge at the soonest.
+``ING_FLOW`` is taken for each beat, so a cell sent while it changes can carry both values.
 Writes of ``TX25`` during a rate switch are followed in order, and the clock settles on the last value written.
 The ``clk_core`` copies of the registers are not cleared by ``rst_core_n``, so a value written to ``ING_CREDITS`` is the one loaded during every later core reset.
 Writes to ``ID``, ``STATUS`` and the counters are ignored with an OKAY response, and undefined bits read as 0 and are ignored when written.
 No register has a field above bit 23, so ``ahb_hwdata[31:24]`` is not read.
-A counter read never hangs. If the core side is in reset when the read is taken, or enters reset during it, the read completes with data 0 and an OKAY response.
+A counter read never hangs while ``clk_core`` runs. If the core side is in reset when the read is taken, or enters reset during it, the read completes with data 0 and an OKAY response.
 
 Resets
 ------

@@ -120,13 +120,15 @@ Each lane selects ``clk_tx50`` or ``clk_tx25`` with a glitch-free mux of library
 Each side has a select flop and an enable flop, both on the falling edge, and its enable gates its clock in an AND gate.
 A side arms only while both flops of the other side are clear, so the enables never overlap, even when the select changes again during a switch.
 An OR gate joins the two sides and drives the lane's transmit tree.
-The select is ``cfg_tx25`` in ``clk_core``, which follows ``TX25`` of ``LANE_CTRL``.
+The select is ``TX25`` of ``LANE_CTRL``, straight from its ``clk_ctl`` register and taken by the mux's own flops.
+A ``TX25`` write therefore switches a lane even while ``clk_core`` is stopped, and ``rst_ctl_n`` returns every lane to ``clk_tx50`` at once.
 Because an enable changes only on a falling edge of its clock, each high phase at the output is a whole high phase of one input, and a handover adds only low time.
 No output phase is therefore shorter than 640 ps, half the period of ``clk_tx50``.
 After a switch under traffic, the lane's output must be error-free within 200 core cycles.
 
 The mux takes no reset, and its flops have no asynchronous clear.
-From any power-up state the selected side arms within two falling edges of its clock, and the selected clock keeps running while ``rst_txL_n`` is low.
+A side arms only while both flops of the other side are clear, so from power-up the selected side can take two falling edges of the other clock and then two of its own.
+The selected clock keeps running while ``rst_txL_n`` is low.
 The transmit reset synchronizer is asserted at once, so the transmit logic is clocked in reset, which leaves ``pcs_txL_valid`` low and the FIFO read pointer at zero.
 A reset asserted during a switch lets the handover finish, and the transmit logic is reset on the new side's clock.
 An asynchronous clear of the mux flops could cut a clock pulse, and gating the arming with the reset could stop the clock before any edge in reset.
@@ -163,9 +165,9 @@ Mode            Clocks                                                   Case an
 
 Both transmit clocks exist in both functional modes, because each clocks one side of the lane muxes.
 No path joins two lanes' line clocks, so lanes at mixed rates need no further mode.
-The lane's timing views carry arcs from both transmit clock pins.
-At the top the select is not visible inside the view, so ``pcs_txL_*`` is constrained against the mode's selected clock and the arcs from the other clock are cut per mode, with the select as the written reason.
-``make flat-timing`` sees the mux and is the check of that exception.
+Each functional mode of the lane holds the enable of the other side's clock gate at 0 by case analysis, so the lane's view of a mode has transmit arcs from the mode's clock pin only.
+The top is timed in each mode with the lanes' views of that mode, and ``pcs_txL_*`` is constrained against that mode's transmit clock (``clk_tx50`` in ``func_50G``, ``clk_tx25`` in ``func_25G``), with no exception between the two transmit clocks.
+``make flat-timing`` applies the same case analysis to every lane's mux and times the lanes flat.
 
 In ``scan_shift`` the hold checks of paths from registers to the D pins of scan flops are cut.
 ``scan_en`` holds every SE pin at 1 while shifting, so a scan flop loads SI and never samples D, but the SDFH view keeps a hold check on D that no SE condition turns off.
