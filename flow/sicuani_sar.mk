@@ -107,17 +107,9 @@ sicuani_sar-slew: sicuani_sar-eco
 	  SAR_SLEW_IN=$(SAR_ECO_LAST) SAR_SLEW_OUT=5_5_slew SAR_SLEW_GUIDE=$(SAR_ECO_LAST) $(SAR_OPENROAD) $(SAR_FLOW)/5_5_slew.tcl \
 	    > $(SAR_BUILD)/logs/5_5_slew.log 2>&1 || { tail -20 $(SAR_BUILD)/logs/5_5_slew.log; false; })
 
-# cells resized by hand for the misses that only flat timing sees, listed with their reasons
-.PHONY: sicuani_sar-resize
-sicuani_sar-resize: sicuani_sar-slew
-	$(call sar_stage,5_6_resize.odb,$(SAR_BUILD)/5_5_slew.odb $(SAR_BUILD)/5_5_slew.guide $(SAR_FLOW)/5_6_resize.tcl \
-	    $(SAR_FLOW)/5_4_eco.tcl $(SAR_VIEWS), \
-	  SAR_RESIZE_IN=5_5_slew SAR_RESIZE_OUT=5_6_resize SAR_RESIZE_GUIDE=5_5_slew $(SAR_OPENROAD) $(SAR_FLOW)/5_6_resize.tcl \
-	    > $(SAR_BUILD)/logs/5_6_resize.log 2>&1 || { tail -20 $(SAR_BUILD)/logs/5_6_resize.log; false; })
-
-sicuani_sar-final: sicuani_sar-resize
-	$(call sar_stage,6_final.odb,$(SAR_BUILD)/5_6_resize.odb $(SAR_FLOW)/6_final.tcl $(SAR_VIEWS), \
-	  SAR_FINAL_IN=5_6_resize $(SAR_OPENROAD) $(SAR_FLOW)/6_final.tcl > $(SAR_BUILD)/logs/6_final.log 2>&1 \
+sicuani_sar-final: sicuani_sar-slew
+	$(call sar_stage,6_final.odb,$(SAR_BUILD)/5_5_slew.odb $(SAR_FLOW)/6_final.tcl $(SAR_VIEWS), \
+	  SAR_FINAL_IN=5_5_slew $(SAR_OPENROAD) $(SAR_FLOW)/6_final.tcl > $(SAR_BUILD)/logs/6_final.log 2>&1 \
 	    || { tail -20 $(SAR_BUILD)/logs/6_final.log; false; })
 
 # gds with the lanes' own and the platform's cell layouts; the fakerams have an abstract only

@@ -15,8 +15,9 @@ set resizes {
   _062822_ AND2x4_ASAP7_75t_R
 }
 
-source [file join [file dirname [info script]] setup.tcl]
-set eco_script [file join [file dirname [info script]] 5_4_eco.tcl]
+set flow_dir [file normalize [file join [file dirname [info script]] ../../flow/sicuani_sar]]
+source $flow_dir/setup.tcl
+set eco_script $flow_dir/5_4_eco.tcl
 read_db $build/$::env(SAR_RESIZE_IN).odb
 set block [ord::get_db_block]
 set out $::env(SAR_RESIZE_OUT)

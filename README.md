@@ -86,13 +86,15 @@ The top's sign-off configuration gives each mode corners of its own, so that the
 | `make images` | the pictures of the routed levels in `runs/images` |
 | `make drop-map` | a picture of the top's static drop on VDD from the sign-off run's `ir` output |
 | `make sicuani_sar-eco` | rounds of repair passes on the routed top with extracted parasitics, one for each mode at both corners, each round ending in a pass that routes the changed nets; each round starts from the one before's routed database; three rounds by default (`SAR_ECO_ROUNDS=1` or `2` stops earlier) |
-| `make sicuani_sar-slew` | loads still over the slew limit on the last round's routed database, with every net extracted, each moved with its net's other such loads to a buffer halfway along the net, and the changed nets routed |
-| `make sicuani_sar-resize` | cells resized by hand on the routed top, each listed with the flat-timing miss that it mends, and their nets routed; the final stage reads its database, prefixes names that start with a digit and stops on any unrouted net |
+| `make sicuani_sar-slew` | loads still over the slew limit on the last round's routed database, with every net extracted, each moved with its net's other such loads to a buffer halfway along the net, and the changed nets routed; the final stage reads its database, prefixes names that start with a digit and stops on any unrouted net |
 | `make unit-cells` | the top's cells and flops by unit, from a synthesis that keeps the hierarchy |
 | `make depths` | the workload, ppm and bursts runs at LANE_FIFO_DEPTH 8, 16 and 24 |
 | `make model` | the two Murphi models of the cell link and the egress pipeline |
 
 Every stage writes its database under `build/` and reruns only when the content of its inputs changes.
+
+ECO scripts that the flow no longer runs stay in `eco/`, outside the build and CI.
+`eco/sicuani_sar/5_6_resize.tcl` gave two cells on top-route-26's one flat setup miss the next stronger cell; it runs at commit 843470b, where it is the stage `make sicuani_sar-resize` (`flow/sicuani_sar/5_6_resize.tcl` there).
 
 ## Documents
 
