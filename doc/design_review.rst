@@ -121,8 +121,8 @@ Each was settled in the plan as stated, and no requirement was eased.
    * - 18
      - Eight egress cells can complete in four cycles, but they share one single-port descriptor RAM with playout.
      - serious
-     - One pending descriptor a lane is held in flops and writes go first. Playout sees a cell's arrived bit only after its descriptor is written.
-     - ``test=bursts`` cases ``eight_cells`` (every lane released at once with the beats of both ports in strict rotation, so both ports end four cells in the same four cycles) and ``pending_writes`` (a cell of lane 3 at the minimum spacing after its last, while the descriptors of the other seven lanes fall due in the same six cycles), ``test=fabric_faults`` case ``descriptor_read``, egress pipeline model
+     - One pending descriptor a lane is held in flops, and writes go first in the order in which their cells completed, so each pending register is free seven cycles after its cell (Specification, Egress, top). Playout sees a cell's arrived bit only after its descriptor is written.
+     - ``test=bursts`` cases ``eight_cells`` (every lane released at once with the beats of both ports in strict rotation, so both ports end four cells in the same four cycles), ``pending_writes`` (a cell of lane 3 at the minimum spacing after its last, while the descriptors of the other seven lanes fall due in the same six cycles), ``pending_lane6`` and ``pending_rotate2``, ``3`` and ``7`` (a lane's next cell at the minimum spacing, with the other seven lanes ending cells in the order that a round-robin grant would serve ahead of it), ``test=fabric_faults`` case ``descriptor_read``, egress pipeline model
      - testbench passes on the RTL, egress pipeline model passes
    * - 19
      - The fabric could send into an egress port while the block was still in reset.

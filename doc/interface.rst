@@ -236,7 +236,7 @@ The outcome of each meeting is fixed, except where the table says the order is f
    * - an egress beat write and a playout read on one egress buffer
      - the write is done and the read follows in the next cycle, which the beat spacing rule leaves free
    * - egress descriptor write and read
-     - pending writes go first, round robin, and a read waits for a cycle with no write
+     - pending writes go first, in the order in which their cells completed (port 0 first within a cycle), and a read waits for a cycle with no write
    * - two credits of one lane due in one cycle (a drop and a freed slot)
      - one pulse is sent in the next cycle and the other in a later one, at most one pulse a cycle for each bit
    * - a cell ending while its lane's window moves

@@ -144,6 +144,8 @@ A run with two full lanes did not finish within five minutes.
 The egress pipeline model has one head register and loads it only from the descriptor RAM.
 The RTL holds the descriptors of E and E+1 in a two-entry queue per lane, fetched in sequence order from a fetch index, and takes a descriptor straight from its write when the write is at the fetch index.
 Both keep the rules that the model checks, because an entry enters the queue only under its arrived bit or with the write that sets it, and leaves it only when its cell starts.
+The model grants the pending writes of its two lanes round robin, where the RTL grants them in the order in which their cells completed.
+With two lanes the two orders differ only for cells that complete in the same cycle.
 The egress pipeline model has no HEC or flow faults and no reset, which the cell link model covers.
 Stale descriptor entries still arise in it, because played entries are never cleared.
 The sender is kept less than a whole sequence space ahead of E, because numbers that alias in 4 would not alias in the 65,536 of the block.

@@ -61,8 +61,18 @@ Each cell that the fabric sends returns one credit to the lane named by its side
 
 Up to eight cells can complete in four cycles (four on each port), while the descriptor RAM is single-port and shared with playout.
 Each lane therefore has one pending descriptor held in flops.
+A queue of lane numbers grants the pending writes in the order in which their cells completed, port 0 first within a cycle.
+It has eight entries, because a lane whose descriptor is pending stores no new cell.
 Descriptor writes win over playout reads, and a cell's arrived bit is set only in the cycle after its descriptor is written, so playout cannot read an entry before it holds the cell.
-A lane's next cell cannot complete within eight cycles of its last one (four beats at least two cycles apart), so the pending register is free again by then.
+A lane's next cell cannot complete within eight cycles of its last one (four beats at least two cycles apart), and the pending register is free again seven cycles after a cell completes, in whatever order the lanes' cells complete.
+
+The bound is derived as follows.
+Let a cell complete in cycle t, and let a be the latest cycle up to t that begins with the queue empty.
+In the w = t - a + 1 cycles from a to t, a port completes at most one cell a cycle and at most 3 + w/4 cells in all, because each of its four lanes can have begun only one of them before a and every other one takes four beats inside the interval.
+The queue grants one write in each of the w - 1 cycles after a, so in cycle t + 1 it holds at most min(2w, 6 + w/2) - (w - 1) entries.
+That is largest at w = 4 (eight cells in four cycles), with five entries.
+The cell's write is therefore granted by cycle t + 5 and is in the command register in cycle t + 6, and the pending register is free from cycle t + 7, one cycle before the lane's next cell can complete.
+A round-robin grant gives no such bound, because each of the seven other lanes can be granted once ahead of a lane that has just become pending, which leaves its write in the command register in cycle t + 9.
 
 When two accepted cells in a row lie outside the window, the lane enters a drain state.
 It plays out the cells that it holds and drops and credits new arrivals, and once it holds none, the next accepted cell sets the expected sequence number as after reset.
@@ -537,7 +547,8 @@ Run                         Checks
 ``test=reset_min``          resets at 40 ns, alone and together, from a random state, in each cycle of a crossing
 ``test=fabric_faults``      lost, duplicated, corrupted and misrouted cells, window moves
 ``test=credits``            credit conservation at both ports, full ingress buffer, a window drain right after reset on every lane
-``test=bursts``             back-to-back cells of one lane, eight cells ending together, pending descriptor writes
+``test=bursts``             back-to-back cells of one lane, eight cells ending together, pending descriptor writes ahead of a
+                            lane's next cell at the minimum spacing (lanes 2, 3, 6 and 7)
 ``test=rx_errors``          bad sync headers and block types, error counts
 ``test=registers``          register map, error responses, counter reads, ``ING_FLOW`` rewritten under traffic
 ``test=ppm``                plus and minus 100 ppm between receive and transmit clocks, idle insertion forced

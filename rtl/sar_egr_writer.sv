@@ -132,11 +132,13 @@ module sar_egr_writer
     end
   end
 
-  // descriptor ram: pending writes first, then head reads, both round robin
-  logic [LANES-1:0] write_request;
+  // descriptor ram: pending writes in the order their cells ended, then head reads round robin
+  logic [LANES-1:0][2:0] write_order;
+  logic [3:0] order_head;
+  logic [3:0] order_tail;
+  logic [PORTS-1:0][3:0] order_slot;
   logic [LANES-1:0] read_request;
   logic [LANES-1:0] read_grant;
-  logic [2:0] write_pointer;
   logic [2:0] read_pointer;
   logic [2:0] write_lane_pick;
   logic [2:0] read_lane_pick;
@@ -149,19 +151,36 @@ module sar_egr_writer
   logic [LANES-1:0] read_grant_last;
   logic [15:0] write_pick_seq;
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      write_request[lane] = pending_valid[lane] && !(edesc_ce && edesc_we && command_lane == 3'(lane));
-      read_request[lane] = head_request[lane] && !read_grant_last[lane];
+  // a lane with a pending descriptor stores no cell, so the eight entries never overflow
+  assign order_slot[0] = order_tail;
+  assign order_slot[1] = order_tail + 4'(store[0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_head <= '0;
+      order_tail <= '0;
+    end else begin
+      order_head <= order_head + 4'(write_any);
+      order_tail <= order_slot[1] + 4'(store[1]);
     end
   end
 
-  sar_egr_round_robin u_write_arbiter (
-    .request(write_request),
-    .pointer(write_pointer),
-    .any(write_any),
-    .pick(write_lane_pick)
-  );
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < PORTS; port++) begin
+      if (store[port]) begin
+        write_order[order_slot[port][2:0]] <= {1'(port), beat_lane[port]};
+      end
+    end
+  end
+
+  assign write_any = order_head != order_tail;
+  assign write_lane_pick = write_order[order_head[2:0]];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_request[lane] = head_request[lane] && !read_grant_last[lane];
+    end
+  end
 
   sar_egr_round_robin u_read_arbiter (
     .request(read_request),
@@ -184,16 +203,13 @@ module sar_egr_writer
     if (!rst_n) begin
       edesc_ce <= 1'b0;
       edesc_we <= 1'b0;
-      write_pointer <= '0;
       read_pointer <= '0;
       read_return <= 1'b0;
       read_grant_last <= '0;
     end else begin
       edesc_ce <= write_any || read_any;
       edesc_we <= write_any;
-      if (write_any) begin
-        write_pointer <= write_lane_pick + 3'd1;
-      end else if (read_any) begin
+      if (!write_any && read_any) begin
         read_pointer <= read_lane_pick + 3'd1;
       end
       read_return <= edesc_ce && !edesc_we;

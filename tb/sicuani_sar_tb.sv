@@ -1689,9 +1689,125 @@ module sicuani_sar_tb;
     end
   endfunction
 
+  // cells placed by their last beat alone
+  int script_end_lane [$];
+  int script_end_cycle [$];
+
+  function automatic int script_at(input int port, input int cycle);
+    if (cycle < 0 || cycle >= fab_script[port].size()) begin
+      return -1;
+    end
+    return fab_script[port][cycle];
+  endfunction
+
+  function automatic bit script_free(input int lane, input int cycle);
+    int port;
+    int port_lane;
+    port = lane / 4;
+    port_lane = lane % 4;
+    return cycle >= 0 && script_at(port, cycle) < 0 && script_at(port, cycle - 1) != port_lane &&
+           script_at(port, cycle + 1) != port_lane;
+  endfunction
+
+  function automatic void script_beat(input int lane, input int cycle);
+    int port;
+    port = lane / 4;
+    if (!script_free(lane, cycle)) begin
+      fail($sformatf("script of port %0d has no room for a beat of lane %0d in cycle %0d", port, lane, cycle));
+      return;
+    end
+    while (fab_script[port].size() <= cycle) begin
+      fab_script[port].push_back(-1);
+    end
+    fab_script[port][cycle] = lane % 4;
+  endfunction
+
+  function automatic void script_end(input int lane, input int cycle);
+    script_beat(lane, cycle);
+    script_end_lane.push_back(lane);
+    script_end_cycle.push_back(cycle);
+  endfunction
+
+  // the first three beats of each placed cell in the latest free cycles before its last, latest cell first
+  function automatic void script_fill();
+    int pick;
+    int lane;
+    int cycle;
+    while (script_end_lane.size() > 0) begin
+      pick = 0;
+      for (int i = 1; i < script_end_lane.size(); i++) begin
+        if (script_end_cycle[i] > script_end_cycle[pick]) begin
+          pick = i;
+        end
+      end
+      lane = script_end_lane[pick];
+      cycle = script_end_cycle[pick] - 2;
+      script_end_lane.delete(pick);
+      script_end_cycle.delete(pick);
+      for (int k = 0; k < 3; k++) begin
+        while (cycle > 0 && !script_free(lane, cycle)) begin
+          cycle--;
+        end
+        script_beat(lane, cycle);
+        cycle -= 2;
+      end
+    end
+  endfunction
+
+  // every lane held with all its credits, then the next two cells of one lane watched. the hold is kept
+  // short, because every cell that arrives meanwhile waits in the fabric until the lanes catch up
+  logic [31:0] script_drops [LANES];
+
+  task automatic script_case_begin(input int lane, input string name);
+    for (int l = 0; l < LANES; l++) begin
+      read_lane_counter(l, EGR_DROPS, script_drops[l]);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      fab_hold[l] = 1'b1;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      wait_credits(l, 500.0, {name, " before the cells"});
+    end
+    fab_watch[lane] = 2;
+    @(posedge clk_core);
+  endtask
+
+  task automatic script_case_end(input int lane, input string name);
+    while (fab_script[0].size() != 0 || fab_script[1].size() != 0) begin
+      @(posedge clk_core);
+    end
+    #(100.0);
+    for (int l = 0; l < LANES; l++) begin
+      fab_hold[l] = 1'b0;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      expect_lane_delta(l, EGR_DROPS, script_drops[l], 0, {name, ": EGR_DROPS"});
+    end
+    #(100.0);
+    check_watched(lane, name);
+  endtask
+
+  // cells that the fabric still queues after the sources stop
+  task automatic wait_fabric_empty(input realtime limit);
+    realtime deadline;
+    int queued;
+    deadline = $realtime + limit;
+    do begin
+      @(posedge clk_core);
+      queued = 0;
+      for (int l = 0; l < 4; l++) begin
+        queued += g_port[0].u_fabric.egr_cells[l].size() + g_port[1].u_fabric.egr_cells[l].size();
+      end
+    end while (queued != 0 && $realtime < deadline);
+    if (queued != 0) begin
+      fail($sformatf("the fabric still queues %0d egress cells %0.0f ns after the drain", queued, limit));
+    end
+    #(800.0);
+  endtask
+
   task automatic test_bursts();
     int quads;
-    logic [31:0] drops_before [LANES];
+    int rotating_lanes [3] = '{2, 3, 7};
     fab_burst[1] = 1'b1;
     fab_burst[6] = 1'b1;
     release_all();
@@ -1740,18 +1856,9 @@ module sicuani_sar_tb;
 
     // seven descriptor writes due ahead of lane 3's next cell at the minimum spacing
     note("case pending_writes: lanes 3 and 4 end cells together, the other six in the next five cycles, and lane 3 ends another cell 8 cycles after its first");
-    for (int lane = 0; lane < LANES; lane++) begin
-      fab_hold[lane] = 1'b1;
-    end
-    #(300.0);
-    for (int lane = 0; lane < LANES; lane++) begin
-      wait_credits(lane, 500.0, "pending_writes before the cells");
-      read_lane_counter(lane, EGR_DROPS, drops_before[lane]);
-    end
-    fab_watch[3] = 2;
-    @(posedge clk_core);
+    script_case_begin(3, "pending_writes");
 
-    // lane 7 first and alone, so that the round robin of descriptor writes then starts from lane 0
+    // lane 7 first and alone, so that a round-robin grant of the writes would start from lane 0
     script_cell(1, 3, '{0, 2, 4, 6});
     script_cell(1, 0, '{18, 22, 26, 30});
     script_cell(1, 1, '{19, 23, 27, 31});
@@ -1762,17 +1869,48 @@ module sicuani_sar_tb;
     script_cell(0, 2, '{17, 20, 23, 35});
     script_cell(0, 3, '{24, 26, 28, 30});
     script_cell(0, 3, '{32, 34, 36, 38});
-    while (fab_script[0].size() != 0 || fab_script[1].size() != 0) begin
-      @(posedge clk_core);
+    script_case_end(3, "pending_writes");
+
+    // last beats 16 to 22 cycles after a base in script cycle 12, and lane 6 again at 25 with beats two cycles apart
+    note("case pending_lane6: last beats of lanes 0 and 7 at base+16, 1 and 6 at 17, 3 at 18, 2 at 19, 4 at 20, 5 at 22, and lane 6's next cell at 19, 21, 23 and 25");
+    script_case_begin(6, "pending_lane6");
+
+    // lane 1 first and alone, so that a round-robin grant of the writes would not start from lane 0
+    script_cell(0, 1, '{0, 2, 4, 6});
+    script_cell(1, 2, '{31, 33, 35, 37});
+    script_end(0, 28);
+    script_end(7, 28);
+    script_end(1, 29);
+    script_end(6, 29);
+    script_end(3, 30);
+    script_end(2, 31);
+    script_end(4, 32);
+    script_end(5, 34);
+    script_fill();
+    script_case_end(6, "pending_lane6");
+
+    // lane x ends cells in cycles 24 and 32 and lane x+k in cycle 22+k, or earlier where x's port has no room
+    foreach (rotating_lanes[i]) begin
+      int lane;
+      int last;
+      lane = rotating_lanes[i];
+      note($sformatf("case pending_rotate%0d: lane %0d ends cells 8 cycles apart while the other lanes end one cell a cycle from one cycle before its first, in the order %0d, %0d and so on",
+                     lane, lane, (lane + 1) % LANES, (lane + 2) % LANES));
+      script_case_begin(lane, $sformatf("pending_rotate%0d", lane));
+      script_cell(lane / 4, lane % 4, '{26, 28, 30, 32});
+      script_end(lane, 24);
+      for (int k = 1; k < LANES; k++) begin
+        last = 24 + k - 2;
+        while (!script_free((lane + k) % LANES, last)) begin
+          last--;
+        end
+        script_end((lane + k) % LANES, last);
+      end
+      script_fill();
+      script_case_end(lane, $sformatf("pending_rotate%0d", lane));
     end
-    #(100.0);
-    for (int lane = 0; lane < LANES; lane++) begin
-      expect_lane_delta(lane, EGR_DROPS, drops_before[lane], 0, "pending_writes: EGR_DROPS");
-      fab_hold[lane] = 1'b0;
-    end
-    #(600.0);
-    check_watched(3, "pending_writes");
     stop_traffic_and_drain();
+    wait_fabric_empty(8000.0);
     check_drained();
     check_counters('1, 1'b1, 1'b0);
   endtask
