@@ -313,7 +313,7 @@ While the control side is in reset, which lasts two ``clk_ctl`` cycles beyond th
      - ``LANE_FILL``
      - RW
      - 0x0010_1808
-     - bits 6:0 ``FILL_LOW``; bits 14:8 ``FILL_HIGH``; bits 22:16 ``PLAY_START``, in words
+     - bits 6:0 ``FILL_LOW``; bits 14:8 ``FILL_HIGH``; bits 22:16 ``PLAY_START``, in words, where a value above 64 acts as 64
    * - 0x110 + 0x40 L
      - ``RX_ERRORS``
      - RO counter

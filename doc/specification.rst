@@ -546,7 +546,8 @@ Run                         Checks
 ``test=resets``             each reset alone in mid-traffic, an access in the first cycle after each
 ``test=reset_min``          resets at 40 ns, alone and together, from a random state, in each cycle of a crossing
 ``test=fabric_faults``      lost, duplicated, corrupted and misrouted cells, window moves
-``test=credits``            credit conservation at both ports, full ingress buffer, a window drain right after reset on every lane
+``test=credits``            credit conservation at both ports, full ingress buffer, a window drain right after reset on every lane,
+                            ``PLAY_START`` 65 to 127
 ``test=bursts``             back-to-back cells of one lane, eight cells ending together, pending descriptor writes ahead of a
                             lane's next cell at the minimum spacing (lanes 2, 3, 6 and 7)
 ``test=rx_errors``          bad sync headers and block types, error counts

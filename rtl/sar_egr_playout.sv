@@ -59,6 +59,7 @@ module sar_egr_playout
   logic [15:0] play_map;
   logic [6:0] level;
   logic [6:0] level_next;
+  logic [6:0] start_level;
 
   // word decision
   logic running;
@@ -76,6 +77,9 @@ module sar_egr_playout
   assign at_expected = arrived[expected[4:0]];
   assign any_arrived = arrived != '0;
   assign last_word = word == 2'd3;
+
+  // a start level above the 64 words of the buffer acts as 64
+  assign start_level = cfg_play_start[6] ? 7'd64 : cfg_play_start;
 
   // a cell whose descriptor is not queued yet is not started, so no answer waits for the descriptor ram
   always_comb begin
@@ -133,7 +137,7 @@ module sar_egr_playout
       expected_moved <= advance;
       if (!window_set) begin
         started <= 1'b0;
-      end else if (level >= cfg_play_start || window_drain) begin
+      end else if (level >= start_level || window_drain) begin
         started <= 1'b1;
       end
       level <= level_next;

@@ -1635,6 +1635,45 @@ module sicuani_sar_tb;
       fab_hold[lane] = 1'b0;
     end
 
+    // start levels above the 64 words of a full buffer
+    note("case play_start_high: PLAY_START 65 to 127, eight lanes at a time, each lane from rst_core_n with cells sent as its credits allow");
+    for (int round = 0; round < 8; round++) begin
+      int play_start [LANES];
+      int lowest [LANES];
+      bit waiting;
+      realtime deadline;
+      for (int lane = 0; lane < LANES; lane++) begin
+        play_start[lane] = 65 + (8 * round + lane) % 63;
+        reg_write(lane_reg(lane, LANE_FILL), (LANE_FILL_RESET & ~32'h007f_0000) | (32'(play_start[lane]) << 16));
+        lowest[lane] = 16;
+      end
+      pulse_core(RESET_MIN_NS);
+      released = $realtime;
+      deadline = $realtime + 1500.0;
+      do begin
+        @(posedge clk_core);
+        waiting = 1'b0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          lowest[lane] = (fab_egr_credits[lane] < lowest[lane]) ? fab_egr_credits[lane] : lowest[lane];
+          waiting = waiting || fab_egr_sent[lane] <= 16;
+        end
+      end while (waiting && $realtime < deadline);
+
+      // the seventeenth cell needs a credit back, which only playout of a full buffer gives
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (fab_egr_sent[lane] <= 16) begin
+          fail($sformatf("play_start_high: lane %0d with PLAY_START %0d got %0d cells and holds %0d credits %0.0f ns after rst_core_n",
+                         lane, play_start[lane], fab_egr_sent[lane], fab_egr_credits[lane], $realtime - released));
+        end else if (lowest[lane] != 0) begin
+          fail($sformatf("play_start_high: lane %0d with PLAY_START %0d played with %0d credits still at the fabric, before its buffer was full",
+                         lane, play_start[lane], lowest[lane]));
+        end
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      reg_write(lane_reg(lane, LANE_FILL), LANE_FILL_RESET);
+    end
+
     // rst_core_n clears the counters, so the two dropped cells of lanes 4 to 7 stay out of the last check
     pulse_core(RESET_MIN_NS);
     #(1500.0);
