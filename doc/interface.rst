@@ -239,7 +239,7 @@ The outcome of each meeting is fixed, except where the table says the order is f
    * - an egress beat write and a playout read on one egress buffer
      - the write is done and the read follows in the next cycle, which the beat spacing rule leaves free
    * - egress descriptor write and read
-     - pending writes go first, round robin, and a read waits for a cycle with no write
+     - pending writes go first, in the order in which their cells completed (port 0 first within a cycle), and a read waits for a cycle with no write
    * - two credits of one lane due in one cycle (a drop and a freed slot)
      - one pulse is sent in the next cycle and the other in a later one, at most one pulse a cycle for each bit
    * - a cell ending while its lane's window moves
@@ -317,7 +317,7 @@ While the control side is in reset, which lasts two ``clk_ctl`` cycles beyond th
      - ``LANE_FILL``
      - RW
      - 0x0010_1808
-     - bits 6:0 ``FILL_LOW``; bits 14:8 ``FILL_HIGH``; bits 22:16 ``PLAY_START``, in words
+     - bits 6:0 ``FILL_LOW``; bits 14:8 ``FILL_HIGH``; bits 22:16 ``PLAY_START``, in words, where a value above 64 acts as 64
    * - 0x110 + 0x40 L
      - ``RX_ERRORS``
      - RO counter
