@@ -23,7 +23,6 @@ package sar_ref_model;
   longint ing_cells_checked [LANES];
   longint ing_last_word [LANES];
   longint ing_words_ordered [LANES];
-  realtime ing_order_off_until [LANES];
 
   // egress expectation, in sequence order
   block_t egr_queue [LANES][$];
@@ -116,7 +115,7 @@ package sar_ref_model;
           start = -1;
         end
       end
-      if (start < 0 || $realtime < ing_order_off_until[lane]) begin
+      if (start < 0) begin
         continue;
       end
       if (start <= ing_last_word[lane]) begin

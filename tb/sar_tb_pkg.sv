@@ -142,6 +142,9 @@ package sar_tb_pkg;
   realtime fab_first_beat_at [PORTS];
   int fab_burst_largest [LANES];
 
+  // error blocks sent on each lane's pcs_tx
+  longint tx_error_blocks [LANES];
+
   // first idle block on each lane's pcs_tx after the last rise of rst_core_n
   realtime core_released_at = -1.0;
   realtime first_idle_at [LANES];

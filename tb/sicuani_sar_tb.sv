@@ -16,8 +16,8 @@ module sicuani_sar_tb;
   localparam int COUNTER_WAIT_LIMIT = 16;
   localparam int RX_FIFO_WORDS = sar_pkg::LANE_FIFO_DEPTH / 4;
 
-  // the most words that the ingress writer takes in consecutive cycles without a loss
-  localparam int BURST_WORDS = (RX_FIFO_WORDS < 4) ? RX_FIFO_WORDS : 4;
+  // words held over a clk_core stop without overflow, four or as many as a shallow receive fifo holds
+  localparam int HELD_WORDS = (RX_FIFO_WORDS < 4) ? RX_FIFO_WORDS : 4;
 
   string test_name = "workload";
   int seed = 1;
@@ -460,7 +460,6 @@ module sicuani_sar_tb;
       sar_ref_model::ing_cells_checked[lane] = 0;
       sar_ref_model::ing_last_word[lane] = -1;
       sar_ref_model::ing_words_ordered[lane] = 0;
-      sar_ref_model::ing_order_off_until[lane] = 0.0;
       sar_ref_model::egr_stall_until[lane] = 0.0;
       rx_allowance[lane] = -1;
       rx_overflow_expected[lane] = 0;
@@ -989,13 +988,18 @@ module sicuani_sar_tb;
     end while (sending);
   endtask
 
-  // every lane sends the given number of words while clk_core is held low
-  task automatic stop_core_clock(input int phase, input int words);
+  // every lane sends the given number of words while clk_core is held low, for at least the given time.
+  // with a lead of 0 or more the sources resume that long before clk_core restarts, so that the next
+  // word completes while the held words leave the receive fifo, else they resume 50 ns after it
+  task automatic stop_core_clock(input string name, input int phase, input int words, input realtime hold,
+                                 input realtime lead);
     logic [31:0] overflows [LANES];
     logic [31:0] underruns [LANES];
+    longint errors [LANES];
     longint position;
-    bit overflow;
-    overflow = words > RX_FIFO_WORDS;
+    int overflow;
+    realtime stopped_at;
+    overflow = (words > RX_FIFO_WORDS) ? words - RX_FIFO_WORDS : 0;
     for (int lane = 0; lane < LANES; lane++) begin
       read_lane_counter(lane, RX_OVERFLOW, overflows[lane]);
       read_lane_counter(lane, TX_UNDERRUNS, underruns[lane]);
@@ -1014,15 +1018,12 @@ module sicuani_sar_tb;
     wait_sources();
     #(20.0);
 
-    // the word lost to overflow breaks one cell of each lane. order is not checked after such a stop
-    // either, because more than BURST_WORDS words then arrive in consecutive cycles and can overrun the
-    // ingress writer's hold register
+    // the words lost to overflow break one cell of each lane
     for (int lane = 0; lane < LANES; lane++) begin
-      if (overflow) begin
+      if (overflow > 0) begin
         sar_ref_model::ingress_loose(lane, $realtime + 1500.0);
-        sar_ref_model::ing_order_off_until[lane] = $realtime + 1500.0;
       end
-      sar_ref_model::egr_stall_until[lane] = $realtime + 200.0;
+      sar_ref_model::egr_stall_until[lane] = $realtime + hold + 200.0;
     end
 
     // a stop in each cycle of the four-slot rotation puts the first held word in every lane's slot once
@@ -1030,33 +1031,46 @@ module sicuani_sar_tb;
       @(negedge clk_core);
     end while (core_cycle % 4 != phase);
     core_stopped = 1'b1;
+    stopped_at = $realtime;
     for (int lane = 0; lane < LANES; lane++) begin
+      errors[lane] = tx_error_blocks[lane];
       rx_allowance[lane] = 4 * words;
       if (sar_ref_model::egr_queue[lane].size() == 0) begin
-        fail($sformatf("core_stop: lane %0d had no cell left to play when clk_core stopped", lane));
+        fail($sformatf("%s: lane %0d had no cell left to play when clk_core stopped", name, lane));
       end
     end
     wait_sources();
-    #(40.0);
+    if (lead >= 0.0) begin
+      #(stopped_at + hold - lead - $realtime);
+      for (int lane = 0; lane < LANES; lane++) begin
+        rx_allowance[lane] = -1;
+      end
+      #(lead);
+    end else if (stopped_at + hold > $realtime + 40.0) begin
+      #(stopped_at + hold - $realtime);
+    end else begin
+      #(40.0);
+    end
     core_stopped = 1'b0;
-    #(50.0);
+
+    // every error block until the refilled transmit fifo is read again is an underrun
+    #(30.0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      errors[lane] = tx_error_blocks[lane] - errors[lane];
+    end
+    #(20.0);
     for (int lane = 0; lane < LANES; lane++) begin
       rx_allowance[lane] = -1;
     end
     #(300.0);
     for (int lane = 0; lane < LANES; lane++) begin
-      rx_overflow_expected[lane] += overflow;
-      expect_lane_delta(lane, RX_OVERFLOW, overflows[lane], overflow, "core_stop: RX_OVERFLOW");
-    end
-
-    // the transmit fifo ran dry in the stop, and events while clk_core is held low can merge, so only
-    // an advance is required
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [31:0] underruns_now;
-      read_lane_counter(lane, TX_UNDERRUNS, underruns_now);
-      if (underruns_now == underruns[lane]) begin
-        fail($sformatf("core_stop: TX_UNDERRUNS of lane %0d did not advance although its transmit fifo ran dry", lane));
+      if (errors[lane] == 0) begin
+        fail($sformatf("%s: lane %0d sent no error block although clk_core stopped for %0.1f ns", name, lane,
+                       $realtime - stopped_at));
       end
+      rx_overflow_expected[lane] += overflow;
+      expect_lane_delta(lane, RX_OVERFLOW, overflows[lane], overflow, $sformatf("%s: RX_OVERFLOW", name));
+      expect_lane_delta(lane, TX_UNDERRUNS, underruns[lane], errors[lane], $sformatf("%s: TX_UNDERRUNS", name));
     end
   endtask
 
@@ -1082,10 +1096,22 @@ module sicuani_sar_tb;
     #(400.0);
 
     // clk_core stopped with the receive and transmit fifos running
-    note($sformatf("case core_stop: clk_core stopped four times while every lane sends %0d words, then twice while it sends one word more than its receive fifo holds",
-                   BURST_WORDS));
-    for (int stop = 0; stop < 6; stop++) begin
-      stop_core_clock(stop % 4, (stop < 4) ? BURST_WORDS : RX_FIFO_WORDS + 1);
+    note($sformatf("case core_stop: clk_core stopped four times while every lane sends %0d words", HELD_WORDS));
+    for (int stop = 0; stop < 4; stop++) begin
+      stop_core_clock("core_stop", stop, HELD_WORDS, 0.0, -1.0);
+    end
+
+    // the held words and the next one leave in consecutive cycles, and a port read can meet the first and the fifth
+    note($sformatf("case core_restart: clk_core stopped for 100 to 300 ns four times while every lane sends %0d words, the sources resuming 4 to 7 ns before it restarts",
+                   HELD_WORDS));
+    for (int stop = 0; stop < 4; stop++) begin
+      stop_core_clock("core_restart", stop, HELD_WORDS, 100.0 + real'($urandom_range(200)), 4.0 + 0.5 * real'($urandom_range(6)));
+    end
+
+    // every word discarded in the stop counted, and the held words that follow in order
+    note("case core_overflow: clk_core stopped three times while every lane sends one, two and three words more than its receive fifo holds");
+    for (int extra = 1; extra <= 3; extra++) begin
+      stop_core_clock("core_overflow", extra - 1, RX_FIFO_WORDS + extra, 0.0, -1.0);
     end
     #(400.0);
 
