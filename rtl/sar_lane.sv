@@ -135,6 +135,7 @@ module sar_lane
   logic [2:0] word_errors;
   logic rx_full;
   logic rx_empty;
+  logic rx_read;
   logic [262:0] rx_word;
 
   sar_lane_rx u_rx (
@@ -148,6 +149,10 @@ module sar_lane
     .word_errors(word_errors)
   );
 
+  // The top's ingress writer holds one word that meets a port read, so the fifo is read at most every
+  // other cycle. After a clk_core stop it would otherwise deliver its held words back to back.
+  assign rx_read = !rx_empty && !ing_valid;
+
   // a word that finds the fifo full is dropped and counted
   sar_lane_fifo #(
     .WIDTH(263),
@@ -160,7 +165,7 @@ module sar_lane
     .wr_full(rx_full),
     .rd_clk(clk_core),
     .rd_rst_n(ingress_rst_n),
-    .rd_en(!rx_empty),
+    .rd_en(rx_read),
     .rd_data(rx_word),
     .rd_empty(rx_empty),
     .rd_count()
@@ -177,7 +182,7 @@ module sar_lane
 
   // ingress output register, loaded only on a read so that no entry is sampled while it is written
   always_ff @(posedge clk_core) begin
-    if (!rx_empty) begin
+    if (rx_read) begin
       {ing_errors, ing_ctrl, ing_data} <= rx_word;
     end
   end
@@ -186,7 +191,7 @@ module sar_lane
     if (!ingress_rst_n) begin
       ing_valid <= 1'b0;
     end else begin
-      ing_valid <= !rx_empty;
+      ing_valid <= rx_read;
     end
   end
 

@@ -1007,7 +1007,7 @@ module sicuani_sar_tb;
 
     // pause the receive sources only just before the stop, so that every lane still has cells to play
     // when its transmit fifo runs dry. each source stops three words into a cell, so that the port reads
-    // the lane in every one of its slots while the words held over the stop arrive in consecutive cycles
+    // the lane in every one of its slots while the words held over the stop arrive
     for (int lane = 0; lane < LANES; lane++) begin
       position = sar_ref_model::ing_next[lane] + 12;
       while (position < rx_sent[lane]) begin
@@ -1101,7 +1101,7 @@ module sicuani_sar_tb;
       stop_core_clock("core_stop", stop, HELD_WORDS, 0.0, -1.0);
     end
 
-    // the held words and the next one leave in consecutive cycles, and a port read can meet the first and the fifth
+    // four held words and the next one are all ready as clk_core restarts
     note($sformatf("case core_restart: clk_core stopped for 100 to 300 ns four times while every lane sends %0d words, the sources resuming 4 to 7 ns before it restarts",
                    HELD_WORDS));
     for (int stop = 0; stop < 4; stop++) begin
