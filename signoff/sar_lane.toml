@@ -88,8 +88,8 @@ reason = "a chain's last flop drives its scan_out, which only shifts in scan_shi
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_overflow_sync.toggle", "u_underrun_sync.toggle", "u_rx_fifo.u_rd_pointer.gray", "u_rx_fifo.u_wr_pointer.gray", "u_tx_fifo.u_rd_pointer.gray", "u_tx_fifo.u_wr_pointer.gray"]
-reason = "Gray-coded FIFO pointers and event toggles, each bit through a two-flop synchronizer"
+from = ["u_overflow_sync.gray", "u_underrun_sync.gray", "u_rx_fifo.u_rd_pointer.gray", "u_rx_fifo.u_wr_pointer.gray", "u_tx_fifo.u_rd_pointer.gray", "u_tx_fifo.u_wr_pointer.gray"]
+reason = "Gray-coded FIFO pointers and event counts, which change one bit at most once a source cycle, each bit through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"

@@ -17,7 +17,7 @@ if {$tx_clock ne ""} {
   foreach lane $lanes {
     # receive crossings
     # fifo words are read only after the gray write pointer has passed two synchronizer stages, and the
-    # read pointer, the overflow toggle and the side resets cross the same way
+    # read pointer, the gray overflow count and the side resets cross the same way
     set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_rx$lane] -to [get_clocks clk_core]
     set_false_path -hold -from [get_clocks clk_rx$lane] -to [get_clocks clk_core]
     set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_core] -to [get_clocks clk_rx$lane]
@@ -26,7 +26,7 @@ if {$tx_clock ne ""} {
 
   # transmit crossings
   # fifo blocks are read only after the gray write pointer has passed two synchronizer stages, and the
-  # read pointer, the underrun toggle and the side resets cross the same way
+  # read pointer, the gray underrun count and the side resets cross the same way
   set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_core] -to [get_clocks $tx_clock]
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks $tx_clock]
   set_max_delay -ignore_clock_latency 1000 -from [get_clocks $tx_clock] -to [get_clocks clk_core]

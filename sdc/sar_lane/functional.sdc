@@ -55,7 +55,7 @@ set_false_path -hold -from $async_inputs
 
 # receive crossings
 # fifo words are read only after the gray write pointer has passed two synchronizer stages, and the
-# read pointer, the overflow toggle and the side resets cross the same way
+# read pointer, the gray overflow count and the side resets cross the same way
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_rx] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_rx] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_core] -to [get_clocks clk_rx]
@@ -63,7 +63,7 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_rx]
 
 # transmit crossings
 # fifo blocks are read only after the gray write pointer has passed two synchronizer stages, and the
-# read pointer, the underrun toggle and the side resets cross the same way
+# read pointer, the gray underrun count and the side resets cross the same way
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk_core] -to [get_clocks $tx_clock]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks $tx_clock]
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks $tx_clock] -to [get_clocks clk_core]
