@@ -226,7 +226,7 @@ The outcome of each meeting is fixed, except where the table says the order is f
    * - Requests that meet
      - Outcome
    * - a lane word and a port read on one ingress buffer in one cycle
-     - the read is done and the word waits in the lane's one-word hold register, which is written to the buffer in a later cycle; reads of one lane are at least four cycles apart and, while ``clk_core`` runs, a lane delivers at most two words in consecutive cycles, so no word is lost. After a ``clk_core`` stop that overflows the receive FIFO, the held words arrive in consecutive cycles and one of them can be lost without a count (see the Specification, section Verification)
+     - the read is done and the word waits in the lane's one-word hold register, which is written to the buffer in the next cycle; reads of one lane are at least four cycles apart and a lane delivers at most one word every other cycle, also after a ``clk_core`` stop, so no word is lost
    * - reads of two lanes of one port
      - never in one cycle: each port cycle belongs to one of its four lanes in turn, and a lane sends at most one beat in four cycles
    * - ingress descriptor write and read
@@ -375,6 +375,13 @@ Writes to ``ID``, ``STATUS`` and the counters are ignored with an OKAY response,
 No register has a field above bit 23, so ``ahb_hwdata[31:24]`` is not read.
 A counter read never hangs. If the core side is in reset when the read is taken, or enters reset during it, the read completes with data 0 and an OKAY response.
 
+``RX_OVERFLOW`` counts every word that finds the receive FIFO full, and ``TX_UNDERRUNS`` every block that the transmit side sends as an error block because its FIFO is empty.
+These events happen in the lane's receive and transmit clocks, and events while the lane's core side is in reset are not counted.
+While ``clk_core`` runs, an event is in its count from the fifth rising edge of ``clk_core`` after the receive or transmit clock edge that discards the word or sends the error block, or from the sixth where a synchronizer resolves a cycle late.
+Events that are not yet counted when ``clk_core`` stops, and those that happen while it is stopped, are kept in the lane and added one a ``clk_core`` cycle after the restart, so n such events are all counted by the (n + 5)th rising edge after it.
+Every event is counted as long as n is at most 250 for each counter, which covers 300 ns of underruns after the transmit FIFO runs dry at 50G and 600 ns at 25G.
+Beyond that the count can fall short by a multiple of 256.
+
 Resets
 ------
 
@@ -443,7 +450,7 @@ Its south edge carries the clock and reset pins and the PCS and scan ports, and 
    * - ``ing_data[255:0]``, ``ing_ctrl[3:0]``, ``ing_errors[2:0]``, ``ing_valid``
      - out
      - ``clk_core``
-     - one received word a cycle while valid is high: four payloads (block 0 in bits 63:0), their type bits, and the count of blocks replaced by the error block
+     - one received word a cycle while valid is high, and valid never high in two consecutive cycles: four payloads (block 0 in bits 63:0), their type bits, and the count of blocks replaced by the error block
    * - ``egr_ready``
      - out
      - ``clk_core``
@@ -463,7 +470,7 @@ Its south edge carries the clock and reset pins and the PCS and scan ports, and 
    * - ``sts_rx_overflow``, ``sts_idle_insert``, ``sts_idle_delete``, ``sts_tx_underrun``
      - out
      - ``clk_core``
-     - one-cycle event pulses
+     - one-cycle event pulses, one a cycle for each event; the receive and transmit events arrive as given for their counters (see Registers)
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - in, out
      - ``clk_scan``
@@ -473,7 +480,7 @@ The top answers every ``egr_ready`` request with exactly one ``egr_valid`` cycle
 The lane never has more than two words requested or held.
 With continuous idle deletes a word carries only three blocks, and a longer answer would leave the transmit FIFO short of 0.78 blocks a cycle at 50G.
 
-The receive path takes 2 ``clk_rx`` cycles plus 1 to 2 ``clk_core`` cycles from the edge that captures a word's fourth block to the receive FIFO read of that word (cycle 0 of the ingress latency).
+The receive path takes 2 ``clk_rx`` cycles plus 1 to 2 ``clk_core`` cycles from the edge that captures a word's fourth block to the receive FIFO read of that word (cycle 0 of the ingress latency), and one cycle more where the FIFO was read in the cycle before, which happens only after a ``clk_core`` stop.
 ``ing_valid`` is high in the next cycle.
 ``ing_data``, ``ing_ctrl`` and ``ing_errors`` change only on an edge that sets ``ing_valid`` high, so while ``ing_valid`` is low they hold the last word sent.
 This holds whenever the core side and the receive FIFO are out of reset; during a reset of either they can change with ``ing_valid`` low.

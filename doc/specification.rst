@@ -33,7 +33,11 @@ The lane registers one block per receive clock and checks its sync header and, f
 A block that fails either check is replaced by the error block and counted.
 A gearbox in ``clk_rx`` gathers four blocks into a word, and the receive FIFO carries whole words into ``clk_core``.
 The writer does not wait for the reader, because the PCS cannot be stalled, and the read pointer comes back only to detect an overflow.
+The read side takes a word at most every other cycle, because the top's writer can hold only one word that meets a port read (see Ingress, top).
+While ``clk_core`` runs no two words are ready together, since they complete 5.12 ns apart at 50G and the read side sees each within three cycles, so the spacing shows only after a ``clk_core`` stop, when a full FIFO at depth 24 drains its six words in twelve cycles.
 Each word goes to the top as 256 payload bits (``ing_data``), four type bits (``ing_ctrl``) and a three-bit count of the blocks that failed a check (``ing_errors``), so the top's counter counts blocks rather than words.
+Receive overflows, and transmit underruns on the egress side, cross to ``clk_core`` as 8-bit Gray counts through two-flop synchronizers, and the core side sends one event pulse a cycle until its own count meets the synchronized one.
+Events that happen while ``clk_core`` is stopped therefore wait in the count and are counted after the restart (Interface page, section Registers).
 
 Ingress, top
 ~~~~~~~~~~~~
@@ -44,6 +48,10 @@ Lanes 0 to 3 send on fabric port 0 and lanes 4 to 7 on port 1.
 Each port has one beat scheduler that interleaves the beats of its four lanes, one beat a cycle, and does not send two beats of one lane in consecutive cycles.
 While a cell fills, the port copies its word 0 from the lane's buffer into a beat-0 register for that lane, and the lane sends the type bits of a word one cycle ahead of the word.
 Beat 0 of a completed cell therefore needs no SRAM read, which is what holds the latency (see Latency).
+
+Port reads of a buffer win over the lane's writes.
+A word that meets a read waits in the lane's one hold register and is written in the next cycle, which has no read, because reads of one lane are at least four cycles apart.
+The lane delivers at most one word every other cycle, so the hold register is free again before the next word arrives.
 
 Egress, top
 ~~~~~~~~~~~
@@ -532,7 +540,7 @@ Run                         Checks
 ``test=workload``           eight lanes at 50G, ``FIGURE lane_gbps`` and ``FIGURE cell_latency_cycles``
 ``test=rate25``             eight lanes at 25G
 ``test=mixed``              lanes at both rates at once
-``test=rate_switch``        ``TX25`` changed under traffic, ``clk_core`` stopped until the transmit FIFO runs dry
+``test=rate_switch``        ``TX25`` changed under traffic, ``clk_core`` stopped eleven times (see below)
 ``test=resets``             each reset alone in mid-traffic, an access in the first cycle after each
 ``test=reset_min``          resets at 40 ns, alone and together, from a random state, in each cycle of a crossing
 ``test=fabric_faults``      lost, duplicated, corrupted and misrouted cells, window moves
@@ -563,21 +571,23 @@ Lanes that run from one transmit clock must send their first idle block after it
 The fill loop is also checked where it must edit, not only where it may.
 After ``rst_core_n``, with no cell sent, the lane is between packets at level 0, below ``FILL_LOW``, so every error word played gets one inserted idle block and ``IDLE_INSERTED`` must grow by at least one in every ten transmit periods (half the rate of five-block words).
 With ``FILL_LOW`` at 127, a gap of n blocks between packets must carry at least (n + 4) / 4 inserted idle blocks, one for each word that holds a position of the gap.
-While ``clk_core`` is stopped the transmit FIFO runs dry, and ``TX_UNDERRUNS`` must advance.
-The count is not checked exactly, because underruns that arrive while ``clk_core`` is stopped merge in the pulse synchronizer.
-The receive sources pause 20 to 40 ns before each stop, three words into a cell, so every lane still has cells to play when its transmit FIFO runs dry.
-Six stops are made.
-In the first four each lane sends four words while ``clk_core`` is stopped, which its receive FIFO holds, and ``RX_OVERFLOW`` must not advance.
-Each of the four starts in a different cycle of the port's four-slot rotation, so the first held word meets every lane's read slot once.
-Ingress is then checked strictly, with every cell matching the received blocks in order.
-In the last two each lane sends one word more than its receive FIFO holds, and ingress order is not checked for 1.5 us, because the lost word breaks one cell and the burst of held words can overrun the ingress writer's hold register (see the weakness below).
-The blocks on either side of the error blocks must then follow the cells sent, with none lost or repeated.
+``test=rate_switch`` also stops ``clk_core`` with traffic running.
+The receive sources pause 20 to 40 ns before each stop, three words into a cell, so every lane still has cells to play when its transmit FIFO runs dry, and the port reads each lane in every one of its slots while the held words arrive.
+The stops of each case start in different cycles of the port's four-slot rotation.
 
-One weakness was found by the strict check after the overflow stops.
-After a ``clk_core`` stop that overflows the receive FIFO, the 24-block FIFO delivers the held words to the ingress writer in consecutive cycles.
-Where a port read meets that burst, the one-word hold register is overwritten and a word is lost without being counted, so the cell goes to the fabric with a word from 64 words earlier.
-While ``clk_core`` runs a lane never delivers more than two words in consecutive cycles, and no word is lost.
-The RTL is not changed for it, and it stays open.
+=================  =====  ==================================================  ============================================================
+Case               Stops  Length of the stop                                  Words sent while ``clk_core`` is stopped
+=================  =====  ==================================================  ============================================================
+``core_stop``      4      until 40 ns after the last word                     four, which the receive FIFO holds
+``core_restart``   4      100 to 300 ns, the sources resuming 4 to 7 ns       four, and the next word completes as the held words leave,
+                          before the restart                                  so five or more are ready in the receive FIFO together
+``core_overflow``  3      until 40 ns after the last word                     one, two and three more than the receive FIFO holds
+=================  =====  ==================================================  ============================================================
+
+After every stop ``RX_OVERFLOW`` must have advanced by exactly the words sent beyond the receive FIFO's depth.
+``TX_UNDERRUNS`` must have advanced by exactly the error blocks seen on ``pcs_txL_block`` from the stop until 30 ns after the restart, and by at least one.
+Ingress is checked strictly after ``core_stop`` and ``core_restart``, with every cell matching the received blocks in order.
+After ``core_overflow`` the cell that the discarded words break is not matched for 1.5 us, but every word must follow the one before it in the received stream, and the blocks on either side of the error blocks must follow the cells sent, with none lost or repeated.
 
 One mutant of the lane, the ingress output register loaded in every cycle rather than only on a receive FIFO read, is seen only at the lane's own ports.
 It changes ``ing_data``, ``ing_ctrl`` and ``ing_errors`` while ``ing_valid`` is low, which the Interface page, section Lane partition ports, rules out, and the top qualifies every use of them by ``ing_valid``.

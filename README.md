@@ -15,7 +15,8 @@ What is not shown: a `make signoff` from a clean checkout on an empty build that
 The top's databases were built with the constraints as they stood before commit 972e1da, which only removed the false path from the idle transmit clock to `pcs_tx*`, an exception that matched no path in any mode (`runs/top_route.rst`, "Constraints without the dead false path"); its sign-off runs read the new constraints. Every top stage hashes the constraint files, so `make` at this commit rebuilds the top from synthesis; that rebuild has not been run.
 `make handoff` ran on top-route-26 with the constraints before commit 972e1da, so the SDC files that it wrote for func_50G and func_25G still carry that false path; every view was read back with no failure (`doc/integration.rst`, Views).
 The DRC deck of the sign-off command runs on a drawn fifth of the top's windows (441 of 2,201), so DRC has not covered the whole die.
-Listed weaknesses of the design, with the RTL frozen: after a `clk_core` stop that overflows a receive FIFO, the held words can overrun the ingress writer's hold register and a word is lost without a count; `TX_UNDERRUNS` undercounts underruns that arrive while `clk_core` is stopped; two of the top's mutants change nothing at the ports and survive every run, and two more (the lane's ingress output register, and lane 7's SRAM output gated in out of turn) are caught only by extra benches, which a release run leaves out (specification, Verification).
+The lane's RTL has changed since both layouts were built: it reads its receive FIFO at most every other cycle, and it counts its receive overflow and transmit underrun events in Gray code across to `clk_core`. The lane has been synthesized with it, with the flow's settings, to 25,194 cells and 3,281 um2 (24,099 cells and 3,161 um2 before), but not laid out, so the layout figures above and below, the top's included, rest on the lane before the change. The lane's outline follows its synthesized area at 58% utilization, so it grows by about 2% in each direction unless a later synthesis comes out smaller; whether eight such lanes fit the top's floorplan has not been checked. The top's own RTL is unchanged.
+Listed weaknesses of the design: two of the top's mutants change nothing at the ports and survive every run, and two more (the lane's ingress output register, and lane 7's SRAM output gated in out of turn) are caught only by extra benches, which a release run leaves out (specification, Verification).
 
 ## Targets and results
 
@@ -100,4 +101,4 @@ The specification with its floorplan and clocking is `doc/specification.rst`, th
 `doc/design_review.rst` keeps the review of the plan and the test or run that covers each finding, and `doc/model_checking.rst` the protocol models.
 
 The RTL is frozen at commit 13103c6.
-A later change to `rtl/` needs a reason from a report, a review or a failing test, written in its commit message; two have been made since the freeze (the chained read buses of top-cts-4 and the counters of commit afc1d8c).
+A later change to `rtl/` needs a reason from a report, a review or a failing test, written in its commit message; three have been made since the freeze (the chained read buses of top-cts-4, the counters of commit afc1d8c, and the lane's receive FIFO read spacing and event counts described above).
