@@ -84,6 +84,9 @@ module sar_tb_pcs_sink
     if (core_released_at >= 0.0 && first_idle_at[LANE] < 0.0 && pcs_tx_block == {PAYLOAD_IDLE, 2'b10}) begin
       first_idle_at[LANE] = $realtime;
     end
+    if (pcs_tx_block[1:0] == 2'b10 && pcs_tx_block[9:2] == 8'h66) begin
+      tx_ordered_starts[LANE]++;
+    end
     check_gap('{ctrl: pcs_tx_block[1], payload: pcs_tx_block[65:2]});
     sar_ref_model::egress_block(LANE, '{ctrl: pcs_tx_block[1], payload: pcs_tx_block[65:2]}, $realtime, period);
   endfunction

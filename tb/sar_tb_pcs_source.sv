@@ -58,7 +58,11 @@ module sar_tb_pcs_source
         block = {PAYLOAD_IDLE, 2'b10};
       end
     end else begin
-      block = {random56(), ($urandom_range(7) == 0) ? 8'h33 : 8'h78, 2'b10};
+      if (rx_ordered_start) begin
+        block = {random56(), 8'h66, 2'b10};
+      end else begin
+        block = {random56(), ($urandom_range(7) == 0) ? 8'h33 : 8'h78, 2'b10};
+      end
       in_packet = 1'b1;
       data_left = $urandom_range(rx_data_max, rx_data_min);
     end

@@ -86,7 +86,9 @@ package sar_tb_pkg;
   bit rx_term_by_lane = 1'b0;
   int rx_term_shift = 0;
   bit rx_gap_ordered = 1'b0;
+  bit rx_ordered_start = 1'b0;
   bit tx_gap_idle_check [LANES];
+  longint tx_ordered_starts [LANES];
   int rx_allowance [LANES];
   longint rx_sent [LANES];
   bit rx_in_reset [LANES];
@@ -200,7 +202,7 @@ package sar_tb_pkg;
   endfunction
 
   function automatic bit is_start(input block_t block);
-    return block.ctrl && (block.payload[7:0] == 8'h78 || block.payload[7:0] == 8'h33);
+    return block.ctrl && (block.payload[7:0] == 8'h78 || block.payload[7:0] == 8'h33 || block.payload[7:0] == 8'h66);
   endfunction
 
   function automatic bit is_terminate(input block_t block);

@@ -829,6 +829,7 @@ module sicuani_sar_tb;
   task automatic test_ppm();
     logic [31:0] inserted [LANES];
     realtime inserted_at [LANES];
+    longint ordered_starts [LANES];
     for (int lane = 0; lane < LANES; lane++) begin
       rx_ppm[lane] = (lane % 2 == 0) ? 100.0 : -100.0;
     end
@@ -893,6 +894,24 @@ module sicuani_sar_tb;
         fail($sformatf("terminate_types: lane %0d inserted no idle block", lane));
       end
     end
+
+    // a 0x66 block carries an ordered set and then the start in lane 4, so the packet begins inside it
+    note("case ordered_start: every packet begins with a 0x66 block, FILL_LOW and FILL_HIGH are 127");
+    for (int lane = 0; lane < LANES; lane++) begin
+      ordered_starts[lane] = tx_ordered_starts[lane];
+      tx_gap_idle_check[lane] = 1'b1;
+    end
+    rx_ordered_start = 1'b1;
+    #(1500.0);
+    rx_ordered_start = 1'b0;
+    #(300.0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      tx_gap_idle_check[lane] = 1'b0;
+      if (tx_ordered_starts[lane] == ordered_starts[lane]) begin
+        fail($sformatf("ordered_start: no packet of lane %0d reached pcs_tx with a 0x66 start block", lane));
+      end
+    end
+    note($sformatf("ordered_start: lane 0 sent %0d packets that begin with a 0x66 block", tx_ordered_starts[0] - ordered_starts[0]));
     rx_gap_ordered = 1'b0;
     stop_traffic_and_drain();
     rx_term_by_lane = 1'b0;
