@@ -92,7 +92,7 @@ A block with a sync header of 2'b00 or 2'b11, or a control block of another type
 The error block is a control block with payload 64'h3C78_F1E3_C78F_1E1E (type 0x1E and eight /E/ characters).
 The idle block is a control block with payload 64'h0000_0000_0000_001E (type 0x1E and eight /I/ characters).
 
-A start block has type 0x78 or 0x33 and a terminate block has type 0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1 or 0xFF.
+A start block has type 0x78, 0x33 or 0x66 and a terminate block has type 0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1 or 0xFF.
 A stream is between packets after a terminate block and until the next start block, and after reset.
 
 Receive path

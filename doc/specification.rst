@@ -540,7 +540,8 @@ Run                         Checks
 ``test=bursts``             back-to-back cells of one lane, eight cells ending together, pending descriptor writes
 ``test=rx_errors``          bad sync headers and block types, error counts
 ``test=registers``          register map, error responses, counter reads, ``ING_FLOW`` rewritten under traffic
-``test=ppm``                plus and minus 100 ppm between receive and transmit clocks, idle insertion forced
+``test=ppm``                plus and minus 100 ppm between receive and transmit clocks, idle insertion forced,
+                            packets that begin with a 0x66 block
 ``make depths``             ``test=workload`` and ``test=ppm`` at depths 8, 16 and 24
 ==========================  ====================================================================================
 
@@ -563,6 +564,7 @@ Lanes that run from one transmit clock must send their first idle block after it
 The fill loop is also checked where it must edit, not only where it may.
 After ``rst_core_n``, with no cell sent, the lane is between packets at level 0, below ``FILL_LOW``, so every error word played gets one inserted idle block and ``IDLE_INSERTED`` must grow by at least one in every ten transmit periods (half the rate of five-block words).
 With ``FILL_LOW`` at 127, a gap of n blocks between packets must carry at least (n + 4) / 4 inserted idle blocks, one for each word that holds a position of the gap.
+The same holds when every packet begins with a 0x66 block, an ordered set followed by a start in lane 4, and no idle block may then appear between that block and the packet's terminate block.
 While ``clk_core`` is stopped the transmit FIFO runs dry, and ``TX_UNDERRUNS`` must advance.
 The count is not checked exactly, because underruns that arrive while ``clk_core`` is stopped merge in the pulse synchronizer.
 The receive sources pause 20 to 40 ns before each stop, three words into a cell, so every lane still has cells to play when its transmit FIFO runs dry.

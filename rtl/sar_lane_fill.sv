@@ -50,7 +50,7 @@ module sar_lane_fill
 
     assign block_type = egr_data[64*k +: 8];
     assign idle_block[k] = egr_ctrl[k] && egr_data[64*k +: 64] == PAYLOAD_IDLE;
-    assign start_block[k] = egr_ctrl[k] && (block_type == BT_START0 || block_type == BT_START4);
+    assign start_block[k] = egr_ctrl[k] && (block_type == BT_START0 || block_type == BT_START4 || block_type == BT_ORD_START);
     assign term_block[k] = egr_ctrl[k] && (block_type == BT_TERM0 || block_type == BT_TERM1 || block_type == BT_TERM2 ||
                                           block_type == BT_TERM3 || block_type == BT_TERM4 || block_type == BT_TERM5 ||
                                           block_type == BT_TERM6 || block_type == BT_TERM7);
