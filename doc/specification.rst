@@ -533,7 +533,8 @@ Run                         Checks
 ``test=rate25``             eight lanes at 25G
 ``test=mixed``              lanes at both rates at once
 ``test=rate_switch``        ``TX25`` changed under traffic, ``clk_core`` stopped until the transmit FIFO runs dry
-``test=resets``             each reset alone in mid-traffic, an access in the first cycle after each
+``test=resets``             each reset alone in mid-traffic, an access in the first cycle after each, transfers
+                            whose address phase is taken in ``rst_ctl_n``
 ``test=reset_min``          resets at 40 ns, alone and together, from a random state, in each cycle of a crossing
 ``test=fabric_faults``      lost, duplicated, corrupted and misrouted cells, window moves
 ``test=credits``            credit conservation at both ports, full ingress buffer, a window drain right after reset on every lane
@@ -557,6 +558,9 @@ Run                                        Checks
 ``test=workload`` at Verilator seed 2      the workload with other values for undefined bits, so that an SRAM's
                                            read data in a cycle with no read is not all zeros
 =========================================  ==========================================================================
+
+The testbench's AHB-Lite bus has a second slave, which inserts wait states, and ``ahb_hready`` follows the slave in the data phase and is high while there is none, as a bus multiplexor drives it.
+``test=resets`` asserts ``rst_ctl_n`` in that slave's wait states, so the next transfer's address phase is taken while the control side is in reset, and checks that a write, a register read and a counter read taken so are carried out.
 
 Every run of the top-level testbench also checks each rise of ``rst_core_n``.
 Lanes that run from one transmit clock must send their first idle block after it on the same edge (Interface page, section Resets).

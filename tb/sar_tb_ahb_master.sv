@@ -13,7 +13,8 @@ module sar_tb_ahb_master
   output logic [2:0] ahb_hburst,
   output logic [3:0] ahb_hprot,
   output logic [31:0] ahb_hwdata,
-  input  logic ahb_hready,
+  output logic ahb_hready,
+  input  logic ahb_hreadyout,
   input  logic ahb_hresp,
   input  logic [31:0] ahb_hrdata
 );
@@ -29,6 +30,47 @@ module sar_tb_ahb_master
   localparam int WAIT_LIMIT = 64;
 
   int last_waits = 0;
+  bit last_taken_in_reset = 1'b0;
+
+  // The bus has a second slave, which inserts other_waits wait states. As in an AHB-Lite multiplexor,
+  // ahb_hready follows the slave in the data phase and is high while none is.
+  int other_waits = 0;
+  int other_left = 0;
+  logic other_hsel = 1'b0;
+  logic data_block = 1'b0;
+  logic data_other = 1'b0;
+
+  assign ahb_hready = data_block ? ahb_hreadyout : !(data_other && other_left != 0);
+
+  always @(posedge clk_ctl) begin
+    if (ahb_hready) begin
+      data_block <= ahb_hsel;
+      data_other <= other_hsel;
+      other_left <= (other_hsel && ahb_htrans[1]) ? other_waits : 0;
+    end else if (data_other && other_left != 0) begin
+      other_left <= other_left - 1;
+    end
+  end
+
+  // the block's control side leaves reset two clk_ctl edges after rst_ctl_n rises
+  logic [1:0] release_edges = 2'b00;
+  logic control_in_reset;
+
+  assign control_in_reset = !release_edges[1];
+
+  always @(posedge clk_ctl or negedge rst_ctl_n) begin
+    if (!rst_ctl_n) begin
+      release_edges <= 2'b00;
+    end else begin
+      release_edges <= {release_edges[0], 1'b1};
+    end
+  end
+
+  always @(posedge clk_ctl) begin
+    if (ahb_hready && ahb_hsel && ahb_htrans[1]) begin
+      last_taken_in_reset <= control_in_reset;
+    end
+  end
 
   initial begin
     ahb_hsel = 1'b0;
@@ -62,13 +104,16 @@ module sar_tb_ahb_master
     ready = rst_ctl_n;
   endtask
 
-  // the data phase ends on the rising edge after a mid-cycle sample with hready high
-  task automatic data_phase(output logic [31:0] rdata, output int resp, output int waits);
+  // The data phase ends on the rising edge after a mid-cycle sample with hready high. Only wait states
+  // with the control side out of reset are counted.
+  task automatic data_phase(input bit abort_in_reset, output logic [31:0] rdata, output int resp, output int waits);
     int error_cycles;
+    int cycles;
     waits = 0;
     error_cycles = 0;
+    cycles = 0;
     forever begin
-      if (!rst_ctl_n) begin
+      if (!rst_ctl_n && abort_in_reset) begin
         resp = RESP_ABORTED;
         rdata = '0;
         return;
@@ -79,9 +124,12 @@ module sar_tb_ahb_master
       if (ahb_hresp) begin
         error_cycles++;
       end
-      waits++;
-      if (waits > WAIT_LIMIT) begin
-        fail($sformatf("AHB transfer to %03h held for %0d wait states", ahb_haddr, waits));
+      if (!control_in_reset) begin
+        waits++;
+      end
+      cycles++;
+      if (cycles > WAIT_LIMIT) begin
+        fail($sformatf("AHB transfer to %03h held for %0d wait states", ahb_haddr, cycles));
         resp = RESP_ABORTED;
         rdata = '0;
         return;
@@ -124,7 +172,7 @@ module sar_tb_ahb_master
     @(negedge clk_ctl);
     idle_bus();
     ahb_hwdata = wdata;
-    data_phase(rdata, resp, waits);
+    data_phase(1'b1, rdata, resp, waits);
     last_waits = waits;
     if (resp == RESP_ABORTED) begin
       idle_bus();
@@ -152,7 +200,43 @@ module sar_tb_ahb_master
     @(negedge clk_ctl);
     idle_bus();
     ahb_hwdata = wdata;
-    data_phase(rdata, resp, waits);
+    data_phase(1'b1, rdata, resp, waits);
+    last_waits = waits;
+  endtask
+
+  // A transfer whose address phase waits behind a transfer to the second slave, which inserts the
+  // given wait states, and is taken on the edge that ends it. Neither is abandoned when rst_ctl_n falls.
+  task automatic transfer_behind(input int waits_before, input bit write, input logic [11:0] address,
+                                 input logic [31:0] wdata, output logic [31:0] rdata, output int resp);
+    int waits;
+    bit ready;
+    @(negedge clk_ctl);
+    wait_ready(ready);
+    if (!ready) begin
+      resp = RESP_ABORTED;
+      rdata = '0;
+      return;
+    end
+    other_waits = waits_before;
+    other_hsel = 1'b1;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = HTRANS_NONSEQ;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hburst = 3'd0;
+    @(negedge clk_ctl);
+    other_hsel = 1'b0;
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    while (!ahb_hready) begin
+      @(negedge clk_ctl);
+    end
+    @(negedge clk_ctl);
+    idle_bus();
+    ahb_hwdata = wdata;
+    data_phase(1'b0, rdata, resp, waits);
     last_waits = waits;
   endtask
 
@@ -187,7 +271,7 @@ module sar_tb_ahb_master
         idle_bus();
       end
       ahb_hwdata = wdata[32 * i +: 32];
-      data_phase(word, resp, waits);
+      data_phase(1'b1, word, resp, waits);
       rdata[32 * i +: 32] = word;
       if (resp != RESP_OKAY) begin
         errors++;

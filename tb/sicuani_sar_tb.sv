@@ -63,6 +63,7 @@ module sicuani_sar_tb;
   logic [2:0] ahb_hburst;
   logic [3:0] ahb_hprot;
   logic [31:0] ahb_hwdata;
+  logic ahb_hready;
   logic ahb_hreadyout;
   logic ahb_hresp;
   logic [31:0] ahb_hrdata;
@@ -159,7 +160,7 @@ module sicuani_sar_tb;
     .ahb_hburst(ahb_hburst),
     .ahb_hprot(ahb_hprot),
     .ahb_hwdata(ahb_hwdata),
-    .ahb_hready(ahb_hreadyout),
+    .ahb_hready(ahb_hready),
     .ahb_hreadyout(ahb_hreadyout),
     .ahb_hresp(ahb_hresp),
     .ahb_hrdata(ahb_hrdata),
@@ -222,7 +223,8 @@ module sicuani_sar_tb;
     .ahb_hburst(ahb_hburst),
     .ahb_hprot(ahb_hprot),
     .ahb_hwdata(ahb_hwdata),
-    .ahb_hready(ahb_hreadyout),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
     .ahb_hresp(ahb_hresp),
     .ahb_hrdata(ahb_hrdata)
   );
@@ -351,6 +353,33 @@ module sicuani_sar_tb;
     if (data !== expected) begin
       fail($sformatf("%s (%03h) reads %08h, expected %08h", name, address, data, expected));
     end
+  endtask
+
+  // rst_ctl_n falls in the second slave's wait states, so the block's address phase is taken in the reset
+  localparam int BEHIND_WAITS = 8;
+
+  task automatic transfer_in_ctl_reset(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                       input string name, output logic [31:0] rdata);
+    int resp;
+    fork
+      u_ahb.transfer_behind(BEHIND_WAITS, write, address, wdata, rdata, resp);
+      begin
+        wait (u_ahb.data_other);
+        #(2.0 * PERIOD_CTL + 1.3);
+        pulse_ctl(RESET_NS);
+      end
+    join
+    if (!u_ahb.last_taken_in_reset) begin
+      fail($sformatf("%s: address phase not taken while the control side was in reset", name));
+    end
+    if (resp != 0) begin
+      fail($sformatf("%s: response %0d", name, resp));
+    end
+    if (u_ahb.last_waits > (is_counter(address) ? COUNTER_WAIT_LIMIT : 0)) begin
+      fail($sformatf("%s: %0d wait states after the control side left reset", name, u_ahb.last_waits));
+    end
+    note($sformatf("%s: response %0d, data %08h, %0d wait states after the control side left reset", name, resp, rdata,
+                   u_ahb.last_waits));
   endtask
 
   task automatic expect_error(input bit write, input logic [11:0] address, input logic [2:0] size, input string name);
@@ -1256,6 +1285,21 @@ module sicuani_sar_tb;
       end
     end
     reg_write(lane_reg(6, LANE_FILL), LANE_FILL_RESET);
+    #(400.0);
+
+    // address phases taken while the control side is in reset, on the ready of a second slave
+    note($sformatf("case ctl_reset_taken: a LANE_FILL write, an ID read and a HEC_ERRORS read, each behind %0d wait states of a second slave in which rst_ctl_n falls",
+                   BEHIND_WAITS));
+    transfer_in_ctl_reset(1'b1, lane_reg(1, LANE_FILL), 32'h0003_270e, "ctl_reset_taken: LANE_FILL write", data);
+    expect_reg(lane_reg(1, LANE_FILL), 32'h0003_270e, "ctl_reset_taken: LANE_FILL of lane 1 written in rst_ctl_n");
+    transfer_in_ctl_reset(1'b0, REG_ID, '0, "ctl_reset_taken: ID read", data);
+    if (data !== ID_VALUE) begin
+      fail($sformatf("ctl_reset_taken: ID read in rst_ctl_n gave %08h", data));
+    end
+    transfer_in_ctl_reset(1'b0, REG_HEC_ERRORS, '0, "ctl_reset_taken: HEC_ERRORS read", data);
+    if (data !== 32'd3) begin
+      fail($sformatf("ctl_reset_taken: HEC_ERRORS read in rst_ctl_n gave %08h, expected 3", data));
+    end
     #(400.0);
 
     // cells of a flow that rst_ctl_n alone has made unknown

@@ -50,6 +50,7 @@ module sar_four_state_tb;
   logic ahb_hwrite = 1'b0;
   logic [2:0] ahb_hsize = 3'd2;
   wire ahb_hreadyout;
+  wire ahb_hready;
   wire ahb_hresp;
   wire [31:0] ahb_hrdata;
 
@@ -141,7 +142,7 @@ module sar_four_state_tb;
     .ahb_hburst(3'd0),
     .ahb_hprot(4'b0011),
     .ahb_hwdata(32'd0),
-    .ahb_hready(ahb_hreadyout),
+    .ahb_hready(ahb_hready),
     .ahb_hreadyout(ahb_hreadyout),
     .ahb_hresp(ahb_hresp),
     .ahb_hrdata(ahb_hrdata),
@@ -333,6 +334,17 @@ module sar_four_state_tb;
     end
   endtask
 
+  // ahb_hready follows the block in its data phase and is high otherwise, as a bus multiplexor drives it
+  logic ahb_data_phase = 1'b0;
+
+  assign ahb_hready = ahb_data_phase ? ahb_hreadyout : 1'b1;
+
+  always @(posedge clk_ctl) begin
+    if (ahb_hready) begin
+      ahb_data_phase <= ahb_hsel;
+    end
+  end
+
   // ahb single transfers, driven and sampled at the falling edge
   task automatic ahb_read(input logic [11:0] address, output logic [31:0] data, output logic response);
     int waits;
@@ -343,14 +355,14 @@ module sar_four_state_tb;
     ahb_hwrite = 1'b0;
     ahb_hsize = 3'd2;
     waits = 0;
-    while (ahb_hreadyout !== 1'b1 && waits < 100) begin
+    while (ahb_hready !== 1'b1 && waits < 100) begin
       waits++;
       @(negedge clk_ctl);
     end
     @(negedge clk_ctl);
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
-    while (ahb_hreadyout !== 1'b1 && waits < 100) begin
+    while (ahb_hready !== 1'b1 && waits < 100) begin
       waits++;
       @(negedge clk_ctl);
     end
