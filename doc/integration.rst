@@ -27,6 +27,13 @@ On egress the fabric drives ``fab_egrP_lane[1:0]`` with every beat, naming the p
 The block returns that credit on ``fab_egrP_credit`` for each cell, whether it is played or dropped, including cells whose header is corrupted or names no lane.
 The fabric must send the four beats of a cell in order and keep the cells of one lane in order on their port.
 
+Control bus
+-----------
+
+``ahb_hready`` must come from the bus multiplexor, which drives it from the slave in the data phase and holds it high while no slave is in one.
+It must not be tied to ``ahb_hreadyout``.
+The block's address-phase registers take their first value on a rising edge of ``clk_ctl`` with ``ahb_hready`` high, and ``ahb_hreadyout`` is low while the control side is in reset, so with such a tie they would keep their power-up state through the first reset.
+
 Clocks
 ------
 

@@ -252,7 +252,7 @@ The outcome of each meeting is fixed, except where the table says the order is f
    * - ``rst_core_n`` during a counter read
      - the read completes with OKAY, with data 0, or with the count if it was taken before the reset reached ``clk_ctl``; the order is free
    * - ``rst_ctl_n`` while a write is on its way to ``clk_core``
-     - the ``clk_core`` copies take the register reset values, and a read in progress is abandoned
+     - the ``clk_core`` copies take the register reset values
 
 Registers
 ---------
@@ -264,7 +264,11 @@ Counter reads insert wait states while the value is fetched from ``clk_core``, a
 Each beat of a burst is decoded from its own address and taken as a single transfer.
 For that reason ``ahb_hburst`` is not read, and neither is ``ahb_htrans[0]``, so a SEQ transfer is taken as NONSEQ and BUSY as IDLE.
 No register depends on the kind of access, and ``ahb_hprot`` is not read.
-While the control side is in reset, which lasts two ``clk_ctl`` cycles beyond the rise of ``rst_ctl_n``, ``ahb_hreadyout`` is low, so a transfer started then waits and completes once the registers are out of reset.
+While the control side is in reset, which lasts two ``clk_ctl`` cycles beyond the rise of ``rst_ctl_n``, ``ahb_hreadyout`` is low.
+A transfer whose address phase is taken then, on an ``ahb_hready`` that another slave drives high, waits and is carried out once the registers are out of reset.
+It gets the response, read data and wait states that it would get outside the reset, counted from the first ``clk_ctl`` cycle out of reset, so a register access completes in that cycle.
+A transfer whose data phase is under way when ``rst_ctl_n`` falls is abandoned.
+It completes with OKAY once the registers are out of reset, a write in it is not performed and a read returns 0.
 
 .. list-table::
    :header-rows: 1

@@ -67,12 +67,6 @@ module sar_ctl_ahb
 
   assign start = ahb_hsel && ahb_hready && ahb_transfer;
 
-  // A counter read while the core side is seen in reset is not sent,
-  // so a late acknowledge can never complete a later read.
-  logic send;
-
-  assign send = start && mapped && is_counter && !ahb_hwrite && running_sync;
-
   // core side state and read acknowledge
   logic ack_sync;
   logic ack_last;
@@ -100,36 +94,62 @@ module sar_ctl_ahb
   logic data_ctrl;
   logic data_fill;
   logic data_counter;
+  logic data_unmapped;
+  logic data_held;
   logic error_first;
   logic error_second;
   logic pending;
   logic [2:0] data_lane;
   logic [31:0] read_data;
 
+  // Another slave's ready can let an address phase through while this side is in reset. It is held
+  // and carried out in the first cycle after the release, and a data phase already under way when the
+  // reset comes is dropped. The flags take their first value on an edge with ahb_hready high, which
+  // must come during the reset after power-up, so ahb_hready must not be tied to ahb_hreadyout.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (ahb_hready) begin
+      data_id <= start && mapped && is_id;
+      data_status <= start && mapped && is_status;
+      data_credits <= start && mapped && is_credits;
+      data_ctrl <= start && mapped && is_ctrl;
+      data_fill <= start && mapped && is_fill;
+      data_counter <= start && mapped && is_counter;
+      data_unmapped <= start && !mapped;
+      data_held <= start && !rst_n;
+    end else if (rst_n) begin
+      data_held <= 1'b0;
+    end else if (!data_held) begin
       data_id <= 1'b0;
       data_status <= 1'b0;
       data_credits <= 1'b0;
       data_ctrl <= 1'b0;
       data_fill <= 1'b0;
       data_counter <= 1'b0;
+      data_unmapped <= 1'b0;
+    end
+  end
+
+  logic replay;
+
+  assign replay = rst_n && data_held;
+
+  // A counter read while the core side is seen in reset is not sent,
+  // so a late acknowledge can never complete a later read.
+  logic counter_read;
+  logic send;
+
+  assign counter_read = start && mapped && is_counter && !ahb_hwrite;
+  assign send = (counter_read || (replay && data_counter && !data_write)) && running_sync;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       error_first <= 1'b0;
       error_second <= 1'b0;
       pending <= 1'b0;
       counter_request <= 1'b0;
     end else begin
-      if (ahb_hready) begin
-        data_id <= start && mapped && is_id;
-        data_status <= start && mapped && is_status;
-        data_credits <= start && mapped && is_credits;
-        data_ctrl <= start && mapped && is_ctrl;
-        data_fill <= start && mapped && is_fill;
-        data_counter <= start && mapped && is_counter;
-      end
-
       error_first <= start && !mapped;
-      error_second <= error_first;
+      error_second <= error_first || (replay && data_unmapped);
 
       if (send) begin
         pending <= 1'b1;
@@ -140,12 +160,13 @@ module sar_ctl_ahb
     end
   end
 
+  // a read held over the reset keeps its select, because its request leaves after the release
   always_ff @(posedge clk) begin
     if (ahb_hready) begin
       data_write <= ahb_hwrite;
       data_lane <= {ahb_haddr[9], ahb_haddr[7:6]};
     end
-    if (send) begin
+    if (counter_read && (running_sync || !rst_n)) begin
       counter_select <= {is_port_counter, ahb_haddr[9], ahb_haddr[7:2]};
     end
   end
@@ -165,9 +186,12 @@ module sar_ctl_ahb
   assign write_fill = data_write && data_fill;
   assign write_lane = data_lane;
 
-  // a transfer that starts while the slave is still in reset waits for the release
-  assign ahb_hreadyout = rst_n && !(error_first || pending);
-  assign ahb_hresp = error_first || error_second;
+  // a held counter read or error response starts its wait states in the first cycle after the release
+  logic replay_wait;
+
+  assign replay_wait = replay && (data_unmapped || (data_counter && !data_write && running_sync));
+  assign ahb_hreadyout = rst_n && !(error_first || pending || replay_wait);
+  assign ahb_hresp = error_first || error_second || (replay && data_unmapped);
 
   // read data
   always_comb begin
