@@ -92,7 +92,7 @@ A block with a sync header of 2'b00 or 2'b11, or a control block of another type
 The error block is a control block with payload 64'h3C78_F1E3_C78F_1E1E (type 0x1E and eight /E/ characters).
 The idle block is a control block with payload 64'h0000_0000_0000_001E (type 0x1E and eight /I/ characters).
 
-A start block has type 0x78 or 0x33 and a terminate block has type 0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1 or 0xFF.
+A start block has type 0x78, 0x33 or 0x66 and a terminate block has type 0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1 or 0xFF.
 A stream is between packets after a terminate block and until the next start block, and after ``rst_core_n`` or ``rst_txL_n``.
 
 Receive path
@@ -255,7 +255,7 @@ The outcome of each meeting is fixed, except where the table says the order is f
    * - ``rst_core_n`` during a counter read
      - the read completes with OKAY, with data 0, or with the count if it was taken before the reset reached ``clk_ctl``; the order is free
    * - ``rst_ctl_n`` while a write is on its way to ``clk_core``
-     - the ``clk_core`` copies take the register reset values on the first ``clk_core`` edge after ``rst_ctl_n`` falls and keep them until a later write reaches ``clk_core``, and a read in progress is abandoned
+     - the ``clk_core`` copies take the register reset values on the first ``clk_core`` edge after ``rst_ctl_n`` falls and keep them until a later write reaches ``clk_core``
 
 Registers
 ---------
@@ -268,7 +268,11 @@ While ``clk_core`` is stopped, a counter read waits until it runs again.
 Each beat of a burst is decoded from its own address and taken as a single transfer.
 For that reason ``ahb_hburst`` is not read, and neither is ``ahb_htrans[0]``, so a SEQ transfer is taken as NONSEQ and BUSY as IDLE.
 No register depends on the kind of access, and ``ahb_hprot`` is not read.
-While the control side is in reset, which lasts two ``clk_ctl`` cycles beyond the rise of ``rst_ctl_n``, ``ahb_hreadyout`` is low, so a transfer started then waits and completes once the registers are out of reset.
+While the control side is in reset, which lasts two ``clk_ctl`` cycles beyond the rise of ``rst_ctl_n``, ``ahb_hreadyout`` is low.
+A transfer whose address phase is taken then, on an ``ahb_hready`` that another slave drives high, waits and is carried out once the registers are out of reset.
+It gets the response, read data and wait states that it would get outside the reset, counted from the first ``clk_ctl`` cycle out of reset, so a register access completes in that cycle.
+A transfer whose data phase is under way when ``rst_ctl_n`` falls is abandoned.
+It completes with OKAY once the registers are out of reset, a write in it is not performed and a read returns 0.
 
 .. list-table::
    :header-rows: 1

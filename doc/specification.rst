@@ -553,7 +553,8 @@ Run                         Checks
 ``test=rate25``             eight lanes at 25G
 ``test=mixed``              lanes at both rates at once
 ``test=rate_switch``        ``TX25`` changed under traffic, ``clk_core`` stopped eleven times (see below)
-``test=resets``             each reset alone in mid-traffic, an access in the first cycle after each
+``test=resets``             each reset alone in mid-traffic, an access in the first cycle after each, transfers
+                            whose address phase is taken in ``rst_ctl_n``
 ``test=reset_min``          resets at 40 ns, alone and together, from a random state, in each cycle of a crossing
 ``test=fabric_faults``      lost, duplicated, corrupted and misrouted cells, window moves
 ``test=credits``            credit conservation at both ports, full ingress buffer, a window drain right after reset on every lane,
@@ -562,7 +563,8 @@ Run                         Checks
                             lane's next cell at the minimum spacing (lanes 2, 3, 6 and 7)
 ``test=rx_errors``          bad sync headers and block types, error counts
 ``test=registers``          register map, error responses, counter reads, ``ING_FLOW`` rewritten under traffic
-``test=ppm``                plus and minus 100 ppm between receive and transmit clocks, idle insertion forced
+``test=ppm``                plus and minus 100 ppm between receive and transmit clocks, idle insertion forced,
+                            packets that begin with a 0x66 block
 ``make depths``             ``test=workload`` and ``test=ppm`` at depths 8, 16 and 24
 ==========================  ====================================================================================
 
@@ -579,12 +581,16 @@ Run                                        Checks
                                            read data in a cycle with no read is not all zeros
 =========================================  ==========================================================================
 
+The testbench's AHB-Lite bus has a second slave, which inserts wait states, and ``ahb_hready`` follows the slave in the data phase and is high while there is none, as a bus multiplexor drives it.
+``test=resets`` asserts ``rst_ctl_n`` in that slave's wait states, so the next transfer's address phase is taken while the control side is in reset, and checks that a write, a register read and a counter read taken so are carried out.
+
 Every run of the top-level testbench also checks each rise of ``rst_core_n``.
 Lanes that run from one transmit clock must send their first idle block after it on the same edge (Interface page, section Resets).
 
 The fill loop is also checked where it must edit, not only where it may.
 After ``rst_core_n``, with no cell sent, the lane is between packets at level 0, below ``FILL_LOW``, so every error word played gets one inserted idle block and ``IDLE_INSERTED`` must grow by at least one in every ten transmit periods (half the rate of five-block words).
 With ``FILL_LOW`` at 127, a gap of n blocks between packets must carry at least (n + 4) / 4 inserted idle blocks, one for each word that holds a position of the gap.
+The same holds when every packet begins with a 0x66 block, an ordered set followed by a start in lane 4, and no idle block may then appear between that block and the packet's terminate block.
 ``test=rate_switch`` also stops ``clk_core`` with traffic running.
 The receive sources pause 20 to 40 ns before each stop, three words into a cell, so every lane still has cells to play when its transmit FIFO runs dry, and the port reads each lane in every one of its slots while the held words arrive.
 The stops of each case start in different cycles of the port's four-slot rotation.

@@ -87,6 +87,9 @@ module sar_tb_pcs_sink
     if (pcs_tx_block == {PAYLOAD_ERROR, 2'b10}) begin
       tx_error_blocks[LANE]++;
     end
+    if (pcs_tx_block[1:0] == 2'b10 && pcs_tx_block[9:2] == 8'h66) begin
+      tx_ordered_starts[LANE]++;
+    end
     check_gap('{ctrl: pcs_tx_block[1], payload: pcs_tx_block[65:2]});
     sar_ref_model::egress_block(LANE, '{ctrl: pcs_tx_block[1], payload: pcs_tx_block[65:2]}, $realtime, period);
   endfunction
