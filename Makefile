@@ -65,6 +65,10 @@ tree gives a pin adds to its clock-to-output arcs. The functional views of the t
 the receive clocks to scan_out ports that its functional constraints declare false. The SDC files
 were written by the timer from each mode's constraints at SS, as read for the views.
 
+The top's LEF gives its bounding box as SIZE and its L as OVERLAP shapes, so the chip's technology
+LEF must define a layer of type OVERLAP. Without one, OpenROAD reads the LEF with one warning
+(ODB-0176) and takes the block as its bounding box, with every pin and obstruction.
+
 checks.txt gives what the read-back checks printed.
 endef
 export HANDOFF_NOTES
@@ -84,7 +88,7 @@ define handoff_files
 	echo "$$HANDOFF_NOTES" > $(HANDOFF)/$(1)/notes.txt
 endef
 
-# handoff_checks,level,build folder,supply layer,figures folder
+# handoff_checks,level,build folder,supply layer and the layer that feeds it,figures folder
 # Every check runs, and the target fails after them if one of them failed.
 define handoff_checks
 	status=0; \
@@ -106,30 +110,34 @@ sar_lane-handoff: sar_lane-gds sar_lane-abstract sar_lane-views
 	    HANDOFF_WORK=$(LANE_HANDOFF_WORK) openroad -exit -no_init -no_splash -threads 4 scripts/handoff_lane_timing.tcl \
 	    > $(LANE_HANDOFF_WORK)/timing_$(mode)_$(corner).log 2>&1 &&)) true
 	$(call handoff_files,sar_lane,build/sar_lane,build/sar_lane/sar_lane.lef,build/sar_lane,$(LANE_HANDOFF_WORK))
-	$(call handoff_checks,sar_lane,build/sar_lane,M6,$(LANE_HANDOFF_WORK))
+	$(call handoff_checks,sar_lane,build/sar_lane,M6 M7,$(LANE_HANDOFF_WORK))
 
 sicuani_sar-handoff: sicuani_sar-gds sicuani_sar-views
 	$(call handoff_files,sicuani_sar,build/sicuani_sar,build/sicuani_sar/views/sicuani_sar.lef,build/sicuani_sar/views,build/sicuani_sar/views)
-	$(call handoff_checks,sicuani_sar,build/sicuani_sar,M7,build/sicuani_sar/views)
+	$(call handoff_checks,sicuani_sar,build/sicuani_sar,M7 M8,build/sicuani_sar/views)
 
-# each read-back check must fail on a copy with a moved pin, a missing obstruction, a scaled
-# clock-to-output arc, a missing pin and an empty figures file
+# each read-back check must fail on a copy with a moved pin, clk_core behind an obstruction that
+# reaches into the notch, a missing obstruction, a missing pin, a scaled clock-to-output arc and an
+# empty figures file
 HANDOFF_BAD := build/handoff/bad
 handoff-check-fails: handoff
 	rm -rf $(HANDOFF_BAD)
 	mkdir -p $(HANDOFF_BAD)
 	awk '/^  PIN /{pin=$$2} pin=="clk_core" && $$1=="RECT" && !done {$$2+=0.5; $$4+=0.5; done=1} {print}' \
 	  $(HANDOFF)/sicuani_sar/sicuani_sar.lef > $(HANDOFF_BAD)/moved_pin.lef
-	! tclsh scripts/handoff_check_lef.tcl $(HANDOFF_BAD)/moved_pin.lef build/sicuani_sar/final.def M7
-	awk '/^  OBS/{obs=1} obs && /LAYER/{skip=($$2=="M9")} !skip {print}' \
-	  $(HANDOFF)/sicuani_sar/sicuani_sar.lef > $(HANDOFF_BAD)/no_notch_m9.lef
-	! tclsh scripts/handoff_check_lef.tcl $(HANDOFF_BAD)/no_notch_m9.lef build/sicuani_sar/final.def M7
+	! tclsh scripts/handoff_check_lef.tcl $(HANDOFF_BAD)/moved_pin.lef build/sicuani_sar/final.def M7 M8
+	awk '/^  PIN /{pin=$$2} pin=="clk_core" && $$1=="RECT" {box=$$2 " " $$3 " " $$4+1 " " $$5} \
+	    /^  OBS/{obs=1} {print} obs && $$1=="LAYER" && $$2=="M6" {print "      RECT " box " ;"}' \
+	  $(HANDOFF)/sicuani_sar/sicuani_sar.lef > $(HANDOFF_BAD)/covered_clk_core.lef
+	! tclsh scripts/handoff_check_lef.tcl $(HANDOFF_BAD)/covered_clk_core.lef build/sicuani_sar/final.def M7 M8 \
+	  > $(HANDOFF_BAD)/covered_clk_core.txt
+	grep -E '^fails: pin clk_core cannot be reached from outside the outline' $(HANDOFF_BAD)/covered_clk_core.txt
 	awk '/^  OBS/{obs=1} obs && /LAYER/{skip=($$2=="M3")} !skip {print}' \
 	  $(HANDOFF)/sar_lane/sar_lane.lef > $(HANDOFF_BAD)/no_m3.lef
-	! tclsh scripts/handoff_check_lef.tcl $(HANDOFF_BAD)/no_m3.lef build/sar_lane/final.def M6
+	! tclsh scripts/handoff_check_lef.tcl $(HANDOFF_BAD)/no_m3.lef build/sar_lane/final.def M6 M7
 	awk '/^  PIN /{pin=$$2} pin!="ing_valid" {print}' \
 	  $(HANDOFF)/sar_lane/sar_lane.lef > $(HANDOFF_BAD)/missing_pin.lef
-	! tclsh scripts/handoff_check_lef.tcl $(HANDOFF_BAD)/missing_pin.lef build/sar_lane/final.def M6
+	! tclsh scripts/handoff_check_lef.tcl $(HANDOFF_BAD)/missing_pin.lef build/sar_lane/final.def M6 M7
 	awk '/^ *(timing|pin)\(/ {inside=0} /timing_type : rising_edge/ {arcs++; inside=1} \
 	    inside && arcs==1 && /values\(/ {match($$0, /"[^"]*"/); n=split(substr($$0, RSTART+1, RLENGTH-2), v, ","); \
 	      s=""; for (i=1; i<=n; i++) s=s (i>1 ? "," : "") sprintf("%.5f", v[i]*1.1); \

@@ -3,7 +3,7 @@ Integration
 
 sicuani-sar is placed four times on the chip, each instance serving eight client ports between the PCS to its south and the switch fabric to its north.
 Its outline is an L of 707.24 by 306.72 um whose north-east quarter (353.86 by 151.20 um, from x = 353.38 um and y = 155.52 um) is left to the chip's timing and synchronization unit.
-The block has no pins, no grid and no routing in that quarter.
+The block has no pins, no grid and no routing in that quarter, and its LEF leaves the quarter outside the block on every layer (see Views).
 This page gives what the chip must provide at the block's pins.
 Port behaviour and registers are given in the Interface page.
 
@@ -50,9 +50,7 @@ Insertion from each clock pin to the block's registers is carried in the Liberty
 Its targets are at most 600 ps for ``clk_core`` and a skew of at most 100 ps.
 The fabric's clock tree must be balanced against that insertion, because the fabric budget counts from the block's port registers.
 
-The ``clk_core`` pin is an M6 shape on the notch's west edge, reached from the notch where the timing unit sits.
-The block's LEF obstructs the notch on every layer and M1 to M7 over the L, so a chip router that takes the LEF as it is finds no access to that pin.
-The chip must either treat the notch as outside the block, as the block's own layout does, or the pin must move to an outer edge, which changes the root of the block's tree; this is open.
+The ``clk_core`` pin is an M6 shape on the notch's west edge, reached on M6 from the notch where the timing unit sits.
 
 Port timing
 -----------
@@ -131,6 +129,9 @@ The drop in the chip grid down to the straps is outside it.
 Pins
 ----
 
+Every signal pin lies on an edge of the L, and the LEF leaves its layer free beyond that edge, so the chip reaches each pin from outside the block on the pin's own layer.
+The supply pins are the M7 straps, reached from M8, which the LEF leaves free over the whole block.
+
 ======================================================  ========================  =====  ==================================================
 Interface                                               Edge                      Pins   Planned order
 ======================================================  ========================  =====  ==================================================
@@ -153,16 +154,22 @@ Views
 ``make handoff`` builds the views of both levels from their routed databases, into ``build/handoff/sicuani_sar`` and ``build/handoff/sar_lane``, and reads each view back once.
 What the checks printed is kept with the views in ``checks.txt``, and ``make handoff-check-fails`` shows each check failing on a damaged copy.
 The views were last built from runs top-route-26 and lane-route-5, and every read-back check passed: the LEFs' pins, size and obstructions agree with the DEFs, and each Liberty view's port figures agree with timing of the routed database (the top's functional views 6,356 figures each and its scan_shift views 7,380, the lane's 1,808 and 1,852, no failure; worst difference 1.30 ps). That run read the constraints from before the false path from the idle transmit clock to ``pcs_tx*`` was removed, so the top's func_50G and func_25G SDC files in that build still carry it; it matches no path, and the chip's constraints need not copy it.
+The top's LEF in that build has no L outline and obstructs the notch on every layer, so ``clk_core`` cannot be reached through it, and it must be written again by ``make handoff`` before it goes to the chip.
+The LEF writer and read-back check of the L have been run only on the top's power grid stage, built on an abstract of the placed lane (run record Top floorplan stages).
 
 The files of the top are listed below, and the lane's are named the same way.
 
 =================================  ===================================================  ===================================================
 File                               Content                                              Read back
 =================================  ===================================================  ===================================================
-``sicuani_sar.lef``                bounding box, every pin, supply pins on M7,          against the final DEF: every pin shape, the size,
-                                   M1 to M7 obstructed over the L, the notch            every blockage obstructed on its layer, every
-                                   obstructed on every routing layer                    routed segment under an obstruction or a pin,
-                                                                                        and no obstruction on M8 or M9 outside the notch
+``sicuani_sar.lef``                bounding box as SIZE, the L as OVERLAP shapes,       against the final DEF: every pin shape, the size,
+                                   every pin, supply pins on M7, M1 to M7               the outline against the die less the notch, every
+                                   obstructed over the L and nothing in the notch       blockage in the L obstructed on its layer, nothing
+                                                                                        obstructed outside the L, every routed segment
+                                                                                        under an obstruction or a pin, no obstruction on
+                                                                                        M8 or M9, and every pin reachable: a signal pin on
+                                                                                        an edge of the L with its layer free beyond it, a
+                                                                                        supply pin free on M8
 ``sicuani_sar_MODE_CORNER.lib``    timing view of ``func_50G``, ``func_25G`` or         against the routed database at the same corner,
                                    ``scan_shift`` at SS or FF, with clock insertion     within 1% or 0.5 ps: setup and hold of every
                                    as clock tree paths                                  input to each clock, the late arrival of every
@@ -178,6 +185,10 @@ File                               Content                                      
 =================================  ===================================================  ===================================================
 
 The top's LEF is written from the final database by query, because ``write_abstract_lef -bloat_occupied_layers`` obstructs the whole bounding box on every layer, which leaves the chip no M8 over the L to reach the M7 supply pins.
+Its SIZE is the bounding box, and OVERLAP shapes give the L, so the chip can place its timing unit in the notch.
+The chip's technology LEF must define a layer of type OVERLAP for the L to be read.
+The platform's ASAP7 technology LEF has that layer commented out, and OpenROAD then reads the block's LEF with one warning (ODB-0176) and takes the block as its bounding box, with every pin and obstruction, because the OVERLAP shapes come last in the obstructions.
+KLayout reads the L as given.
 The lane's LEF is the one that the top is built with, and its supply pins are on M6.
 
 Each Liberty view is written by ``write_timing_model`` in a session with only its corner loaded, from the mode's constraints without a driving cell, because the tool would count the chip's driver into every arc.

@@ -736,3 +736,14 @@ A dash marks a figure that the stage does not give.
      - -
      - -
      - :doc:`top_route`
+   * - top-floorplan-1
+     - sicuani_sar
+     - flow of commit 07a5495 to the power grid stage, by hand, on an abstract of the placed lane and without the lane's Liberty; hand-off LEF and its read-back check tried on that database
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 66,180 instances at the floorplan
+     - 38.8% (floorplan, macros included)
+     - :doc:`top_floorplan`

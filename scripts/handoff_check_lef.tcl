@@ -1,4 +1,8 @@
-lassign $argv lef_path def_path supply_layer
+lassign $argv lef_path def_path supply_layer feed_layer
+if {$feed_layer eq ""} {
+  puts "lef check: usage: handoff_check_lef.tcl LEF DEF SUPPLY_LAYER FEED_LAYER"
+  exit 1
+}
 set failures 0
 proc fail {message} {
   global failures
@@ -54,6 +58,13 @@ close $file
 if {![llength $lef_size] || ![dict size $lef_pins]} {
   puts "lef check: $lef_path has no SIZE or no PIN"
   exit 1
+}
+
+# outline: the overlap shapes of a rectilinear block, else the SIZE box
+set outline [list [list 0 0 {*}$lef_size]]
+if {[dict exists $obstructions OVERLAP]} {
+  set outline [dict get $obstructions OVERLAP]
+  dict unset obstructions OVERLAP
 }
 
 # def: die, pins, blockages and routing, which is kept as the centre line of each segment
@@ -247,12 +258,54 @@ dict for {name shapes} $lef_pins {
   }
 }
 
-# every blockage of the DEF is obstructed on its layer
+proc inside {box covers} {
+  return [uncovered $box [uncovered $box $covers]]
+}
+
+# outline against the DEF: the die less the areas that the DEF blocks on every routing layer
+set routing_layers [dict keys $tracks]
+set cutouts {}
+set first_layer [lindex $routing_layers 0]
+foreach box [expr {[dict exists $blockages $first_layer] ? [dict get $blockages $first_layer] : {}}] {
+  set everywhere 1
+  foreach layer $routing_layers {
+    if {![dict exists $blockages $layer] || $box ni [dict get $blockages $layer]} {
+      set everywhere 0
+    }
+  }
+  if {$everywhere} {
+    lappend cutouts $box
+  }
+}
+set def_outline [uncovered [list 0 0 {*}$die] $cutouts]
+foreach box $outline {
+  if {[llength [uncovered $box $def_outline]]} {
+    fail "outline rectangle $box reaches beyond the DEF's die less its [llength $cutouts] cut-outs"
+  }
+}
+foreach box $def_outline {
+  if {[llength [uncovered $box $outline]]} {
+    fail "the DEF's area $box is not inside the outline"
+  }
+}
+
+# every blockage of the DEF is obstructed on its layer inside the outline, and nothing is
+# obstructed outside it
 dict for {layer boxes} $blockages {
   set covers [expr {[dict exists $obstructions $layer] ? [grow [dict get $obstructions $layer]] : {}}]
   foreach box $boxes {
-    if {[llength [uncovered $box $covers]]} {
-      fail "blockage $box on $layer is not obstructed"
+    foreach piece [inside $box $outline] {
+      if {[llength [uncovered $piece $covers]]} {
+        fail "blockage $box on $layer is not obstructed"
+        break
+      }
+    }
+  }
+}
+dict for {layer boxes} $obstructions {
+  foreach box $boxes {
+    if {[llength [uncovered $box $outline]]} {
+      fail "obstruction $box on $layer reaches outside the outline"
     }
   }
 }
@@ -297,11 +350,65 @@ foreach layer [dict keys $tracks] {
   }
 }
 
+# every pin can be reached from outside the outline
+# A signal pin lies on an edge of the outline, notch edges included, and its layer is free just
+# outside that edge. A supply pin is fed from the layer above, which must leave each of its shapes
+# partly free. Obstructions may cover a pin's own shape, as those of write_abstract_lef do.
+proc from_outside {box covers} {
+  lassign $box xl yl xh yh
+  foreach strip [list [list [expr {$xl - 1}] $yl $xl $yh] [list $xh $yl [expr {$xh + 1}] $yh] \
+                      [list $xl [expr {$yl - 1}] $xh $yl] [list $xl $yh $xh [expr {$yh + 1}]]] {
+    if {[llength [uncovered $strip $covers]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set feeds [expr {[dict exists $obstructions $feed_layer] ? [dict get $obstructions $feed_layer] : {}}]
+set outside {}
+set unreached {}
+set reached_signals 0
+dict for {name shapes} $lef_pins {
+  set supply [expr {[dict exists $lef_uses $name] && [dict get $lef_uses $name] in {POWER GROUND}}]
+  set reached [expr {$supply}]
+  foreach shape $shapes {
+    set layer [lindex $shape 0]
+    set box [lrange $shape 1 end]
+    if {[llength [uncovered $box $outline]] && $name ni $outside} {
+      lappend outside $name
+    }
+    if {$supply} {
+      if {![llength [uncovered $box $feeds]]} {
+        set reached 0
+      }
+    } else {
+      set covers [concat $outline [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}]]
+      if {[from_outside $box $covers]} {
+        set reached 1
+      }
+    }
+  }
+  if {!$reached} {
+    lappend unreached $name
+  } elseif {!$supply} {
+    incr reached_signals
+  }
+}
+foreach {names text} [list $outside "has a shape outside the outline" $unreached "cannot be reached from outside the outline"] {
+  foreach name [lrange $names 0 4] {
+    fail "pin $name $text"
+  }
+  if {[llength $names] > 5} {
+    fail "and [expr {[llength $names] - 5}] more pins"
+  }
+}
+
 set layers [lsort [dict keys $obstructions]]
-puts "lef [file tail $lef_path]: [dict size $lef_pins] pins, $supply_pins supply pins on $supply_layer, obstructions on $layers"
+puts "lef [file tail $lef_path]: [dict size $lef_pins] pins, $supply_pins supply pins on $supply_layer, obstructions on $layers, outline of [llength $outline] rectangles"
+puts "pins: $reached_signals signal pins reached across the outline on their own layers, supply pins fed from $feed_layer"
 puts "def [file tail $def_path]: $checked routed segments on [lsort [dict keys $segments]], blockages on [lsort [dict keys $blockages]]"
 if {$failures} {
   puts "lef check: $failures failures"
   exit 1
 }
-puts "lef check: pins, size and obstructions agree with the DEF"
+puts "lef check: pins, size, outline and obstructions agree with the DEF, and every pin can be reached"

@@ -33,6 +33,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # obstructions by layer, and the areas blocked on every routing layer, such as the notch
+# Those areas lie outside the block's outline, so they are left out of the obstructions.
 set routing_layers {}
 foreach layer [$tech getLayers] {
   if {[$layer getType] eq "ROUTING"} {
@@ -106,7 +107,14 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
 # obstructions
 puts $file "  OBS"
 foreach layer $routing_layers {
-  set boxes [expr {[dict exists $obstructions [$layer getName]] ? [dict get $obstructions [$layer getName]] : {}}]
+  set boxes {}
+  if {[dict exists $obstructions [$layer getName]]} {
+    foreach box [dict get $obstructions [$layer getName]] {
+      if {$box ni $cutouts} {
+        lappend boxes $box
+      }
+    }
+  }
   if {[$layer getRoutingLevel] <= $top_level} {
     lappend boxes {*}$area
   }
@@ -117,6 +125,16 @@ foreach layer $routing_layers {
     }
   }
 }
+
+# outline of a rectilinear block
+# The overlap shapes come last, because OpenROAD drops the rest of the OBS statement after them
+# when its technology has no OVERLAP layer.
+if {[llength $cutouts]} {
+  puts $file "    LAYER OVERLAP ;"
+  foreach box $area {
+    puts $file "      [rect {*}$box]"
+  }
+}
 puts $file "  END\nEND $name\n\nEND LIBRARY"
 close $file
-puts "$name: pins and supply pins as placed, routing layers to level $top_level obstructed over [llength $area] rectangles, [llength $cutouts] cut-outs obstructed on every layer"
+puts "$name: pins and supply pins as placed, routing layers to level $top_level obstructed over [llength $area] rectangles, outline of [llength $area] rectangles without [llength $cutouts] cut-outs"

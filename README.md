@@ -13,7 +13,7 @@ On top-route-26 setup and hold are met in every mode at every corner by the sign
 The top's whole sign-off run of top-route-25, one stage earlier, passed every check but routing's rules item, which was killed for memory while a route ran beside it, and failed only on pending rows that no longer had a miss under them (`runs/excerpts/top_route_25_signoff.txt`).
 What is not shown: a `make signoff` from a clean checkout on an empty build that ran to its end. top-route-26 was built stage by stage over several sessions, each stage by the committed flow of its time. The run from an empty build, top-route-27, started on a clean clone of commit 5faaa7f and was stopped by the session's end in the second ECO round, after about six hours: the lane came out equal to lane-route-5, and the top's databases equal top-route-26's up to global placement, then differ from detailed placement on (57 cells flipped), so top-route-27's figures will be its own (`runs/top_route.rst`, "Run top-route-27"). A build of both levels from nothing takes about nine hours on this machine (six whole-die route passes of 40 to 80 minutes, and a router stop with DRT-1231 costs one more), and the sign-off runs about two more, so the run continues from its finished stages.
 The top's databases were built with the constraints as they stood before commit 972e1da, which only removed the false path from the idle transmit clock to `pcs_tx*`, an exception that matched no path in any mode (`runs/top_route.rst`, "Constraints without the dead false path"); its sign-off runs read the new constraints. Every top stage hashes the constraint files, so `make` at this commit rebuilds the top from synthesis; that rebuild has not been run.
-`make handoff` ran on top-route-26 with the constraints before commit 972e1da, so the SDC files that it wrote for func_50G and func_25G still carry that false path; every view was read back with no failure (`doc/integration.rst`, Views).
+`make handoff` ran on top-route-26 with the constraints before commit 972e1da, so the SDC files that it wrote for func_50G and func_25G still carry that false path; every view was read back with no failure (`doc/integration.rst`, Views). The top's LEF in that build obstructs the notch on every layer, so the chip cannot reach `clk_core` through it. The LEF is now written with the L as its outline and the notch free, and the read-back check tests that every pin can be reached, but both have run only on the top's power grid stage (run record Top floorplan stages), not on a routed top, so `make handoff` must run again before the LEF goes to the chip.
 The DRC deck of the sign-off command runs on a drawn fifth of the top's windows (441 of 2,201), so DRC has not covered the whole die.
 Listed weaknesses of the design, with the RTL frozen: after a `clk_core` stop that overflows a receive FIFO, the held words can overrun the ingress writer's hold register and a word is lost without a count; `TX_UNDERRUNS` undercounts underruns that arrive while `clk_core` is stopped; two of the top's mutants change nothing at the ports and survive every run, and two more (the lane's ingress output register, and lane 7's SRAM output gated in out of turn) are caught only by extra benches, which a release run leaves out (specification, Verification).
 
