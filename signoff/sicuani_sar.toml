@@ -382,10 +382,3 @@ scheme = "other"
 from = ["u_lane*.scan_out", "u_ctl.u_regs.*"]
 to = ["scan_out"]
 reason = "a chain's last flop drives its scan_out, which only shifts in scan_shift, where every flop runs on clk_scan; the clk_ctl chains end on whichever register the stitch by location puts last"
-
-[[crossing]]
-scheme = "other"
-modes = ["func_25G"]
-from = ["u_lane*.pcs_tx_valid", "u_lane*.pcs_tx_block"]
-to = ["pcs_tx*"]
-reason = "the top is timed with the lane's func_50G view, whose transmit outputs have arcs from the clk_tx50 pin only; in func_25G the lane's mux passes clk_tx25, the clk_tx50 arcs launch no data and the SDC makes them false paths"
