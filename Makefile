@@ -40,7 +40,8 @@ early-top: sicuani_sar-synth
 depths:
 	tb/run_depths.sh
 
-ci: bench early sar_lane-check-floorplan sar_lane-check-floorplan-fails
+ci: bench early sar_lane-check-floorplan sar_lane-check-floorplan-fails sicuani_sar-check-floorplan \
+  sicuani_sar-check-floorplan-fails
 
 # hand-off views of both levels from the routed databases, each read back once
 # A level's folder holds its GDS, LEF, Liberty at SS and FF by mode, netlist, SPEF by corner, SDC by

@@ -86,8 +86,8 @@ Each was settled in the plan as stated, and no requirement was eased.
      - Four ports of 320 data bits, valid and credit are 1,288 pins, not the 1,292 stated.
      - minor
      - Recounted as 1,294 with per-lane egress credits, and 1,298 with the lane sideband of case 14.
-     - ``make sar_lane-check-floorplan`` (pins per edge)
-     - the top flow places 1,298 fabric pins on the north edge, not yet counted by a check
+     - ``make sicuani_sar-check-floorplan`` (pins per group and edge)
+     - the top's pin stage places 649 pins of each fabric port on its half of the north edge, counted by the check in CI
    * - 13
      - Taken from the ``clk_core`` pin, 1,000 - 30 - 400 ps leaves about 450 ps of insertion at the fabric registers, under the 600 ps allowed.
      - not a fault

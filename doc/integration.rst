@@ -95,7 +95,7 @@ Test
 ``test_mode`` and ``scan_en`` are held at 0 in functional operation.
 In ``scan_shift`` both are 1 and ``clk_scan`` clocks every scan flop through the block's test muxes.
 Chains hold at most 250 flops, so 250 shift cycles load them.
-Bits 24 L to 24 L + 23 of ``scan_in`` and ``scan_out`` are lane L's chains, and bits 192 to 223 are the top's.
+Bits 24 L to 24 L + 23 of ``scan_in`` and ``scan_out`` are lane L's chains, and bits 192 to 255 are the top's.
 
 Exceptions
 ----------
@@ -132,20 +132,21 @@ Pins
 Every signal pin lies on an edge of the L, and the LEF leaves its layer free beyond that edge, so the chip reaches each pin from outside the block on the pin's own layer.
 The supply pins are the M7 straps, reached from M8, which the LEF leaves free over the whole block.
 
-======================================================  ========================  =====  ==================================================
-Interface                                               Edge                      Pins   Planned order
-======================================================  ========================  =====  ==================================================
-PCS receive and transmit, ``clk_rxL``, ``rst_rxL_n``,   south                     1,480  lane by lane from the west, each inside its
-``rst_txL_n``, lane scan chains                                                          lane's 74 um span
-``clk_tx50``, ``clk_tx25``                              south                     2      side by side between lanes 3 and 4
-fabric port 0 (``fab_ing0_*``, ``fab_egr0_*``)          north, west of the notch  649    west half, over port 0's logic, M5 and M7
-fabric port 1 (``fab_ing1_*``, ``fab_egr1_*``)          north, west of the notch  649    east half, up to the notch, M5 and M7
-``clk_core``                                            notch's west edge         1      near the inner corner
-AHB-Lite, ``clk_ctl``, ``clk_scan``, ``rst_core_n``,    west                      163    control and resets first, top scan chains after
-``rst_ctl_n``, ``test_mode``, ``scan_en``,
-top scan chains
-======================================================  ========================  =====  ==================================================
+======================================================  ========================  ==================================================
+Interface                                               Edge                      Planned order
+======================================================  ========================  ==================================================
+PCS receive and transmit, ``clk_rxL``, ``rst_rxL_n``,   south                     lane by lane from the west, each inside its
+``rst_txL_n``, lane scan chains                                                   lane's width, on M5
+``clk_tx50``, ``clk_tx25``                              south                     side by side between lanes 3 and 4, on M7
+fabric port 0 (``fab_ing0_*``, ``fab_egr0_*``)          north, west of the notch  west half, over port 0's logic, M5 and M7
+fabric port 1 (``fab_ing1_*``, ``fab_egr1_*``)          north, west of the notch  east half, up to the notch, M5 and M7
+``clk_core``                                            notch's west edge         near the inner corner, on M6
+AHB-Lite, ``clk_ctl``, ``rst_core_n``, ``rst_ctl_n``    west                      above the notch's floor, on M4
+``clk_scan``, ``test_mode``, ``scan_en``, top scan      west                      below the notch's floor, on M4
+chains
+======================================================  ========================  ==================================================
 
+The pins of each group are counted in the Specification, section Top pins and macros.
 The exact pin order of each level is written by ``make handoff`` as a table of edge, pin, layer and place.
 
 Views

@@ -391,6 +391,40 @@ The lane's clocks, resets, PCS ports and scan ports are on its south edge, excep
 The north edge also carries ``ing_*``, ``egr_*``, ``cfg_*`` and ``sts_*``, 555 pins over 74 um on M5.
 The transmit launch flops and receive capture flops are placed near the south edge.
 
+Top pins and macros
+~~~~~~~~~~~~~~~~~~~
+
+Every signal pin of the top lies on an edge of the L, in the group and span that the data flow gives it.
+A fabric port has 322 ingress pins (320 data, valid and credit) and 327 egress pins (320 data, valid, two lane bits and four credits).
+
+=======================================================  ===================  =====  ==================================================
+Pins                                                     Edge                 Count  Span
+=======================================================  ===================  =====  ==================================================
+lane L: ``pcs_rxL_*``, ``pcs_txL_*``, ``clk_rxL``,       south                185    lane L's width
+``rst_rxL_n``, ``rst_txL_n``, bits 24 L to 24 L + 23
+of ``scan_in`` and ``scan_out``
+``clk_tx50``, ``clk_tx25``                               south                2      the channel between lanes 3 and 4
+fabric port 0 (``fab_ing0_*``, ``fab_egr0_*``)           north                649    west half of the north edge
+fabric port 1 (``fab_ing1_*``, ``fab_egr1_*``)           north                649    east half of the north edge, up to the notch
+``clk_core``                                             notch's west edge    1
+AHB-Lite, ``clk_ctl``, ``rst_core_n``, ``rst_ctl_n``     west                 96     above the notch's floor
+``clk_scan``, ``test_mode``, ``scan_en``, bits 192 to    west                 131    below the notch's floor
+255 of ``scan_in`` and ``scan_out``
+=======================================================  ===================  =====  ==================================================
+
+Each macro is turned so that its pins face the logic that uses them.
+The SRAMs have their pins on the west side in R0.
+
+==============================  ==========================  ===========  ==========================================
+Macro                           Instances                   Orientation  Pins
+==============================  ==========================  ===========  ==========================================
+``sar_lane``                    ``u_lane0`` to ``u_lane7``  R0           PCS, clocks, resets and scan south
+``fakeram7_64x256``             ``g_buf[L].u_egr_buf``      MY           east, into the pair's pin channel
+``fakeram7_64x256``             ``g_buf[L].u_ing_buf``      R0           west, into the pair's pin channel
+``fakeram7_128x64``             ``u_ing_desc``              R0           west, toward port 0
+``fakeram_256x64``              ``u_egr_desc``              MY           east, toward port 1
+==============================  ==========================  ===========  ==========================================
+
 Power grid
 ----------
 
@@ -616,13 +650,20 @@ Make target                         Checks
 ``rate-switch-netlist``             zero-delay final netlists, each lane switched from 50G to 25G and back
                                     under traffic while the others carry traffic
 ``scan-enable-proof``               every scan flop's SE pin at constant 1 in ``scan_shift``, flat
-``sar_lane-check-floorplan``        utilization, keep-outs, pin sides and counts, macro orientation,
-                                    chains and layers
+``sar_lane-check-floorplan``        the placed lane: utilization and its settings, keep-outs, pin sides and
+                                    layers, chains and routing layers
+``sicuani_sar-check-floorplan``     the top's pin stage: macro orientations, and the edge, span and count
+                                    of every pin group (Floorplan, Top pins and macros)
 ==================================  ========================================================================
 
 Each has a companion target ending in ``-fails`` that runs it on a broken input and passes only if the check fails.
 In the netlist run of the four-state simulation, the flops that synthesis built without a reset (4,521 in a lane, 8,476 in the top) hold two-state values, random at the start and whenever their input is unknown, because their gates otherwise spread unknowns that the logic does not produce (the ingress writer's HEC gates pass ``hec_sum`` on at word 0 although the result does not depend on it).
 A register that needs a reset and lacks one is therefore found only by the RTL run.
+
+CI runs both floorplan checks.
+CI does not route the lane, so the top's check runs on the top's floorplan, macro and pin stages built again in a folder of their own, on an abstract written from the placed lane and without the lane's timing views, which those stages do not use.
+Routing changes neither the lane's outline nor its pins, and the placed lane's abstract has the routed lane's size and pin shapes line for line (run record Top floorplan stages).
+The top's utilization, keep-outs, scan chains and routing layers are held by no script in CI, because CI does not place the top.
 
 The sign-off command runs at each level, with the configurations ``signoff/sar_lane.toml`` and ``signoff/sicuani_sar.toml``, and its crossings, timing, sdc and clocks checks cover the budgets above.
 The lane's release run passes on its routed layout (lane-route-5), the top's sign-off runs on top-route-25 and top-route-26 are recorded in the run records, and ``make flat-timing`` and ``make clock-targets`` pass on top-route-26 with lane-route-5. The run records give the figures.

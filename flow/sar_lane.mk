@@ -110,14 +110,14 @@ sar_lane-timing: sar_lane-place
 	grep -h "^lane " $(LANE_BUILD)/timing_*.log
 
 sar_lane-check-floorplan: sar_lane-place
-	LANE_DB=$(LANE_BUILD)/3_3_place_dp.odb $(LANE_OPENROAD) scripts/check_floorplan.tcl
+	FLOORPLAN_DB=$(LANE_BUILD)/3_3_place_dp.odb $(LANE_OPENROAD) scripts/check_floorplan.tcl
 
 # the check must fail on a database with a moved pin and on a configuration at 70%
 sar_lane-check-floorplan-fails: sar_lane-place
-	LANE_DB=$(LANE_BUILD)/3_3_place_dp.odb LANE_MOVE_PIN=egr_valid LANE_BAD_DB=$(LANE_BUILD)/moved_pin.odb \
+	FLOORPLAN_DB=$(LANE_BUILD)/3_3_place_dp.odb FLOORPLAN_PIN=egr_valid FLOORPLAN_BAD_DB=$(LANE_BUILD)/moved_pin.odb \
 	  $(LANE_OPENROAD) tests/cases/move_pin.tcl
-	! LANE_DB=$(LANE_BUILD)/moved_pin.odb $(LANE_OPENROAD) scripts/check_floorplan.tcl
-	! LANE_DB=$(LANE_BUILD)/3_3_place_dp.odb LANE_CONFIG="$(LANE_CONFIG) tests/cases/floorplan_util70.mk" \
+	! FLOORPLAN_DB=$(LANE_BUILD)/moved_pin.odb $(LANE_OPENROAD) scripts/check_floorplan.tcl
+	! FLOORPLAN_DB=$(LANE_BUILD)/3_3_place_dp.odb LANE_CONFIG="$(LANE_CONFIG) tests/cases/floorplan_util70.mk" \
 	  openroad -exit -no_init -no_splash -threads 4 scripts/check_floorplan.tcl
 
 # clock tree, routing and fill

@@ -64,6 +64,46 @@ sicuani_sar-floorplan: sicuani_sar-synth
 	$(call sar_openroad_stage,2_5_pdn,2_4_taps.odb)
 	$(call sar_openroad_stage,2_6_scan_swap,2_5_pdn.odb)
 
+# the floorplan, macro and pin stages once more for the floorplan check, in a folder of their own,
+# on an abstract of the placed lane and without the lane's Liberty, so that CI needs no routed lane
+# Routing leaves the lane's outline and pins as placed, and none of the three stages times a path.
+SAR_CHECK_BUILD := $(SAR_ROOT)/build/checks/sicuani_sar_floorplan
+SAR_CHECK_OPENROAD := SAR_BUILD=$(SAR_CHECK_BUILD) SAR_LANE_LEF=$(SAR_CHECK_BUILD)/sar_lane.lef SAR_LANE_LIB= $(SAR_OPENROAD)
+SAR_CHECK_DB := $(SAR_CHECK_BUILD)/2_3_pins.odb
+
+.PHONY: sicuani_sar-floorplan-for-check sicuani_sar-check-floorplan sicuani_sar-check-floorplan-fails
+sicuani_sar-floorplan-for-check: sar_lane-place sicuani_sar-synth
+	rm -rf $(SAR_CHECK_BUILD)
+	mkdir -p $(SAR_CHECK_BUILD)
+	ln -s $(SAR_ROOT)/build/sar_lane/3_3_place_dp.odb $(SAR_CHECK_BUILD)/3_3_place_dp.odb
+	ln -s $(SAR_BUILD)/synth.v $(SAR_CHECK_BUILD)/synth.v
+	LANE_BUILD=$(SAR_CHECK_BUILD) LANE_VIEW_STAGE=3_3_place_dp $(SAR_OPENROAD) $(SAR_ROOT)/flow/sar_lane/abstract.tcl \
+	  > $(SAR_CHECK_BUILD)/abstract.log 2>&1
+	$(foreach stage,2_1_floorplan 2_2_macros 2_3_pins,$(SAR_CHECK_OPENROAD) $(SAR_FLOW)/$(stage).tcl \
+	  > $(SAR_CHECK_BUILD)/$(stage).log 2>&1 || { tail -20 $(SAR_CHECK_BUILD)/$(stage).log; false; } &&) true
+
+sicuani_sar-check-floorplan: sicuani_sar-floorplan-for-check
+	FLOORPLAN_DB=$(SAR_CHECK_DB) $(SAR_OPENROAD) $(SAR_ROOT)/scripts/check_floorplan.tcl
+
+# the check must fail on a floorplan with lane 3's egress buffer turned to R0, one with clk_core
+# moved onto the south edge and one without port 1's last credit pin
+sicuani_sar-check-floorplan-fails: sicuani_sar-floorplan-for-check
+	FLOORPLAN_DB=$(SAR_CHECK_DB) FLOORPLAN_MACRO='g_buf[3].u_egr_buf.u_ram' FLOORPLAN_BAD_DB=$(SAR_CHECK_BUILD)/flipped_macro.odb \
+	  $(SAR_OPENROAD) $(SAR_ROOT)/tests/cases/flip_macro.tcl > $(SAR_CHECK_BUILD)/flip_macro.log 2>&1
+	! FLOORPLAN_DB=$(SAR_CHECK_BUILD)/flipped_macro.odb $(SAR_OPENROAD) $(SAR_ROOT)/scripts/check_floorplan.tcl \
+	  > $(SAR_CHECK_BUILD)/flipped_macro.log 2>&1
+	grep -E '^MISS macro g_buf\[3\]\.u_egr_buf\.u_ram is placed R0, the floorplan needs MY' $(SAR_CHECK_BUILD)/flipped_macro.log
+	FLOORPLAN_DB=$(SAR_CHECK_DB) FLOORPLAN_PIN=clk_core FLOORPLAN_BAD_DB=$(SAR_CHECK_BUILD)/moved_pin.odb \
+	  $(SAR_OPENROAD) $(SAR_ROOT)/tests/cases/move_pin.tcl > $(SAR_CHECK_BUILD)/move_pin.log 2>&1
+	! FLOORPLAN_DB=$(SAR_CHECK_BUILD)/moved_pin.odb $(SAR_OPENROAD) $(SAR_ROOT)/scripts/check_floorplan.tcl \
+	  > $(SAR_CHECK_BUILD)/moved_pin.log 2>&1
+	grep -E '^MISS pin clk_core is on the south edge, the floorplan puts core_clock on the notch_west edge' $(SAR_CHECK_BUILD)/moved_pin.log
+	FLOORPLAN_DB=$(SAR_CHECK_DB) FLOORPLAN_PIN='fab_egr1_credit[3]' FLOORPLAN_BAD_DB=$(SAR_CHECK_BUILD)/removed_pin.odb \
+	  $(SAR_OPENROAD) $(SAR_ROOT)/tests/cases/remove_pin.tcl > $(SAR_CHECK_BUILD)/remove_pin.log 2>&1
+	! FLOORPLAN_DB=$(SAR_CHECK_BUILD)/removed_pin.odb $(SAR_OPENROAD) $(SAR_ROOT)/scripts/check_floorplan.tcl \
+	  > $(SAR_CHECK_BUILD)/removed_pin.log 2>&1
+	grep -E '^MISS port1 has 648 pins, the floorplan has 649' $(SAR_CHECK_BUILD)/removed_pin.log
+
 sicuani_sar-place: sicuani_sar-floorplan
 	$(call sar_openroad_stage,3_1_global_place,2_6_scan_swap.odb)
 	$(call sar_openroad_stage,3_2_scan_stitch,3_1_global_place.odb)

@@ -738,7 +738,7 @@ A dash marks a figure that the stage does not give.
      - :doc:`top_route`
    * - top-floorplan-1
      - sicuani_sar
-     - flow of commit 07a5495 to the power grid stage, by hand, on an abstract of the placed lane and without the lane's Liberty; hand-off LEF and its read-back check tried on that database
+     - flow of commit 07a5495 to the power grid stage, by hand, on an abstract of the placed lane and without the lane's Liberty; hand-off LEF and its read-back check tried on that database, and the top's floorplan check
      - -
      - -
      - -

@@ -3,6 +3,7 @@ Top floorplan stages
 
 Run top-floorplan-1 built the top's floorplan, macro, pin, tap and power grid stages by hand in a folder of their own (``build/scratch/top_fp``), on the synthesized top of commit 07a5495 and an abstract of the placed lane, with ``SAR_LANE_LIB`` empty.
 No routed top was at hand, so its power grid database stands in for the final one when the hand-off LEF and its read-back check are tried.
+The same three first stages are what CI now builds for the top's floorplan check.
 
 Lane abstract, placed and routed
 --------------------------------
@@ -67,3 +68,16 @@ In a small test LEF, an OVERLAP statement placed first in OBS made OpenROAD drop
 KLayout reads the LEF with the platform's technology LEF with no message and gives the two OVERLAP shapes, 2,124 pin shapes on M5 and the obstructions.
 
 Not run: ``make handoff`` and ``make handoff-check-fails``, which need the routed top, so the new writer and check have not seen a final DEF with signal routing.
+
+Floorplan check of the top
+--------------------------
+
+``make sicuani_sar-check-floorplan sicuani_sar-check-floorplan-fails`` builds the three stages in ``build/checks/sicuani_sar_floorplan`` from the top's synthesized netlist and the placed lane, checks the pin stage's database, and checks three broken copies of it, in 84 s together.
+The check passes with every macro in its orientation and 185 pins under each lane, 2 transmit clocks, 649 pins for each fabric port, ``clk_core`` on the notch's west edge, 96 control and 131 test pins on the west edge.
+Each broken copy fails for its own reason alone::
+
+  MISS macro g_buf[3].u_egr_buf.u_ram is placed R0, the floorplan needs MY
+  MISS pin clk_core is on the south edge, the floorplan puts core_clock on the notch_west edge
+  MISS port1 has 648 pins, the floorplan has 649
+
+The pins table of the Integration page gave 163 pins on the west edge, the count from before the top had 64 chains; the pin stage places 227 there, and the test pins are bits 192 to 255 of ``scan_in`` and ``scan_out``.

@@ -1,6 +1,5 @@
 source flow/common/open.tcl
-set settings [read_config $env(LANE_CONFIG)]
-read_db $env(LANE_DB)
+read_db $env(FLOORPLAN_DB)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -11,9 +10,199 @@ proc miss {text} {
   puts "MISS $text"
 }
 
+proc finish {} {
+  if {[llength $::misses]} {
+    puts "check_floorplan: [llength $::misses] misses"
+    exit 1
+  }
+  puts "check_floorplan: pass"
+  exit 0
+}
+
 proc layer_number {tech name} {
   return [[$tech findLayer $name] getRoutingLevel]
 }
+
+# the top's floorplan: macro orientations, and the edge, span and count of each pin group
+if {[$block getName] eq "sicuani_sar"} {
+  set die [$block getDieArea]
+
+  # the notch is the area obstructed on every routing layer
+  set routing_layers 0
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      incr routing_layers
+    }
+  }
+  set obstructed {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    dict incr obstructed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set notch {}
+  dict for {box layers} $obstructed {
+    if {$layers == $routing_layers} {
+      set notch $box
+    }
+  }
+  if {![llength $notch]} {
+    miss "no area is obstructed on every routing layer, so the notch cannot be found"
+    finish
+  }
+  lassign $notch notch_x notch_y
+
+  # macros
+  set macro_targets {
+    u_lane*             {R0 8}
+    g_buf*.u_egr_buf.*  {MY 8}
+    g_buf*.u_ing_buf.*  {R0 8}
+    u_ing_desc.*        {R0 1}
+    u_egr_desc.*        {MY 1}
+  }
+  set macros {}
+  set lanes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    set group ""
+    dict for {pattern target} $macro_targets {
+      if {[string match $pattern $name]} {
+        set group $pattern
+        break
+      }
+    }
+    if {$group eq ""} {
+      miss "macro $name has no place in the floorplan"
+      continue
+    }
+    dict incr macros $group
+    set orientation [lindex [dict get $macro_targets $group] 0]
+    if {[$inst getOrient] ne $orientation} {
+      miss "macro $name is placed [$inst getOrient], the floorplan needs $orientation"
+    }
+    if {[regexp {^u_lane(\d)$} $name -> lane]} {
+      dict set lanes $lane [$inst getBBox]
+    }
+  }
+  dict for {group target} $macro_targets {
+    lassign $target orientation count
+    set found [expr {[dict exists $macros $group] ? [dict get $macros $group] : 0}]
+    puts "macros $group: $found, $orientation"
+    if {$found != $count} {
+      miss "$found macros match $group, the floorplan has $count"
+    }
+  }
+  if {[dict size $lanes] != 8} {
+    finish
+  }
+
+  # pin groups: edge, span along it and count
+  # Each lane's pins lie under its own span of the south edge, the transmit clocks in the channel
+  # between lanes 3 and 4, each fabric port on its half of the north edge west of the notch,
+  # clk_core on the notch's west edge, and the control pins above and the test pins below the
+  # notch's floor on the west edge.
+  set lane_chains 24
+  set pin_targets {}
+  dict for {lane box} $lanes {
+    dict set pin_targets lane$lane [list south [$box xMin] [$box xMax] 185]
+  }
+  dict set pin_targets transmit_clocks [list south [[dict get $lanes 3] xMax] [[dict get $lanes 4] xMin] 2]
+  dict set pin_targets port0 [list north 0 [expr {$notch_x / 2}] 649]
+  dict set pin_targets port1 [list north [expr {$notch_x / 2}] $notch_x 649]
+  dict set pin_targets core_clock [list notch_west $notch_y [$die yMax] 1]
+  dict set pin_targets control [list west $notch_y [$die yMax] 96]
+  dict set pin_targets test [list west [$die yMin] $notch_y 131]
+
+  proc pin_group {name} {
+    if {[regexp {^(?:pcs_(?:rx|tx)|clk_rx|rst_(?:rx|tx))(\d)} $name -> lane]} {
+      return lane$lane
+    }
+    if {[regexp {^scan_(?:in|out)\[(\d+)\]$} $name -> bit]} {
+      return [expr {$bit < 8 * $::lane_chains ? "lane[expr {$bit / $::lane_chains}]" : "test"}]
+    }
+    if {[regexp {^fab_(?:ing|egr)(\d)_} $name -> port]} {
+      return port$port
+    }
+    if {$name in {clk_tx50 clk_tx25}} {
+      return transmit_clocks
+    }
+    if {$name eq "clk_core"} {
+      return core_clock
+    }
+    if {[string match ahb_* $name] || $name in {clk_ctl rst_core_n rst_ctl_n}} {
+      return control
+    }
+    if {$name in {clk_scan test_mode scan_en}} {
+      return test
+    }
+    return ""
+  }
+
+  # edge of the L that a pin shape touches, and its place along that edge
+  proc pin_edge {box} {
+    global die notch_x notch_y
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$box yMin] == [$die yMin]} {
+      return [list south $x]
+    } elseif {[$box yMax] == [$die yMax] && [$box xMax] <= $notch_x} {
+      return [list north $x]
+    } elseif {[$box xMin] == [$die xMin]} {
+      return [list west $y]
+    } elseif {[$box xMax] == [$die xMax] && [$box yMax] <= $notch_y} {
+      return [list east $y]
+    } elseif {[$box xMax] == $notch_x && [$box yMin] >= $notch_y} {
+      return [list notch_west $y]
+    } elseif {[$box yMax] == $notch_y && [$box xMin] >= $notch_x} {
+      return [list notch_south $x]
+    }
+    return [list inside $x]
+  }
+
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    set group [pin_group $name]
+    if {$group eq ""} {
+      miss "pin $name belongs to no pin group of the floorplan"
+      continue
+    }
+    dict incr pins $group
+    set boxes {}
+    foreach pin [$bterm getBPins] {
+      lappend boxes {*}[$pin getBoxes]
+    }
+    if {![llength $boxes]} {
+      miss "pin $name is not placed"
+      continue
+    }
+    lassign [dict get $pin_targets $group] edge from to
+    lassign [pin_edge [lindex $boxes 0]] side along
+    if {$side ne $edge} {
+      miss "pin $name is on the $side edge, the floorplan puts $group on the $edge edge"
+    } elseif {$along < $from || $along > $to} {
+      miss [format "pin %s lies at %.3f um along the %s edge, outside %s's span of %.3f to %.3f um" \
+        $name [expr {double($along) / $dbu}] $edge $group [expr {double($from) / $dbu}] [expr {double($to) / $dbu}]]
+    }
+  }
+  dict for {group target} $pin_targets {
+    lassign $target edge from to count
+    set found [expr {[dict exists $pins $group] ? [dict get $pins $group] : 0}]
+    puts [format "pins %-15s %4d, %s edge from %.3f to %.3f um" $group $found $edge \
+      [expr {double($from) / $dbu}] [expr {double($to) / $dbu}]]
+    if {$found != $count} {
+      miss "$group has $found pins, the floorplan has $count"
+    }
+  }
+  finish
+}
+
+set settings [read_config $env(LANE_CONFIG)]
 
 # flow settings
 foreach {name value} {CORE_UTILIZATION 58 CORE_ASPECT {74 77} MAX_ROUTING_LAYER M6 SUPPLY_PIN_LAYER M6} {
@@ -244,8 +433,4 @@ foreach inst [$block getInsts] {
   }
 }
 
-if {[llength $misses]} {
-  puts "check_floorplan: [llength $misses] misses"
-  exit 1
-}
-puts "check_floorplan: pass"
+finish

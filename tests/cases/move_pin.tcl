@@ -1,8 +1,8 @@
-# a copy of the placed lane with one north pin moved onto the south edge
-read_db $env(LANE_DB)
+# a copy of a placed block with one pin moved onto the south edge
+read_db $env(FLOORPLAN_DB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
-foreach pin [[$block findBTerm $env(LANE_MOVE_PIN)] getBPins] {
+foreach pin [[$block findBTerm $env(FLOORPLAN_PIN)] getBPins] {
   foreach box [$pin getBoxes] {
     set layer [$box getTechLayer]
     set width [$box getDX]
@@ -12,4 +12,4 @@ foreach pin [[$block findBTerm $env(LANE_MOVE_PIN)] getBPins] {
     odb::dbBox_create $pin $layer $x [$die yMin] [expr {$x + $width}] [expr {[$die yMin] + $height}]
   }
 }
-write_db $env(LANE_BAD_DB)
+write_db $env(FLOORPLAN_BAD_DB)

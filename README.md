@@ -15,6 +15,7 @@ What is not shown: a `make signoff` from a clean checkout on an empty build that
 The top's databases were built with the constraints as they stood before commit 972e1da, which only removed the false path from the idle transmit clock to `pcs_tx*`, an exception that matched no path in any mode (`runs/top_route.rst`, "Constraints without the dead false path"); its sign-off runs read the new constraints. Every top stage hashes the constraint files, so `make` at this commit rebuilds the top from synthesis; that rebuild has not been run.
 `make handoff` ran on top-route-26 with the constraints before commit 972e1da, so the SDC files that it wrote for func_50G and func_25G still carry that false path; every view was read back with no failure (`doc/integration.rst`, Views). The top's LEF in that build obstructs the notch on every layer, so the chip cannot reach `clk_core` through it. The LEF is now written with the L as its outline and the notch free, and the read-back check tests that every pin can be reached, but both have run only on the top's power grid stage (run record Top floorplan stages), not on a routed top, so `make handoff` must run again before the LEF goes to the chip.
 The DRC deck of the sign-off command runs on a drawn fifth of the top's windows (441 of 2,201), so DRC has not covered the whole die.
+CI holds the top's macro orientations and its pin edges, spans and counts to the floorplan, on the top's pin stage built on the placed lane's abstract, but no script in CI holds the top's utilization, keep-outs, scan chains or routing layers, because CI does not place the top.
 Listed weaknesses of the design, with the RTL frozen: after a `clk_core` stop that overflows a receive FIFO, the held words can overrun the ingress writer's hold register and a word is lost without a count; `TX_UNDERRUNS` undercounts underruns that arrive while `clk_core` is stopped; two of the top's mutants change nothing at the ports and survive every run, and two more (the lane's ingress output register, and lane 7's SRAM output gated in out of turn) are caught only by extra benches, which a release run leaves out (specification, Verification).
 
 ## Targets and results
@@ -73,7 +74,7 @@ The top's sign-off configuration gives each mode corners of its own, so that the
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, design files, mutants and coverage at both levels, the lane flow through detailed placement, `signoff run --early` at both levels, and the floorplan check with its two bad inputs |
+| `make ci` | the test command: testbench, design files, mutants and coverage at both levels, the lane flow through detailed placement, `signoff run --early` at both levels, the lane's floorplan check with its two bad inputs, and the top's floorplan check on its floorplan, macro and pin stages, built on an abstract of the placed lane, with its three bad inputs |
 | `make sar_lane-place` | lane synthesis, floorplan, pins, scan flop swap, taps, power grid, global placement, scan stitching and detailed placement |
 | `make sicuani_sar-place` | the same for the top, with the lanes as hard macros |
 | `make sar_lane-gds`, `make sicuani_sar-gds` | clock tree, shift-mode hold repair, global and detailed routing, fill, the final database, netlist and SPEF, and the GDS of each level |
