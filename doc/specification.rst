@@ -163,9 +163,9 @@ Mode            Clocks                                                   Case an
 
 Both transmit clocks exist in both functional modes, because each clocks one side of the lane muxes.
 No path joins two lanes' line clocks, so lanes at mixed rates need no further mode.
-The lane's timing views carry arcs from both transmit clock pins.
-At the top the select is not visible inside the view, so ``pcs_txL_*`` is constrained against the mode's selected clock and the arcs from the other clock are cut per mode, with the select as the written reason.
-``make flat-timing`` sees the mux and is the check of that exception.
+The lane's views of each functional mode are written with that mode's setting of the mux as case analysis, so their ``pcs_tx`` arcs start at the selected clock pin only.
+The top times each mode with the lane's views of that mode and constrains ``pcs_txL_*`` against the same clock, so no exception is needed there.
+``make flat-timing`` sees the mux itself and sets it by case analysis in the same way.
 
 In ``scan_shift`` the hold checks of paths from registers to the D pins of scan flops are cut.
 ``scan_en`` holds every SE pin at 1 while shifting, so a scan flop loads SI and never samples D, but the SDFH view keeps a hold check on D that no SE condition turns off.
