@@ -13,10 +13,10 @@ On top-route-26 setup and hold are met in every mode at every corner by the sign
 The top's whole sign-off run of top-route-25, one stage earlier, passed every check but routing's rules item, which was killed for memory while a route ran beside it, and failed only on pending rows that no longer had a miss under them (`runs/excerpts/top_route_25_signoff.txt`).
 What is not shown: a `make signoff` from a clean checkout on an empty build that ran to its end. top-route-26 was built stage by stage over several sessions, each stage by the committed flow of its time. The run from an empty build, top-route-27, started on a clean clone of commit 5faaa7f and was stopped by the session's end in the second ECO round, after about six hours: the lane came out equal to lane-route-5, and the top's databases equal top-route-26's up to global placement, then differ from detailed placement on (57 cells flipped), so top-route-27's figures will be its own (`runs/top_route.rst`, "Run top-route-27"). A build of both levels from nothing takes about nine hours on this machine (six whole-die route passes of 40 to 80 minutes, and a router stop with DRT-1231 costs one more), and the sign-off runs about two more, so the run continues from its finished stages.
 The top's databases were built with the constraints as they stood before commit 972e1da, which only removed the false path from the idle transmit clock to `pcs_tx*`, an exception that matched no path in any mode (`runs/top_route.rst`, "Constraints without the dead false path"); its sign-off runs read the new constraints. Every top stage hashes the constraint files, so `make` at this commit rebuilds the top from synthesis; that rebuild has not been run.
-`make handoff` ran on top-route-26 with the constraints before commit 972e1da, so the SDC files that it wrote for func_50G and func_25G still carry that false path; every view was read back with no failure (`doc/integration.rst`, Views).
+`make handoff` ran on top-route-26 with the constraints before commit 972e1da, so the SDC files that it wrote for func_50G and func_25G still carry that false path; every view was read back with no failure (`doc/integration.rst`, Views). The top's LEF in that build obstructs the notch on every layer, so the chip cannot reach `clk_core` through it. The LEF is now written with the L as its outline and the notch free, and the read-back check tests that every pin can be reached, but both have run only on the top's power grid stage (run record Top floorplan stages), not on a routed top, so `make handoff` must run again before the LEF goes to the chip.
 The DRC deck of the sign-off command runs on a drawn fifth of the top's windows (441 of 2,201), so DRC has not covered the whole die.
-The lane's RTL has changed since both layouts were built: it reads its receive FIFO at most every other cycle, and it counts its receive overflow and transmit underrun events in Gray code across to `clk_core`. The lane has been synthesized with it, with the flow's settings, to 25,194 cells and 3,281 um2 (24,099 cells and 3,161 um2 before), but not laid out, so the layout figures above and below, the top's included, rest on the lane before the change. The lane's outline follows its synthesized area at 58% utilization, so it grows by about 2% in each direction unless a later synthesis comes out smaller; whether eight such lanes fit the top's floorplan has not been checked. The top's own RTL is unchanged.
-Listed weaknesses of the design: two of the top's mutants change nothing at the ports and survive every run, and two more (the lane's ingress output register, and lane 7's SRAM output gated in out of turn) are caught only by extra benches, which a release run leaves out (specification, Verification).
+CI holds the top's macro orientations and its pin edges, spans and counts to the floorplan, on the top's pin stage built on the placed lane's abstract, but no script in CI holds the top's utilization, keep-outs, scan chains or routing layers, because CI does not place the top.
+Two of the top's mutants change nothing at the ports and survive every run, and two more (the lane's ingress output register, and lane 7's SRAM output gated in out of turn) are caught only by extra benches, which a release run leaves out (specification, Verification).
 
 ## Targets and results
 
@@ -74,7 +74,7 @@ The top's sign-off configuration gives each mode corners of its own, so that the
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, design files, mutants and coverage at both levels, the lane flow through detailed placement, `signoff run --early` at both levels, and the floorplan check with its two bad inputs |
+| `make ci` | the test command: testbench, design files, mutants and coverage at both levels, the lane flow through detailed placement, `signoff run --early` at both levels, the lane's floorplan check with its two bad inputs, and the top's floorplan check on its floorplan, macro and pin stages, built on an abstract of the placed lane, with its three bad inputs |
 | `make sar_lane-place` | lane synthesis, floorplan, pins, scan flop swap, taps, power grid, global placement, scan stitching and detailed placement |
 | `make sicuani_sar-place` | the same for the top, with the lanes as hard macros |
 | `make sar_lane-gds`, `make sicuani_sar-gds` | clock tree, shift-mode hold repair, global and detailed routing, fill, the final database, netlist and SPEF, and the GDS of each level |
