@@ -205,7 +205,7 @@ if {[$block getName] eq "sicuani_sar"} {
 set settings [read_config $env(LANE_CONFIG)]
 
 # flow settings
-foreach {name value} {CORE_UTILIZATION 58 CORE_ASPECT {74 77} MAX_ROUTING_LAYER M6 SUPPLY_PIN_LAYER M6} {
+foreach {name value} {CORE_SIZE {74.358 77.490} CORE_UTILIZATION 58 CORE_ASPECT {74 77} MAX_ROUTING_LAYER M6 SUPPLY_PIN_LAYER M6} {
   if {[dict get $settings $name] ne $value} {
     miss "setting $name is [dict get $settings $name], the floorplan needs $value"
   }

@@ -20,6 +20,10 @@ export SYNTH_HIERARCHICAL = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # floorplan
+# The core is fixed at the size that the RTL at its freeze gave at 58% utilization and a 74 to 77
+# aspect, so that the top's row of lanes keeps its width. Later RTL changes move the utilization
+# instead, which the floorplan check holds near 58%.
+export CORE_SIZE = 74.358 77.490
 export CORE_UTILIZATION = 58
 export CORE_ASPECT = 74 77
 export CORE_MARGIN = 1.08

@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 remove_buffers
 
-# core size from the synthesized area, with every flop that scan will swap counted at its scan twin's size
+# synthesized area, with every flop that scan will swap counted at its scan twin's size
 set excluded [dict get $settings SCAN_EXCLUDE]
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -18,18 +18,12 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-set utilization [expr {[dict get $settings CORE_UTILIZATION] / 100.0}]
-lassign [dict get $settings CORE_ASPECT] aspect_width aspect_height
-set core_area [expr {$cell_area / $utilization}]
-set site_width 0.054
-set row_height 0.27
-set core_width [expr {$site_width * round(sqrt($core_area * $aspect_width / $aspect_height) / $site_width)}]
-set core_height [expr {$row_height * ceil($core_area / $core_width / $row_height)}]
+lassign [dict get $settings CORE_SIZE] core_width core_height
 set margin [dict get $settings CORE_MARGIN]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "lane cell area %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $core_width $core_height $die_width $die_height]
+puts [format "lane cell area %.1f um2, %.1f%% of the core %.3f x %.3f um, die %.3f x %.3f um" \
+  $cell_area [expr {100.0 * $cell_area / ($core_width * $core_height)}] $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
