@@ -73,6 +73,8 @@ Floorplan check of the top
 --------------------------
 
 ``make sicuani_sar-check-floorplan sicuani_sar-check-floorplan-fails`` builds the three stages in ``build/checks/sicuani_sar_floorplan`` from the top's synthesized netlist and the placed lane, checks the pin stage's database, and checks three broken copies of it, in 84 s together.
+They need only the lane's placement and the top's synthesis, which CI builds for its early sign-off runs already, so they add about a minute and a half to ``make ci``.
+The other parts of ``make ci`` were run one at a time on this machine beside other runs, with the sign-off command on 3 cores: the benches, mutants and coverage of both levels in 104 minutes (all PASS), the early runs in 228 s (lane) and 504 s (top, PASS), and the lane's floorplan check with its bad inputs in 17 s.
 The check passes with every macro in its orientation and 185 pins under each lane, 2 transmit clocks, 649 pins for each fabric port, ``clk_core`` on the notch's west edge, 96 control and 131 test pins on the west edge.
 Each broken copy fails for its own reason alone::
 
