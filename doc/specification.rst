@@ -617,6 +617,8 @@ Run                                        Checks
 
 The testbench's AHB-Lite bus has a second slave, which inserts wait states, and ``ahb_hready`` follows the slave in the data phase and is high while there is none, as a bus multiplexor drives it.
 ``test=resets`` asserts ``rst_ctl_n`` in that slave's wait states, so the next transfer's address phase is taken while the control side is in reset, and checks that a write, a register read and a counter read taken so are carried out.
+A read of an unlisted address taken so must get an ERROR response with one wait state after the release.
+Every transfer of every run also fails if ``ahb_hresp`` is high in more than one cycle with ``ahb_hready`` low.
 
 Every run of the top-level testbench also checks each rise of ``rst_core_n``.
 Lanes that run from one transmit clock must send their first idle block after it on the same edge (Interface page, section Resets).

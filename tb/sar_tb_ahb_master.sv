@@ -144,6 +144,9 @@ module sar_tb_ahb_master
     if (resp == RESP_OKAY && error_cycles > 0) begin
       fail($sformatf("AHB response to %03h dropped HRESP after one cycle", ahb_haddr));
     end
+    if (error_cycles > 1) begin
+      fail($sformatf("AHB response to %03h held HRESP high for %0d cycles with ahb_hready low", ahb_haddr, error_cycles));
+    end
   endtask
 
   task automatic transfer(input bit write, input logic [11:0] address, input logic [2:0] size, input logic [31:0] wdata,

@@ -359,7 +359,7 @@ module sicuani_sar_tb;
   localparam int BEHIND_WAITS = 8;
 
   task automatic transfer_in_ctl_reset(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                                       input string name, output logic [31:0] rdata);
+                                       input int expected_resp, input string name, output logic [31:0] rdata);
     int resp;
     fork
       u_ahb.transfer_behind(BEHIND_WAITS, write, address, wdata, rdata, resp);
@@ -372,10 +372,10 @@ module sicuani_sar_tb;
     if (!u_ahb.last_taken_in_reset) begin
       fail($sformatf("%s: address phase not taken while the control side was in reset", name));
     end
-    if (resp != 0) begin
-      fail($sformatf("%s: response %0d", name, resp));
+    if (resp != expected_resp) begin
+      fail($sformatf("%s: response %0d, expected %0d", name, resp, expected_resp));
     end
-    if (u_ahb.last_waits > (is_counter(address) ? COUNTER_WAIT_LIMIT : 0)) begin
+    if (u_ahb.last_waits > (is_counter(address) ? COUNTER_WAIT_LIMIT : expected_resp)) begin
       fail($sformatf("%s: %0d wait states after the control side left reset", name, u_ahb.last_waits));
     end
     note($sformatf("%s: response %0d, data %08h, %0d wait states after the control side left reset", name, resp, rdata,
@@ -1314,18 +1314,19 @@ module sicuani_sar_tb;
     #(400.0);
 
     // address phases taken while the control side is in reset, on the ready of a second slave
-    note($sformatf("case ctl_reset_taken: a LANE_FILL write, an ID read and a HEC_ERRORS read, each behind %0d wait states of a second slave in which rst_ctl_n falls",
+    note($sformatf("case ctl_reset_taken: a LANE_FILL write, an ID read, a HEC_ERRORS read and an unlisted read, each behind %0d wait states of a second slave in which rst_ctl_n falls",
                    BEHIND_WAITS));
-    transfer_in_ctl_reset(1'b1, lane_reg(1, LANE_FILL), 32'h0003_270e, "ctl_reset_taken: LANE_FILL write", data);
+    transfer_in_ctl_reset(1'b1, lane_reg(1, LANE_FILL), 32'h0003_270e, 0, "ctl_reset_taken: LANE_FILL write", data);
     expect_reg(lane_reg(1, LANE_FILL), 32'h0003_270e, "ctl_reset_taken: LANE_FILL of lane 1 written in rst_ctl_n");
-    transfer_in_ctl_reset(1'b0, REG_ID, '0, "ctl_reset_taken: ID read", data);
+    transfer_in_ctl_reset(1'b0, REG_ID, '0, 0, "ctl_reset_taken: ID read", data);
     if (data !== ID_VALUE) begin
       fail($sformatf("ctl_reset_taken: ID read in rst_ctl_n gave %08h", data));
     end
-    transfer_in_ctl_reset(1'b0, REG_HEC_ERRORS, '0, "ctl_reset_taken: HEC_ERRORS read", data);
+    transfer_in_ctl_reset(1'b0, REG_HEC_ERRORS, '0, 0, "ctl_reset_taken: HEC_ERRORS read", data);
     if (data !== 32'd3) begin
       fail($sformatf("ctl_reset_taken: HEC_ERRORS read in rst_ctl_n gave %08h, expected 3", data));
     end
+    transfer_in_ctl_reset(1'b0, 12'h00c, '0, 1, "ctl_reset_taken: unlisted read", data);
     #(400.0);
 
     // cells of a flow that rst_ctl_n alone has made unknown
