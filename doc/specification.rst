@@ -656,13 +656,14 @@ The top's release run on top-route-26 left five survivors, and three of them are
 Verilator's default seed fills that output with zeros, so only the workload run at seed 2 catches it, and a release run, which leaves that run out, still lists it.
 It depends on what the SRAM model gives while a RAM is not read, so it stays listed as a weakness of the tests and the model.
 
-Two survivors are caught by no run, because neither changes anything at the ports.
+Three survivors are caught by no run, because none changes anything at the top's ports.
 
 ======================================================================  ==============================================================================================================
 Mutant                                                                  Why no run catches it
 ======================================================================  ==============================================================================================================
 ``u_ingress.u_desc.u_write_arbiter.request[1]`` stuck at 1 in a reduce  the arbiter starts again from lane 0 after a cycle with no request, but a lane has at most one descriptor write pending and every pending write still ends within eight cycles, ahead of its read and of the lane's next cell, so only the order of internal descriptor writes changes
 ``u_lane1.u_core_rx_reset_sync.stage1`` stuck at 1                      the read side of lane 1's receive FIFO leaves ``rst_rx1_n`` one cycle sooner, while the FIFO is still empty (Interface page, section Resets)
+``u_lane4.u_rx_fifo.u_rd_pointer.advance`` inverted as the load enable  lane 4's ingress output register is loaded on every edge without a receive FIFO read instead of on a read. Outside reset a read always comes one edge after an edge without one, when the read address was the same and the entry was already written, so the register holds the same word while ``ing_valid`` is high, and the top uses ``ing_data``, ``ing_ctrl`` and ``ing_errors`` only then
 ======================================================================  ==============================================================================================================
 
 With the two extra benches, the mutants check, run alone with the same draw as the release runs, catches 29 of 30 and 19 of 20 at the top and 30 of 30 and 20 of 20 in the lane.
