@@ -747,3 +747,36 @@ A dash marks a figure that the stage does not give.
      - 66,180 instances at the floorplan
      - 38.8% (floorplan, macros included)
      - :doc:`top_floorplan`
+   * - top-route-28
+     - sicuani_sar
+     - ``make sicuani_sar-route`` at commit 7d941a4 (top-route-27's RTL) from an empty build; detailed route stopped 77 minutes in, in its first repair iteration, to free memory for lane-route-6
+     - -25.5 (global route, SS)
+     - -340.0
+     - -6.3 (global route)
+     - 0 after 9 rip-up iterations
+     - 31,086 router violations after the first pass
+     - -
+     - -
+     - :doc:`top_route`
+   * - lane-route-6
+     - sar_lane
+     - flow of commit 3c8d21b (RTL mends, core fixed at its size at RTL freeze) built by make; GDS, views, whole sign-off run: crossings fails (a scan chain ends on an event synchronizer's source count)
+     - +8.5
+     - 0
+     - +2.1
+     - 0
+     - 0 router violations
+     - 3,412.4 um2 at the floorplan
+     - 59.2% (floorplan)
+     - :doc:`lane_route`
+   * - top-route-29
+     - sicuani_sar
+     - ``make sicuani_sar-route`` at commit 3c8d21b on lane-route-6 from an empty build; stopped by the session's end in global routing
+     - +3.7 (after the tree, estimates)
+     - 0
+     - +6.8 (after the tree)
+     - -
+     - -
+     - 79,094 placed cells and 14,951 taps
+     - 15.4% of the row area in cells (placement report)
+     - :doc:`top_route`

@@ -249,3 +249,36 @@ The whole sign-off run, ``signoff run signoff/sar_lane.toml -j 4`` (35.6 minutes
      - 0 on 36 of 64
 
 The mutant run kept the survivors of lane-route-4 (``sar_lane_fill.sv`` line 111, ``sar_sync.sv`` line 11 twice, ``sar_lane_fill.sv`` line 164, ``sar_lane.sv`` line 181) and passed with them, as the specification's mutant targets allow.
+
+Run lane-route-6: the lane with the mended RTL
+----------------------------------------------
+
+lane-route-6 is the lane that make built at commit 3c8d21b, with the lane's three RTL mends (receive FIFO read at most every other cycle, event counts crossing as Gray counts, 0x66 as a start block) and the core fixed at its size at RTL freeze. Synthesis gave 3,252.1 um2 of cells (lane-route-5: 3,160.7 um2), which at 58% would have made a core of 75.168 by 78.300 um and a die of 77.328 by 80.460 um (6,222 um2, over the 6,100 um2 goal, and 6.5 um more across the top's row of lanes). With the fixed core of 74.358 by 77.490 um the floorplan stage reads 3,412.4 um2 with scan flops, 59.2% of the core, and the die is 76.518 by 79.650 um as before.
+
+Its first detailed route was stopped by the kernel for memory beside top-route-28's detailed route and a CI run. The stage ran again alone: 8,536, 1,041, 641, 6, 6 and 0 violations (lane-route-5: 7,291 to 0 in seven iterations). The tree and hold stages inserted 92 buffers on one net and 822 functional, 124 shift and 18 late hold buffers (lane-route-5's flow at this session's start: 91, 809, 159 and 11).
+
+``signoff run signoff/sar_lane.toml --record -j 4`` on it, with a CI run and the top's stages beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-route-6
+     - lane-route-5
+   * - setup, worst mode, SS
+     - +8.5 ps (func_50G and func_25G)
+     - +25.5 ps
+   * - hold, worst mode and corner
+     - +2.1 ps (scan_shift, FF); +4.0 ps in func_50G and func_25G at FF
+     - +6.4 ps
+   * - slack, electrical, corners, parasitics, placement, size, structure, grid, lvs, equiv, rtl
+     - pass (slack 54 of 54, electrical 19 of 19)
+     - pass
+   * - crossings
+     - **fails**, 9 of 10: ``u_overflow_sync.gray[6] reaches scan_out[0], which is no flip-flop``
+     - pass
+   * - the other checks (bench, gatesim, mutants, coverage, drc, routing, power, ir, clocks, record, goals)
+     - not ended when this record was written
+     - pass
+
+The crossings miss comes from the scan stitch: chain 0 (``clk_rx``, 215 flops) ends on ``u_overflow_sync.gray[6]``, the source count of the receive overflow synchronizer, which the crossing entry names as its origin, so the check sees the count reach an output. The stitch keeps only a synchronizer's first stage (``SCAN_SYNC_FIRST = *.stage1*``) off the chain ends, and the old toggle flop happened not to end a chain. The fix is to add ``*_sync.gray*`` to that setting, and to let the stitch and the floorplan check take it as a list of patterns. With the check so changed, it fails on lane-route-6's stitched database (``MISS chain 0 ends on the synchronizer flop u_overflow_sync.gray\[6\]$_SDFFE_PN0P_``). The stitch change was not run before the session's end, so it is not committed, and the row ``sar_lane:crossings`` in ``signoff/pending`` stands for it.

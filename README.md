@@ -7,16 +7,19 @@ The block is eight hardened lane partitions (`sar_lane`, `u_lane0` to `u_lane7`)
 
 ![Routed top (run top-route-26, drawn by flow/common/image.py from its GDS): metal layers of sicuani_sar, 707.24 x 306.72 um, with the eight lanes along the south edge, the SRAM band above them and the notch in the north-east quarter](runs/images/sicuani_sar_routed_top_route_26.png)
 
-Both levels pass their release runs (`signoff run --release`, commit 843470b): the lane, lane-route-5, SIGNOFF PASS with 28 checks (`runs/excerpts/lane_route_5_release.txt`), and the top, top-route-26, SIGNOFF PASS with 30 checks (`runs/excerpts/top_route_26_release.txt`). The project's own checks all pass on top-route-26 with lane-route-5. The release procedure is not complete, so no version is tagged: the run of `make signoff` from a clean checkout on an empty build has not ended, and top-route-26 predates the constraints commit (below).
-The lane partition is lane-route-5 and the top top-route-26, built on the 2.3 to 1 outline of the requirements, 707.24 by 306.72 um: the register tree's far leaves on band feeds beside the writer roots, three ECO rounds on the routed database, the slew stage and the resize stage (`runs/top_route.rst`, "Run top-route-25" and "Run top-route-26").
-On top-route-26 setup and hold are met in every mode at every corner by the sign-off command (setup +3.9 ps at SS, hold +8.4 ps at FF) and flat (`make flat-timing`: setup +0.6 ps at SS, hold +7.1 ps at FF), no pin is over the slew limit, the router ends with 0 violations, DRC finds none on the windows that the deck ran, LVS passes, and the static IR drop is 1.17%.
-The top's whole sign-off run of top-route-25, one stage earlier, passed every check but routing's rules item, which was killed for memory while a route ran beside it, and failed only on pending rows that no longer had a miss under them (`runs/excerpts/top_route_25_signoff.txt`).
-What is not shown: a `make signoff` from a clean checkout on an empty build that ran to its end. top-route-26 was built stage by stage over several sessions, each stage by the committed flow of its time. The run from an empty build, top-route-27, started on a clean clone of commit 5faaa7f and was stopped by the session's end in the second ECO round, after about six hours: the lane came out equal to lane-route-5, and the top's databases equal top-route-26's up to global placement, then differ from detailed placement on (57 cells flipped), so top-route-27's figures will be its own (`runs/top_route.rst`, "Run top-route-27"). A build of both levels from nothing takes about nine hours on this machine (six whole-die route passes of 40 to 80 minutes, and a router stop with DRT-1231 costs one more), and the sign-off runs about two more, so the run continues from its finished stages.
-The top's databases were built with the constraints as they stood before commit 972e1da, which only removed the false path from the idle transmit clock to `pcs_tx*`, an exception that matched no path in any mode (`runs/top_route.rst`, "Constraints without the dead false path"); its sign-off runs read the new constraints. Every top stage hashes the constraint files, so `make` at this commit rebuilds the top from synthesis; that rebuild has not been run.
-`make handoff` ran on top-route-26 with the constraints before commit 972e1da, so the SDC files that it wrote for func_50G and func_25G still carry that false path; every view was read back with no failure (`doc/integration.rst`, Views). The top's LEF in that build obstructs the notch on every layer, so the chip cannot reach `clk_core` through it. The LEF is now written with the L as its outline and the notch free, and the read-back check tests that every pin can be reached, but both have run only on the top's power grid stage (run record Top floorplan stages), not on a routed top, so `make handoff` must run again before the LEF goes to the chip.
+The design at this commit is not signed off.
+After the release runs of commit 843470b, in which both levels passed (lane-route-5 and top-route-26, SIGNOFF PASS, `runs/excerpts/lane_route_5_release.txt` and `runs/excerpts/top_route_26_release.txt`), seven defects were mended in the RTL, each with a testbench case that fails before its mend and passes after it (commits 7e0c598 to 94a3139, merged at f0b751f): egress descriptors are written in the order their cells ended, so no accepted cell is dropped for a busy pending register; `PLAY_START` above 64 acts as 64; the lane reads its receive FIFO at most every other cycle, so no held ingress word is lost after a `clk_core` stop; `RX_OVERFLOW` and `TX_UNDERRUNS` cross to `clk_core` as Gray counts, so no event of a stop is lost; a 0x66 block starts a packet for the fill loop; and an AHB transfer whose address phase is taken while the control side is in reset is carried out once it leaves reset.
+The hand-off LEF now leaves the notch outside the block, and the resize stage of top-route-26, which named two of its cells, has left the build for `eco/` (below).
+The lane with the mended RTL is lane-route-6: routed with 0 router violations, setup +8.5 ps at SS and hold +2.1 ps at FF by the sign-off command, which fails it on one crossings item, because a scan chain ends on the source count of the receive overflow synchronizer (`signoff/pending`; `runs/lane_route.rst`, "Run lane-route-6"). The fix, a change to the scan stitch's chain ends, is known and has not been run.
+The top with the mended RTL has not been laid out to the end: top-route-29 was built from an empty folder through the clock tree and shift hold repair (placement: `clk_core` +4.1 ps at SS with ideal clocks; after the tree setup +3.7 ps and hold +6.8 ps by the flow's estimates) and was in global routing when work stopped (`runs/top_route.rst`, "Run top-route-29").
+The top's figures in the table below are therefore top-route-26's, on the RTL before the mends.
+A build of the top from nothing takes about nine hours on this machine (six whole-die route passes of 40 to 80 minutes) and its sign-off about two more, which is longer than a working session, and the build folders of one session are not kept for the next (top-route-27, started from an empty build, was lost that way after six hours).
+The lane keeps the core fixed at RTL freeze (74.358 by 77.490 um), so the top's floorplan is unchanged; at 58% the new lane would have been 77.33 by 80.46 um, over the lane's die goal of 6,100 um2, and the row of lanes 6.5 um wider.
+`make handoff` ran on top-route-26 before these changes, so its views are of the old RTL, its SDC files for func_50G and func_25G still carry the false path removed by commit 972e1da, and its LEF obstructs the notch on every layer. The LEF writer and its read-back check, which now tests that every pin can be reached, have run only on the top's power grid stage (`runs/top_floorplan.rst`), not on a routed top.
 The DRC deck of the sign-off command runs on a drawn fifth of the top's windows (441 of 2,201), so DRC has not covered the whole die.
 CI holds the top's macro orientations and its pin edges, spans and counts to the floorplan, on the top's pin stage built on the placed lane's abstract, but no script in CI holds the top's utilization, keep-outs, scan chains or routing layers, because CI does not place the top.
-Two of the top's mutants change nothing at the ports and survive every run, and two more (the lane's ingress output register, and lane 7's SRAM output gated in out of turn) are caught only by extra benches, which a release run leaves out (specification, Verification).
+Mutants at this commit (`make ci` on a clean clone of commit 3c8d21b): the lane's bench catches 100% of its draw in both groups, the top's 28 of 30 and 17 of 20 in control, against the specification's 26 and 14. The top's survivors are the write arbiter's pointer (survivor 10, which changes nothing at the ports), lane 4's ingress output register loaded outside a receive FIFO read (91, caught at the lane's own ports by its extra bench, which a release run leaves out), `rst_n` held at 1 in the AHB slave's replay of a transfer taken in reset (96) and lane 1's receive-side core reset synchronizer's first stage held at 1 (97). All but 10 are new with the mended RTL. Survivor 96 has had a testbench check since commit 201931f, which fails with the mutant applied by hand, and 91 and 97 change nothing at the top's ports (specification, Verification, survivors table).
+With `ahb_hready` tied straight to `ahb_hreadyout`, the AHB slave's address-phase flags are never loaded in reset, since they now take the address phase only while `ahb_hready` is high, and the four-state simulation then shows its outputs unknown; the Integration page requires `ahb_hready` from a bus multiplexer.
 
 ## Targets and results
 
@@ -31,9 +34,9 @@ Figures before routing use placement parasitics and the top's rest on timing vie
 | Top cells of its own | 60,000 planned | 66,154 standard cells synthesized, 60,806 logic cells (the sign-off command's figures); by unit in the specification (`make unit-cells`, top-route-11's synthesis) | top-route-25 (sign-off run) |
 | Die area | at most 218,000 um2 (goal) | 216,924 um2 (707.24 x 306.72 um), goal met | top-route-26 (`make cell-targets`, sign-off run) |
 | Placed cells | | 96,290 in the top and 295,106 with the eight lanes (`make cell-targets`) | top-route-26 |
-| Lane utilization | 58% | 58% at the floorplan, 64.3% routed with taps, tree and hold buffers | lane-route-5 |
+| Lane utilization | 58% | 59.2% at the floorplan, the core fixed at its size at RTL freeze; before the RTL mends 58% at the floorplan and 64.3% routed with taps, tree and hold buffers (lane-route-5) | lane-route-6, lane-route-5 |
 | SLVT share | at most 35% | 13.1% of the routed lane, 10.8% of the routed top | lane-route-5, top-route-26 (`make cell-targets`) |
-| Lane setup and hold, every mode, SS and FF, extracted | 0 ps | setup +25.5 ps at SS, hold +6.4 ps (SIGNOFF PASS, release bars) | lane-route-5 (release run) |
+| Lane setup and hold, every mode, SS and FF, extracted | 0 ps | setup +8.5 ps at SS, hold +2.1 ps at FF (sign-off command; crossings fails, above); before the RTL mends: setup +25.5 ps, hold +6.4 ps (lane-route-5, SIGNOFF PASS, release bars) | lane-route-6, lane-route-5 |
 | Top setup and hold, every mode, both corners | 0 ps | release run: setup +3.9 ps at SS, +163.7 ps at TT, +246.1 ps at FF in func_50G and func_25G, TNS 0; hold +27.0 ps at SS, +22.0 ps at TT, +8.4 ps at FF; scan_shift setup +748.8 ps at SS, hold +8.4 ps at FF. Flat, extracted (`make flat-timing`): setup +0.6 ps at SS and +237.6 ps at FF, hold +26.5 ps at SS and +7.1 ps at FF, scan_shift met (top-route-25: -2.9 ps on one endpoint, mended by the resize stage) | top-route-26 |
 | Top slew and capacitance, every mode and corner | 0.32 ns, Liberty's capacitance | no pin over either limit in any mode at any corner (top-route-24: 7 slew pins at SS) | top-route-26 (release run) |
 | clk_core insertion and skew | 600 ps, 100 ps | 533.0 ps and 71.9 ps at SS, 340.9 ps and 70.9 ps at FF, flat, routed (top-route-22: 656.5 ps and 196.3 ps at SS) | top-route-26 (`make clock-targets`) |
