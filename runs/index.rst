@@ -771,11 +771,11 @@ A dash marks a figure that the stage does not give.
      - :doc:`lane_route`
    * - top-route-29
      - sicuani_sar
-     - ``make sicuani_sar-route`` at commit 3c8d21b on lane-route-6 from an empty build; stopped by the session's end in global routing
-     - +3.7 (after the tree, estimates)
-     - 0
-     - +6.8 (after the tree)
-     - -
+     - ``make sicuani_sar-route`` at commit 3c8d21b on lane-route-6 from an empty build; global route without overflow; stopped by the session's end in detailed routing
+     - -16.7 (global route, SS)
+     - -155.8
+     - -16.5 (global route)
+     - 0 after 9 rip-up iterations
      - -
      - 79,094 placed cells and 14,951 taps
      - 15.4% of the row area in cells (placement report)

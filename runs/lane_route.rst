@@ -277,8 +277,11 @@ Its first detailed route was stopped by the kernel for memory beside top-route-2
    * - crossings
      - **fails**, 9 of 10: ``u_overflow_sync.gray[6] reaches scan_out[0], which is no flip-flop``
      - pass
-   * - the other checks (bench, gatesim, mutants, coverage, drc, routing, power, ir, clocks, record, goals)
-     - not ended when this record was written
+   * - power, routing
+     - pass (routing 6 of 6, 0 router violations)
+     - pass
+   * - bench, gatesim, mutants, coverage, drc, ir, clocks, record, goals
+     - not ended at 21:05 UTC, after 69 minutes; the session's end stops the run, so these have no verdict on lane-route-6
      - pass
 
 The crossings miss comes from the scan stitch: chain 0 (``clk_rx``, 215 flops) ends on ``u_overflow_sync.gray[6]``, the source count of the receive overflow synchronizer, which the crossing entry names as its origin, so the check sees the count reach an output. The stitch keeps only a synchronizer's first stage (``SCAN_SYNC_FIRST = *.stage1*``) off the chain ends, and the old toggle flop happened not to end a chain. The fix is to add ``*_sync.gray*`` to that setting, and to let the stitch and the floorplan check take it as a list of patterns. With the check so changed, it fails on lane-route-6's stitched database (``MISS chain 0 ends on the synchronizer flop u_overflow_sync.gray\[6\]$_SDFFE_PN0P_``). The stitch change was not run before the session's end, so it is not committed, and the row ``sar_lane:crossings`` in ``signoff/pending`` stands for it.

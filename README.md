@@ -11,7 +11,7 @@ The design at this commit is not signed off.
 After the release runs of commit 843470b, in which both levels passed (lane-route-5 and top-route-26, SIGNOFF PASS, `runs/excerpts/lane_route_5_release.txt` and `runs/excerpts/top_route_26_release.txt`), seven defects were mended in the RTL, each with a testbench case that fails before its mend and passes after it (commits 7e0c598 to 94a3139, merged at f0b751f): egress descriptors are written in the order their cells ended, so no accepted cell is dropped for a busy pending register; `PLAY_START` above 64 acts as 64; the lane reads its receive FIFO at most every other cycle, so no held ingress word is lost after a `clk_core` stop; `RX_OVERFLOW` and `TX_UNDERRUNS` cross to `clk_core` as Gray counts, so no event of a stop is lost; a 0x66 block starts a packet for the fill loop; and an AHB transfer whose address phase is taken while the control side is in reset is carried out once it leaves reset.
 The hand-off LEF now leaves the notch outside the block, and the resize stage of top-route-26, which named two of its cells, has left the build for `eco/` (below).
 The lane with the mended RTL is lane-route-6: routed with 0 router violations, setup +8.5 ps at SS and hold +2.1 ps at FF by the sign-off command, which fails it on one crossings item, because a scan chain ends on the source count of the receive overflow synchronizer (`signoff/pending`; `runs/lane_route.rst`, "Run lane-route-6"). The fix, a change to the scan stitch's chain ends, is known and has not been run.
-The top with the mended RTL has not been laid out to the end: top-route-29 was built from an empty folder through the clock tree and shift hold repair (placement: `clk_core` +4.1 ps at SS with ideal clocks; after the tree setup +3.7 ps and hold +6.8 ps by the flow's estimates) and was in global routing when work stopped (`runs/top_route.rst`, "Run top-route-29").
+The top with the mended RTL has not been laid out to the end: top-route-29 was built from an empty folder through the clock tree and shift hold repair (placement: `clk_core` +4.1 ps at SS with ideal clocks; after the tree setup +3.7 ps and hold +6.8 ps by the flow's estimates) and through global routing (no overflow after 9 rip-up iterations, 1,895,007 um, setup -16.7 ps and hold -16.5 ps at the flow's estimates), and was in detailed routing when work stopped (`runs/top_route.rst`, "Run top-route-29").
 The top's figures in the table below are therefore top-route-26's, on the RTL before the mends.
 A build of the top from nothing takes about nine hours on this machine (six whole-die route passes of 40 to 80 minutes) and its sign-off about two more, which is longer than a working session, and the build folders of one session are not kept for the next (top-route-27, started from an empty build, was lost that way after six hours).
 The lane keeps the core fixed at RTL freeze (74.358 by 77.490 um), so the top's floorplan is unchanged; at 58% the new lane would have been 77.33 by 80.46 um, over the lane's die goal of 6,100 um2, and the row of lanes 6.5 um wider.
