@@ -18,7 +18,7 @@ The lane keeps the core fixed at RTL freeze (74.358 by 77.490 um), so the top's 
 `make handoff` ran on top-route-26 before these changes, so its views are of the old RTL, its SDC files for func_50G and func_25G still carry the false path removed by commit 972e1da, and its LEF obstructs the notch on every layer. The LEF writer and its read-back check, which now tests that every pin can be reached, have run only on the top's power grid stage (`runs/top_floorplan.rst`), not on a routed top.
 The DRC deck of the sign-off command runs on a drawn fifth of the top's windows (441 of 2,201), so DRC has not covered the whole die.
 CI holds the top's macro orientations and its pin edges, spans and counts to the floorplan, on the top's pin stage built on the placed lane's abstract, but no script in CI holds the top's utilization, keep-outs, scan chains or routing layers, because CI does not place the top.
-Mutants at commit 3c8d21b (`make ci` on a clean clone): the lane's bench catches 100% of its draw in both groups, the top's 28 of 30 and 17 of 20 in control, against the specification's 26 and 14. The top's survivors are the write arbiter's pointer (survivor 10, which changes nothing at the ports), lane 4's ingress output register loaded outside a receive FIFO read (91, caught at the lane's own ports by its extra bench, which a release run leaves out), `rst_n` held at 1 in the AHB slave's replay of a transfer taken in reset (96) and lane 1's receive-side core reset synchronizer's first stage held at 1 (97). All but 10 are new with the mended RTL. Survivor 96 has had a testbench check since commit 201931f, which fails with the mutant applied by hand, and 91 and 97 change nothing at the top's ports (specification, Verification, survivors table).
+Mutants at commit 27ff8b1 (`make ci` on a clean clone): the lane's bench catches 100% of its draw in both groups, the top's 28 of 30 and 18 of 20 in control, against the specification's 26 and 14. The top's survivors are the write arbiter's pointer (survivor 10), lane 4's ingress output register loaded outside a receive FIFO read (91, seen only at the lane's own ports, where its extra bench catches it) and lane 1's receive-side core reset synchronizer's first stage held at 1 (97); none of them changes the top's ports (specification, Verification, survivors table). Survivor 96 of commit 3c8d21b (the AHB slave's replay with `rst_n` held at 1) is caught since the testbench check of commit 201931f.
 With `ahb_hready` tied straight to `ahb_hreadyout`, the AHB slave's address-phase flags are never loaded in reset, since they now take the address phase only while `ahb_hready` is high, and the four-state simulation then shows its outputs unknown; the Integration page requires `ahb_hready` from a bus multiplexer.
 
 ## Targets and results
