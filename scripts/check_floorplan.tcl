@@ -423,8 +423,10 @@ foreach bterm [$block getBTerms] {
   if {[llength $sources] > 1} {
     miss "chain $chain mixes clocks [join $sources {, }]"
   }
-  if {[llength $flops] && [string match $sync_first [[lindex $flops end] getName]]} {
-    miss "chain $chain ends on the synchronizer first stage [[lindex $flops end] getName]"
+  foreach pattern $sync_first {
+    if {[llength $flops] && [string match $pattern [[lindex $flops end] getName]]} {
+      miss "chain $chain ends on the synchronizer flop [[lindex $flops end] getName] ($pattern)"
+    }
   }
 }
 foreach inst [$block getInsts] {

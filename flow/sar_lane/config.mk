@@ -41,7 +41,7 @@ export TAP_DISTANCE = 25
 # scan
 export SCAN_MAX_FLOPS = 250
 export SCAN_EXCLUDE = *reset_sync* *tx_clock_mux*
-export SCAN_SYNC_FIRST = *.stage1*
+export SCAN_SYNC_FIRST = *.stage1* *_sync.gray*
 
 # placement
 export PLACE_DENSITY = 0.66

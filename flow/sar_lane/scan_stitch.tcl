@@ -86,10 +86,11 @@ dict for {domain count} $chains {
     set down [lsort -command {apply {{a b} {expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]}}}} [lrange $strip $half end]]
     set order [concat $up $down]
 
-    # a synchronizer's first stage must not drive scan_out
+    # neither a synchronizer's first stage nor the source count of an event synchronizer may drive
+    # scan_out (SCAN_SYNC_FIRST is a list of name patterns)
     set sync_first [dict get $settings SCAN_SYNC_FIRST]
     set last [expr {[llength $order] - 1}]
-    while {$last > 0 && [string match $sync_first [[lindex $order $last] getName]]} {
+    while {$last > 0 && [llength [lmap pattern $sync_first {expr {[string match $pattern [[lindex $order $last] getName]] ? 1 : [continue]}}]]} {
       incr last -1
     }
     set order [concat [lrange $order 0 [expr {$last - 1}]] [lrange $order [expr {$last + 1}] end] [list [lindex $order $last]]]
