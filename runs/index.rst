@@ -780,3 +780,14 @@ A dash marks a figure that the stage does not give.
      - 79,094 placed cells and 14,951 taps
      - 15.4% of the row area in cells (placement report)
      - :doc:`top_route`
+   * - lane-route-7
+     - sar_lane
+     - flow of commit 70f5482 (no scan chain ends on an event synchronizer's source count) built by make from an empty build; GDS, views, whole sign-off run with ``--record``: SIGNOFF PASS
+     - +7.6
+     - 0
+     - +4.8
+     - 0
+     - 0 router violations, DRC 0 on 36 of 64 windows
+     - 3,755.2 um2 routed
+     - 65.6% (routed)
+     - :doc:`lane_route`

@@ -285,3 +285,46 @@ Its first detailed route was stopped by the kernel for memory beside top-route-2
      - pass
 
 The crossings miss comes from the scan stitch: chain 0 (``clk_rx``, 215 flops) ends on ``u_overflow_sync.gray[6]``, the source count of the receive overflow synchronizer, which the crossing entry names as its origin, so the check sees the count reach an output. The stitch keeps only a synchronizer's first stage (``SCAN_SYNC_FIRST = *.stage1*``) off the chain ends, and the old toggle flop happened not to end a chain. The fix is to add ``*_sync.gray*`` to that setting, and to let the stitch and the floorplan check take it as a list of patterns. With the check so changed, it fails on lane-route-6's stitched database (``MISS chain 0 ends on the synchronizer flop u_overflow_sync.gray\[6\]$_SDFFE_PN0P_``). The stitch change was not run before the session's end, so it is not committed, and the row ``sar_lane:crossings`` in ``signoff/pending`` stands for it.
+
+Run lane-route-7: the scan stitch that keeps event synchronizers' source counts off chain ends
+-----------------------------------------------------------------------------------------------
+
+lane-route-7 is the lane that make built from an empty build folder with the files of commit 70f5482, in which ``SCAN_SYNC_FIRST`` holds ``*.stage1*`` and ``*_sync.gray*`` and both the scan stitch and the floorplan check take each pattern. The RTL is lane-route-6's. Chain 0 (``clk_rx``, 215 flops) now runs from ``u_overflow_sync.gray[4]`` to ``u_rx.count[1]``; no chain ends on a flop that either pattern names (``make sar_lane-check-floorplan``: pass; its two bad-input cases fail as they should). The stitch order changes every later stage, so the figures are this run's own. Detailed routing: 8,417, 938, 590, 2 and 0 violations.
+
+``signoff run signoff/sar_lane.toml --record -j 4`` (102 minutes, beside the top's placement, tree, global and detailed route and a CI run) gave **SIGNOFF PASS**: 27 checks passed; frozen, macros, antenna, rebuilt, levels and faults do not apply, and record wrote its 15 figures to ``runs/signoff.csv``. Its output is in ``runs/excerpts/lane_route_7_signoff.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-route-7
+     - lane-route-6
+   * - crossings
+     - pass, 10 of 10
+     - fails, 9 of 10
+   * - setup, worst mode, SS
+     - +7.6 ps (func_50G and func_25G)
+     - +8.5 ps
+   * - hold, worst mode and corner
+     - +4.8 ps (scan_shift, FF); +8.9 ps in func_50G and func_25G at FF
+     - +2.1 ps; +4.0 ps
+   * - static IR drop
+     - 0.252% (1.76 mV)
+     - not reached
+   * - power, workload
+     - 11.83 mW
+     - not reached
+   * - cells placed, cell area, utilization
+     - 25,329, 3,755.2 um2, 65.6% of the core
+     - 
+   * - wire length, router violations
+     - 115,035 um, 0
+     - 0
+   * - DRC
+     - 0 on the 36 of 64 windows that the deck ran
+     - not reached
+   * - mutants, coverage
+     - 100% and 100% of control; lines 100%, branches 100%
+     - not reached
+
+The row ``sar_lane:crossings`` is gone from ``signoff/pending``.
