@@ -10,7 +10,7 @@ The block is eight hardened lane partitions (`sar_lane`, `u_lane0` to `u_lane7`)
 The design at this commit is not signed off.
 After the release runs of commit 843470b, in which both levels passed (lane-route-5 and top-route-26, SIGNOFF PASS, `runs/excerpts/lane_route_5_release.txt` and `runs/excerpts/top_route_26_release.txt`), seven defects were mended in the RTL, each with a testbench case that fails before its mend and passes after it (commits 7e0c598 to 94a3139, merged at f0b751f): egress descriptors are written in the order their cells ended, so no accepted cell is dropped for a busy pending register; `PLAY_START` above 64 acts as 64; the lane reads its receive FIFO at most every other cycle, so no held ingress word is lost after a `clk_core` stop; `RX_OVERFLOW` and `TX_UNDERRUNS` cross to `clk_core` as Gray counts, so no event of a stop is lost; a 0x66 block starts a packet for the fill loop; and an AHB transfer whose address phase is taken while the control side is in reset is carried out once it leaves reset.
 The hand-off LEF now leaves the notch outside the block, and the resize stage of top-route-26, which named two of its cells, has left the build for `eco/` (below).
-The lane with the mended RTL is lane-route-6: routed with 0 router violations, setup +8.5 ps at SS and hold +2.1 ps at FF by the sign-off command, which fails it on one crossings item, because a scan chain ends on the source count of the receive overflow synchronizer (`signoff/pending`; `runs/lane_route.rst`, "Run lane-route-6"). The fix, a change to the scan stitch's chain ends, is known and has not been run.
+The lane with the mended RTL is lane-route-7: routed with 0 router violations, and signed off by the sign-off command at this commit's flow (SIGNOFF PASS with `--record`, `runs/excerpts/lane_route_7_signoff.txt`; `runs/lane_route.rst`, "Run lane-route-7"): setup +7.6 ps at SS, hold +4.8 ps at FF, crossings 10 of 10, since no scan chain ends on a synchronizer's first stage or on an event synchronizer's source count. The top with the mended RTL is not signed off.
 The top with the mended RTL has not been laid out to the end: top-route-29 was built from an empty folder through the clock tree and shift hold repair (placement: `clk_core` +4.1 ps at SS with ideal clocks; after the tree setup +3.7 ps and hold +6.8 ps by the flow's estimates) and through global routing (no overflow after 9 rip-up iterations, 1,895,007 um, setup -16.7 ps and hold -16.5 ps at the flow's estimates), and was in detailed routing when work stopped (`runs/top_route.rst`, "Run top-route-29").
 The top's figures in the table below are therefore top-route-26's, on the RTL before the mends.
 A build of the top from nothing takes about nine hours on this machine (six whole-die route passes of 40 to 80 minutes) and its sign-off about two more, which is longer than a working session, and the build folders of one session are not kept for the next (top-route-27, started from an empty build, was lost that way after six hours).
@@ -34,15 +34,15 @@ Figures before routing use placement parasitics and the top's rest on timing vie
 | Top cells of its own | 60,000 planned | 66,154 standard cells synthesized, 60,806 logic cells (the sign-off command's figures); by unit in the specification (`make unit-cells`, top-route-11's synthesis) | top-route-25 (sign-off run) |
 | Die area | at most 218,000 um2 (goal) | 216,924 um2 (707.24 x 306.72 um), goal met | top-route-26 (`make cell-targets`, sign-off run) |
 | Placed cells | | 96,290 in the top and 295,106 with the eight lanes (`make cell-targets`) | top-route-26 |
-| Lane utilization | 58% | 59.2% at the floorplan, the core fixed at its size at RTL freeze; before the RTL mends 58% at the floorplan and 64.3% routed with taps, tree and hold buffers (lane-route-5) | lane-route-6, lane-route-5 |
+| Lane utilization | 58% | 59.2% at the floorplan, the core fixed at its size at RTL freeze (lane-route-6), 65.6% routed with taps, tree and hold buffers (lane-route-7); before the RTL mends 58% at the floorplan and 64.3% routed (lane-route-5) | lane-route-6, lane-route-7, lane-route-5 |
 | SLVT share | at most 35% | 13.1% of the routed lane, 10.8% of the routed top | lane-route-5, top-route-26 (`make cell-targets`) |
-| Lane setup and hold, every mode, SS and FF, extracted | 0 ps | setup +8.5 ps at SS, hold +2.1 ps at FF (sign-off command; crossings fails, above); before the RTL mends: setup +25.5 ps, hold +6.4 ps (lane-route-5, SIGNOFF PASS, release bars) | lane-route-6, lane-route-5 |
+| Lane setup and hold, every mode, SS and FF, extracted | 0 ps | setup +7.6 ps at SS, hold +4.8 ps at FF (sign-off command, SIGNOFF PASS); before the RTL mends: setup +25.5 ps, hold +6.4 ps (lane-route-5, SIGNOFF PASS, release bars) | lane-route-7, lane-route-5 |
 | Top setup and hold, every mode, both corners | 0 ps | release run: setup +3.9 ps at SS, +163.7 ps at TT, +246.1 ps at FF in func_50G and func_25G, TNS 0; hold +27.0 ps at SS, +22.0 ps at TT, +8.4 ps at FF; scan_shift setup +748.8 ps at SS, hold +8.4 ps at FF. Flat, extracted (`make flat-timing`): setup +0.6 ps at SS and +237.6 ps at FF, hold +26.5 ps at SS and +7.1 ps at FF, scan_shift met (top-route-25: -2.9 ps on one endpoint, mended by the resize stage) | top-route-26 |
 | Top slew and capacitance, every mode and corner | 0.32 ns, Liberty's capacitance | no pin over either limit in any mode at any corner (top-route-24: 7 slew pins at SS) | top-route-26 (release run) |
 | clk_core insertion and skew | 600 ps, 100 ps | 533.0 ps and 71.9 ps at SS, 340.9 ps and 70.9 ps at FF, flat, routed (top-route-22: 656.5 ps and 196.3 ps at SS) | top-route-26 (`make clock-targets`) |
 | Lane transmit insertion and skew | 350 ps, 80 ps | 155.9 ps and 38.5 ps at SS, flat, routed | top-route-26 with lane-route-5 (`make clock-targets`) |
-| Static IR drop | 0.5% lane, 2.0% top | lane 0.261% on VDD (1.83 mV); top 0.93% on VDD (6.53 mV) and 1.17% on VSS (8.19 mV) | lane-route-5, top-route-26 (release runs) |
-| Power, workload | | lane 11.56 mW; top 228.1 mW (top-route-25's sign-off run) in the sign-off command's figures, the lanes counted at their own run's power | lane-route-5, top-route-26 (release runs) |
+| Static IR drop | 0.5% lane, 2.0% top | lane 0.252% (1.76 mV, lane-route-7; 0.261% on lane-route-5); top 0.93% on VDD (6.53 mV) and 1.17% on VSS (8.19 mV) | lane-route-7, top-route-26 (release run) |
+| Power, workload | | lane 11.83 mW (lane-route-7; 11.56 mW on lane-route-5); top 228.1 mW (top-route-25's sign-off run) in the sign-off command's figures, the lanes counted at their own run's power | lane-route-7, top-route-26 (release run) |
 | Global route overflow | none | none after 9 rip-up iterations (the global route under every ECO round since) | top-route-23 |
 | DRC, router violations | none | lane: 0 router violations, DRC 0 on the 36 of 64 windows that the deck ran; top: 0 router violations after each of the last three route passes, DRC 0 on the 441 of 2,201 windows that the deck ran, LVS passes | lane-route-5, top-route-26 (release runs) |
 | Rate switch, zero-delay final netlists | no phase under 640 ps, error-free in 200 cycles | every lane passes, table below | top-route-26 with lane-route-5 (`make rate-switch-netlist`) |
