@@ -240,3 +240,17 @@ define sar_eco_pass
 	    $(SAR_OPENROAD) $(SAR_FLOW)/5_4_eco.tcl > $(SAR_BUILD)/logs/$(3).log 2>&1 || { tail -20 $(SAR_BUILD)/logs/$(3).log; false; })
 
 endef
+
+# placement estimate against extracted parasitics on a routed database (scripts/route_correlation.tcl),
+# func_50G at SS; CORRELATION_DB names the database, 5_3_detail_route_repair unless given
+CORRELATION_DB ?= 5_3_detail_route_repair
+CORRELATION_PATHS ?= 30
+.PHONY: sicuani_sar-correlation
+sicuani_sar-correlation:
+	@mkdir -p $(SAR_BUILD)/correlation
+	SAR_EXTRACT_DB=$(SAR_BUILD)/$(CORRELATION_DB).odb SAR_EXTRACT_SPEF=$(SAR_BUILD)/correlation/$(CORRELATION_DB).spef \
+	  $(SAR_OPENROAD) $(SAR_FLOW)/extract.tcl > $(SAR_BUILD)/correlation/$(CORRELATION_DB)_extract.log 2>&1
+	CORRELATION_DB=$(CORRELATION_DB) CORRELATION_SPEF=$(SAR_BUILD)/correlation/$(CORRELATION_DB).spef \
+	  CORRELATION_PATHS=$(CORRELATION_PATHS) $(SAR_OPENROAD) $(SAR_ROOT)/scripts/route_correlation.tcl \
+	  > $(SAR_BUILD)/correlation/$(CORRELATION_DB).txt 2>&1
+	grep -E '^(placement|extracted|mean|nets|estimated)' $(SAR_BUILD)/correlation/$(CORRELATION_DB).txt
