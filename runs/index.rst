@@ -791,3 +791,14 @@ A dash marks a figure that the stage does not give.
      - 3,755.2 um2 routed
      - 65.6% (routed)
      - :doc:`lane_route`
+   * - top-route-30
+     - sicuani_sar
+     - ``make sicuani_sar-route`` at commit 70f5482 on lane-route-7 from an empty build, then the first ECO pass only; ``make sicuani_sar-correlation`` on the routed database: the placement estimate gives +5.3 ps, extraction -161.6 ps, the loss on AO21x1 drivers of long nets in the ingress far route and port 0
+     - -161.6 (extracted, detailed route)
+     - -7,419.4
+     - -20.0 (extracted, FF)
+     - 0 after 10 rip-up iterations
+     - 18 router violations after the detailed route
+     - 79,094 placed cells and 14,951 taps
+     - 15.4% of the row area in cells (placement report)
+     - :doc:`top_route`

@@ -11,9 +11,9 @@ The design at this commit is not signed off.
 After the release runs of commit 843470b, in which both levels passed (lane-route-5 and top-route-26, SIGNOFF PASS, `runs/excerpts/lane_route_5_release.txt` and `runs/excerpts/top_route_26_release.txt`), seven defects were mended in the RTL, each with a testbench case that fails before its mend and passes after it (commits 7e0c598 to 94a3139, merged at f0b751f): egress descriptors are written in the order their cells ended, so no accepted cell is dropped for a busy pending register; `PLAY_START` above 64 acts as 64; the lane reads its receive FIFO at most every other cycle, so no held ingress word is lost after a `clk_core` stop; `RX_OVERFLOW` and `TX_UNDERRUNS` cross to `clk_core` as Gray counts, so no event of a stop is lost; a 0x66 block starts a packet for the fill loop; and an AHB transfer whose address phase is taken while the control side is in reset is carried out once it leaves reset.
 The hand-off LEF now leaves the notch outside the block, and the resize stage of top-route-26, which named two of its cells, has left the build for `eco/` (below).
 The lane with the mended RTL is lane-route-7: routed with 0 router violations, and signed off by the sign-off command at this commit's flow (SIGNOFF PASS with `--record`, `runs/excerpts/lane_route_7_signoff.txt`; `runs/lane_route.rst`, "Run lane-route-7"): setup +7.6 ps at SS, hold +4.8 ps at FF, crossings 10 of 10, since no scan chain ends on a synchronizer's first stage or on an event synchronizer's source count. The top with the mended RTL is not signed off.
-The top with the mended RTL has not been laid out to the end: top-route-29 was built from an empty folder through the clock tree and shift hold repair (placement: `clk_core` +4.1 ps at SS with ideal clocks; after the tree setup +3.7 ps and hold +6.8 ps by the flow's estimates) and through global routing (no overflow after 9 rip-up iterations, 1,895,007 um, setup -16.7 ps and hold -16.5 ps at the flow's estimates), and was in detailed routing when work stopped (`runs/top_route.rst`, "Run top-route-29").
+The top with the mended RTL has not been laid out to the end: top-route-30 (commit 70f5482, on lane-route-7) was built from an empty folder through detailed routing (global route without overflow, setup -21.3 ps and hold -15.9 ps by the flow's estimates; detailed route 18 router violations; extracted, setup -161.6 ps at SS and hold -20.0 ps at FF in func_50G) and the first ECO pass, and stopped before the ECO's route pass (`runs/top_route.rst`, "Run top-route-30"). `make sicuani_sar-correlation` on its routed database puts the loss between the placement estimate (+5.3 ps) and the extraction of the same wires (-161.6 ps), on AO21x1 gates driving long nets in the ingress far route and port 0, and on a clock estimate that moves the register tree more than the lane trunk; the changes that follow from it have not been run.
 The top's figures in the table below are therefore top-route-26's, on the RTL before the mends.
-A build of the top from nothing takes about nine hours on this machine (six whole-die route passes of 40 to 80 minutes) and its sign-off about two more, which is longer than a working session, and the build folders of one session are not kept for the next (top-route-27, started from an empty build, was lost that way after six hours).
+A build of the top from nothing takes about nine hours on this machine with three ECO rounds (six whole-die route passes of 40 to 80 minutes; top-route-30's detailed route took 170 minutes beside other runs) and its sign-off about two more, which is longer than a working session, and the build folders of one session are not kept for the next (top-route-27, started from an empty build, was lost that way after six hours).
 The lane keeps the core fixed at RTL freeze (74.358 by 77.490 um), so the top's floorplan is unchanged; at 58% the new lane would have been 77.33 by 80.46 um, over the lane's die goal of 6,100 um2, and the row of lanes 6.5 um wider.
 `make handoff` ran on top-route-26 before these changes, so its views are of the old RTL, its SDC files for func_50G and func_25G still carry the false path removed by commit 972e1da, and its LEF obstructs the notch on every layer. The LEF writer and its read-back check, which now tests that every pin can be reached, have run only on the top's power grid stage (`runs/top_floorplan.rst`), not on a routed top.
 The DRC deck of the sign-off command runs on a drawn fifth of the top's windows (441 of 2,201), so DRC has not covered the whole die.
@@ -91,6 +91,7 @@ The top's sign-off configuration gives each mode corners of its own, so that the
 | `make drop-map` | a picture of the top's static drop on VDD from the sign-off run's `ir` output |
 | `make sicuani_sar-eco` | rounds of repair passes on the routed top with extracted parasitics, one for each mode at both corners, each round ending in a pass that routes the changed nets; each round starts from the one before's routed database; three rounds by default (`SAR_ECO_ROUNDS=1` or `2` stops earlier) |
 | `make sicuani_sar-slew` | loads still over the slew limit on the last round's routed database, with every net extracted, each moved with its net's other such loads to a buffer halfway along the net, and the changed nets routed; the final stage reads its database, prefixes names that start with a digit and stops on any unrouted net |
+| `make sicuani_sar-correlation` | a routed top's database (`CORRELATION_DB`, the detailed route's by default) extracted and timed in func_50G at SS with the placement estimate and with the extraction: slack, launch and capture clock and data arrival at the worst endpoints under both, and the ratio of extracted to estimated wire capacitance; a diagnosis, not a check |
 | `make unit-cells` | the top's cells and flops by unit, from a synthesis that keeps the hierarchy |
 | `make depths` | the workload, ppm and bursts runs at LANE_FIFO_DEPTH 8, 16 and 24 |
 | `make model` | the two Murphi models of the cell link and the egress pipeline |
