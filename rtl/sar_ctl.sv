@@ -60,6 +60,8 @@ module sar_ctl
   logic [LANES-1:0][6:0] fill_high;
   logic [LANES-1:0][6:0] play_start;
   logic config_toggle;
+  logic config_confirm;
+  logic confirm_ack;
   logic counter_request;
   logic [7:0] counter_select;
   logic counter_ack;
@@ -112,7 +114,9 @@ module sar_ctl
     .fill_low(fill_low),
     .fill_high(fill_high),
     .play_start(play_start),
-    .config_toggle(config_toggle)
+    .config_toggle(config_toggle),
+    .config_confirm(config_confirm),
+    .confirm_ack(confirm_ack)
   );
 
   // copies in clk_core
@@ -156,6 +160,8 @@ module sar_ctl
     .clk(clk_core),
     .rst_n(ctl_reset_core_n),
     .config_toggle(config_toggle),
+    .config_confirm(config_confirm),
+    .confirm_ack(confirm_ack),
     .config_ctl(config_ctl),
     .config_core(config_core)
   );

@@ -17,10 +17,15 @@ module sar_ctl_regs
   output logic [LANES-1:0][6:0] fill_low,
   output logic [LANES-1:0][6:0] fill_high,
   output logic [LANES-1:0][6:0] play_start,
-  output logic config_toggle
+  output logic config_toggle,
+  output logic config_confirm,
+  input  logic confirm_ack
 );
 
   logic resend;
+  logic update;
+  logic confirm_ack_sync;
+  logic confirm_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -53,16 +58,39 @@ module sar_ctl_regs
     end
   end
 
-  // copy request to clk_core
-  // The first cycle after reset sends one more toggle, because the reset
-  // values must reach the core copies even when the toggle was already low.
+  // copy requests to clk_core
+  // The first cycle after reset sends one more request, because the reset values must reach the
+  // core copies even when the toggles were already low.
+  assign update = resend | write_credits | write_ctrl | write_fill;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       resend <= 1'b1;
       config_toggle <= 1'b0;
     end else begin
       resend <= 1'b0;
-      config_toggle <= config_toggle ^ (resend | write_credits | write_ctrl | write_fill);
+      config_toggle <= config_toggle ^ update;
+    end
+  end
+
+  // Writes while clk_core is stopped flip config_toggle an even number of times as often as not,
+  // so a second toggle is handshaken and flips again only once clk_core has seen it. An update
+  // made while it waits is sent after the acknowledge.
+  sar_sync u_confirm_ack_sync (
+    .clk(clk),
+    .d(confirm_ack),
+    .q(confirm_ack_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      config_confirm <= 1'b0;
+      confirm_pending <= 1'b0;
+    end else if (confirm_ack_sync == config_confirm) begin
+      config_confirm <= config_confirm ^ (update | confirm_pending);
+      confirm_pending <= 1'b0;
+    end else begin
+      confirm_pending <= confirm_pending | update;
     end
   end
 

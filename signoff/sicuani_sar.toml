@@ -327,7 +327,7 @@ reason = "no register has a field above bit 23, so the top byte of the write dat
 # clock-domain crossings of the top's own logic; the lanes' crossings are listed in the lane's run
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ctl.u_ahb.counter_request", "u_ctl.u_counters.counter_ack", "u_ctl.u_counters.core_running", "u_ctl.u_regs.config_toggle"]
+from = ["u_ctl.u_ahb.counter_request", "u_ctl.u_counters.counter_ack", "u_ctl.u_counters.core_running", "u_ctl.u_regs.config_toggle", "u_ctl.u_regs.config_confirm", "u_ctl.u_config.confirm_ack"]
 reason = "the register block's handshakes between clk_ctl and clk_core: each is a toggle or a level held until the other side answers, through a two-flop synchronizer"
 
 [[crossing]]
@@ -352,7 +352,7 @@ reason = "the register block's reset, released in clk_ctl, is released again thr
 scheme = "qualified"
 from = ["u_ctl.u_regs.fill_high", "u_ctl.u_regs.fill_low", "u_ctl.u_regs.ing_credits", "u_ctl.u_regs.play_start", "u_ctl.u_regs.ing_flow", "u_ctl.u_regs.egr_flow"]
 to = ["u_ctl.u_config.config_core"]
-reason = "configuration registers are held in clk_ctl and copied into clk_core only in the cycle after the synchronized config_toggle changes"
+reason = "configuration registers are held in clk_ctl and copied into clk_core only in the cycle after the synchronized config_toggle or config_confirm changes"
 
 [[crossing]]
 scheme = "qualified"
