@@ -20,6 +20,8 @@ module sar_ing_desc
 );
 
   logic [LANES-1:0] pending;
+  logic [LANES-1:0][39:0] pending_descriptor;
+  logic [LANES-1:0][3:0] pending_slot;
   logic [LANES-1:0] write_grant;
   logic writing;
   logic [LANES-1:0] read_eligible;
@@ -31,12 +33,23 @@ module sar_ing_desc
   logic [2:0] return_lane;
   logic [39:0] wdata;
 
-  // one pending descriptor a lane, held by its writer until the lane's next cell completes
+  // one pending descriptor a lane
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= '0;
     end else begin
       pending <= (pending & ~write_grant) | cell_done;
+    end
+  end
+
+  // The descriptor and its slot are taken when the cell completes, because the grant can come in
+  // the cycle in which the writer already holds the lane's next cell.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (cell_done[lane]) begin
+        pending_descriptor[lane] <= descriptor[lane];
+        pending_slot[lane] <= write_slot[lane] - 4'd1;
+      end
     end
   end
 
@@ -73,12 +86,11 @@ module sar_ing_desc
       if (read_grant[lane]) begin
         read_lane = 3'(lane);
       end
-      write_data = write_data | (descriptor[lane] & {40{write_grant[lane]}});
+      write_data = write_data | (pending_descriptor[lane] & {40{write_grant[lane]}});
     end
   end
 
-  // the write count has already passed the completed cell
-  assign slot = writing ? write_slot[write_lane] - 4'd1 : read_slot[read_lane];
+  assign slot = writing ? pending_slot[write_lane] : read_slot[read_lane];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
