@@ -233,7 +233,7 @@ The outcome of each meeting is fixed, except where the table says the order is f
    * - reads of two lanes of one port
      - never in one cycle: each port cycle belongs to one of its four lanes in turn, and a lane sends at most one beat in four cycles
    * - ingress descriptor write and read
-     - pending writes go first, round robin over the eight lanes, so each is written within eight cycles, and a read waits for a cycle with no write
+     - pending writes go first, round robin over the eight lanes, so each is written within eight cycles, and a read waits for a cycle with no write. Each write carries the descriptor and slot taken when its cell completed, even when the lane's next cell completes in the cycle of the grant
    * - a credit pulse and a cell start on one port
      - the credit count is unchanged
    * - an egress beat write and a playout read on one egress buffer
@@ -376,6 +376,7 @@ It completes with OKAY once the registers are out of reset, a write in it is not
 Counters are 32 bits, wrap, and are not cleared by a read.
 A read returns the count of every event up to and including the ``clk_core`` cycle in which the request is taken, and events in later cycles are not lost.
 A write of ``LANE_CTRL``, ``LANE_FILL`` or ``ING_CREDITS`` reaches ``clk_core`` within 8 ``clk_core`` cycles after its data phase.
+A write made while ``clk_core`` is stopped reaches ``clk_core`` within 8 ``clk_core`` cycles after the restart, and after any number of such writes the copies hold the last value written.
 It does not arrive before the third rising edge of ``clk_core`` after the data phase ends, because the copy waits for the write to pass a two-flop synchronizer, so a beat on ``fab_ingP_data`` carries a newly written ``ING_FLOW`` from the fourth edge at the soonest.
 ``ING_FLOW`` is taken for each beat, so a cell sent while it changes can carry both values.
 Writes of ``TX25`` during a rate switch are followed in order, and the clock settles on the last value written.

@@ -44,6 +44,7 @@ Ingress, top
 
 Each lane's words are written into the lane's ingress buffer (64x256, 16 cells of four words).
 When a cell's last word is written, its descriptor (sequence number, block-type map, status) goes into the ingress descriptor RAM (128x64, 16 entries a lane) and the cell's ready flag is set.
+The descriptor and its slot are held in flops for the lane from the cycle after the last word until the RAM write is granted, and a lane's next cell can complete in the cycle of that grant, because the grant can come eight cycles after the last word.
 Lanes 0 to 3 send on fabric port 0 and lanes 4 to 7 on port 1.
 Each port has one beat scheduler that interleaves the beats of its four lanes, one beat a cycle, and does not send two beats of one lane in consecutive cycles.
 While a cell fills, the port copies its word 0 from the lane's buffer into a beat-0 register for that lane, and the lane sends the type bits of a word one cycle ahead of the word.
