@@ -544,8 +544,13 @@ report_worst_slack -min
 
 # repair at both corners
 # hold gets a margin, because the lanes' views are timed apart from the top
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 5 -skip_pin_swap
+# Slew and setup get wide margins because routing lengthens the long data nets beyond their
+# placement estimate. On top-route-30's routed database the worst paths ran through AO21x1
+# gates of the port 1 read mux, estimated at 11 to 16 fF and 240 ps of slew and extracted at 15 to
+# 29 fF and up to 451 ps, and extraction gave setup -161.6 ps where the placement estimate of the
+# same wires gave +5.3 ps. A 40% margin takes such drivers below 192 ps of estimated slew.
+repair_design -slew_margin 40 -cap_margin 40
+repair_timing -setup -setup_margin 20 -skip_pin_swap
 repair_timing -hold -hold_margin 10
 detailed_placement -max_displacement {2800 560}
 optimize_mirroring
