@@ -243,6 +243,39 @@ module sar_tb_ahb_master
     last_waits = waits;
   endtask
 
+  // single word writes to one address, each address phase in the data phase of the write before
+  task automatic write_run(input logic [11:0] address, input logic [31:0] wdata [$], output int errors);
+    logic [31:0] word;
+    int resp;
+    int waits;
+    bit ready;
+    errors = 0;
+    @(negedge clk_ctl);
+    wait_ready(ready);
+    if (!ready) begin
+      errors = wdata.size();
+      return;
+    end
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = HTRANS_NONSEQ;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    ahb_hburst = 3'd0;
+    ahb_hprot = 4'($urandom);
+    for (int i = 0; i < wdata.size(); i++) begin
+      @(negedge clk_ctl);
+      if (i + 1 == wdata.size()) begin
+        idle_bus();
+      end
+      ahb_hwdata = wdata[i];
+      data_phase(1'b1, word, resp, waits);
+      if (resp != RESP_OKAY || waits != 0) begin
+        errors++;
+      end
+    end
+  endtask
+
   // incrementing burst of word transfers, pipelined
   task automatic burst(input bit write, input logic [11:0] address, input int beats, input logic [127:0] wdata,
                        output logic [127:0] rdata, output int errors);

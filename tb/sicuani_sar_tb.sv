@@ -397,17 +397,22 @@ module sicuani_sar_tb;
     return {8'h00, egr_flow[lane], ing_flow[lane], 7'h00, lane_tx25[lane]};
   endfunction
 
-  task automatic program_lane(input int lane, input bit tx25, input logic [7:0] ingress_flow, input logic [7:0] egress_flow);
-    reg_write(lane_reg(lane, LANE_CTRL), {8'h00, egress_flow, ingress_flow, 7'h00, tx25});
-
-    // the data phase ends on the clk_ctl edge after the transfer returns
+  // the flows that the fabric model takes for a lane after a write of ING_FLOW
+  function automatic void flow_written(input int lane, input logic [7:0] ingress_flow, input realtime data_end);
     if (ingress_flow != ing_flow[lane]) begin
-      ing_flow_written_at[lane] = $realtime + PERIOD_CTL / 2.0;
+      ing_flow_written_at[lane] = data_end;
     end
     ing_flow_older[lane] = ing_flow_old[lane];
     ing_flow_old[lane] = ing_flow[lane];
     ing_flow_loose_until[lane] = $realtime + 2000.0;
     ing_flow[lane] = ingress_flow;
+  endfunction
+
+  task automatic program_lane(input int lane, input bit tx25, input logic [7:0] ingress_flow, input logic [7:0] egress_flow);
+    reg_write(lane_reg(lane, LANE_CTRL), {8'h00, egress_flow, ingress_flow, 7'h00, tx25});
+
+    // the data phase ends on the clk_ctl edge after the transfer returns
+    flow_written(lane, ingress_flow, $realtime + PERIOD_CTL / 2.0);
     egr_flow[lane] = egress_flow;
     if (lane_tx25[lane] != tx25) begin
       lane_tx25[lane] = tx25;
@@ -1036,6 +1041,18 @@ module sicuani_sar_tb;
     end while (sending);
   endtask
 
+  task automatic pause_sources_in_cell();
+    longint position;
+    for (int lane = 0; lane < LANES; lane++) begin
+      position = sar_ref_model::ing_next[lane] + 12;
+      while (position < rx_sent[lane]) begin
+        position += 16;
+      end
+      rx_allowance[lane] = sar_ref_model::ing_aligned[lane] ? int'(position - rx_sent[lane]) : 0;
+    end
+    wait_sources();
+  endtask
+
   // every lane sends the given number of words while clk_core is held low, for at least the given time.
   // with a lead of 0 or more the sources resume that long before clk_core restarts, so that the next
   // word completes while the held words leave the receive fifo, else they resume 50 ns after it
@@ -1044,7 +1061,6 @@ module sicuani_sar_tb;
     logic [31:0] overflows [LANES];
     logic [31:0] underruns [LANES];
     longint errors [LANES];
-    longint position;
     int overflow;
     realtime stopped_at;
     overflow = (words > RX_FIFO_WORDS) ? words - RX_FIFO_WORDS : 0;
@@ -1056,14 +1072,7 @@ module sicuani_sar_tb;
     // pause the receive sources only just before the stop, so that every lane still has cells to play
     // when its transmit fifo runs dry. each source stops three words into a cell, so that the port reads
     // the lane in every one of its slots while the words held over the stop arrive
-    for (int lane = 0; lane < LANES; lane++) begin
-      position = sar_ref_model::ing_next[lane] + 12;
-      while (position < rx_sent[lane]) begin
-        position += 16;
-      end
-      rx_allowance[lane] = sar_ref_model::ing_aligned[lane] ? int'(position - rx_sent[lane]) : 0;
-    end
-    wait_sources();
+    pause_sources_in_cell();
     #(20.0);
 
     // the words lost to overflow break one cell of each lane
@@ -1122,6 +1131,115 @@ module sicuani_sar_tb;
     end
   endtask
 
+  // beats from the eighth clk_core edge after the restart carry the last ING_FLOW written
+  task automatic flows_after_restart(output longint cells [LANES]);
+    wait (!core_stopped);
+    repeat (8) @(posedge clk_core);
+    for (int lane = 0; lane < LANES; lane++) begin
+      ing_flow_loose_until[lane] = $realtime;
+      cells[lane] = fab_ing_cells[lane];
+    end
+  endtask
+
+  task automatic expect_cells_after(input string name, input int lane, input longint cells, input realtime limit);
+    realtime deadline;
+    deadline = $realtime + limit;
+    while (fab_ing_cells[lane] == cells && $realtime < deadline) begin
+      @(posedge clk_core);
+    end
+    if (fab_ing_cells[lane] == cells) begin
+      fail($sformatf("%s: lane %0d sent no cell after the restart", name, lane));
+    end
+  endtask
+
+  // sources paused three words into a cell, transmit errors allowed over the stop
+  task automatic pause_for_stop(input realtime hold);
+    pause_sources_in_cell();
+    for (int lane = 0; lane < LANES; lane++) begin
+      sar_ref_model::egr_stall_until[lane] = $realtime + hold + 250.0;
+    end
+    #(40.0);
+  endtask
+
+  task automatic restart_core(input string name, input realtime restart_at, input bit [LANES-1:0] written);
+    longint cells [LANES];
+    if ($realtime > restart_at) begin
+      fail($sformatf("%s: the writes took %0.1f ns longer than the stop", name, $realtime - restart_at));
+    end else begin
+      #(restart_at - $realtime);
+    end
+    core_stopped = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_allowance[lane] = -1;
+    end
+    flows_after_restart(cells);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (written[lane]) begin
+        expect_cells_after(name, lane, cells[lane], 100.0);
+      end
+    end
+  endtask
+
+  // every lane's LANE_CTRL written twice with a new ING_FLOW while clk_core is stopped
+  task automatic flows_in_stop(input string name, input realtime hold);
+    realtime stopped_at;
+    pause_for_stop(hold);
+    @(negedge clk_core);
+    core_stopped = 1'b1;
+    stopped_at = $realtime;
+
+    // the held words complete a cell in the first cycles after the restart
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_allowance[lane] = 4 * HELD_WORDS;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      program_lane(lane, lane_tx25[lane], 8'h40 + 8'(2 * lane), egr_flow[lane]);
+      program_lane(lane, lane_tx25[lane], 8'h41 + 8'(2 * lane), egr_flow[lane]);
+    end
+    restart_core(name, stopped_at + hold, '1);
+  endtask
+
+  // Three writes of one LANE_CTRL go back to back. clk_core stops after it has copied the first and
+  // before clk_ctl can have seen that copy acknowledged, so the other two find the copy request still open.
+  task automatic stop_in_write_run(input string name, input int lane, input logic [7:0] flows [3], input realtime hold);
+    logic [31:0] values [$];
+    realtime data_end;
+    realtime stopped_at;
+    int errors;
+    pause_for_stop(hold);
+    foreach (flows[k]) begin
+      values.push_back({8'h00, egr_flow[lane], flows[k], 7'h00, lane_tx25[lane]});
+    end
+
+    // the first data phase ends on the second rising clk_ctl edge, and the copy is taken on the third
+    // clk_core edge after it
+    fork
+      u_ahb.write_run(lane_reg(lane, LANE_CTRL), values, errors);
+      begin
+        @(negedge clk_ctl);
+        repeat (2) @(posedge clk_ctl);
+        data_end = $realtime;
+        repeat (3) @(posedge clk_core);
+        @(negedge clk_core);
+        core_stopped = 1'b1;
+        stopped_at = $realtime;
+        for (int l = 0; l < LANES; l++) begin
+          rx_allowance[l] = 4 * HELD_WORDS;
+        end
+      end
+    join
+    if (errors != 0) begin
+      fail($sformatf("%s: %0d of the LANE_CTRL writes got ERROR or wait states", name, errors));
+    end
+    if (stopped_at > data_end + PERIOD_CTL) begin
+      fail($sformatf("%s: clk_core stopped %0.3f ns after the first data phase, after the second", name, stopped_at - data_end));
+    end
+    foreach (flows[k]) begin
+      flow_written(lane, flows[k], data_end + PERIOD_CTL * real'(k));
+    end
+    restart_core(name, stopped_at + hold, 8'(1) << lane);
+  endtask
+
   task automatic test_rate_switch();
     realtime settled;
     release_all();
@@ -1161,6 +1279,12 @@ module sicuani_sar_tb;
     for (int extra = 1; extra <= 3; extra++) begin
       stop_core_clock("core_overflow", extra - 1, RX_FIFO_WORDS + extra, 0.0, -1.0);
     end
+
+    // copies after an even number of writes made while clk_core is stopped
+    note("case flow_stop: clk_core stopped for 150 to 300 ns while LANE_CTRL of every lane is written twice with a new ING_FLOW");
+    flows_in_stop("flow_stop", 150.0 + real'($urandom_range(150)));
+    note("case flow_stop_pending: LANE_CTRL of lane 5 written three times back to back with clk_core stopped for 100 ns from the copy of the first write");
+    stop_in_write_run("flow_stop_pending", 5, '{8'h50, 8'h51, 8'h52}, 100.0);
     #(400.0);
 
     // rst_txL_n at 40 ns from each offset after a TX25 write, which reaches the lane within 8 core cycles
@@ -1632,6 +1756,45 @@ module sicuani_sar_tb;
     expect_lane_counter(0, EGR_LOST, 31, "EGR_LOST after the loss bursts");
   endtask
 
+  // Over the stop each lane receives the last word of a cell, the next cell and one word more, so the
+  // eight lanes complete both cells eight cycles apart after the restart. Lane 2 wrote the last
+  // descriptor before the stop, so the round-robin grant takes its pending write last, in the cycle in
+  // which its next cell completes.
+  task automatic stop_with_cells_waiting(input realtime hold);
+    realtime stopped_at;
+    for (int port = 0; port < PORTS; port++) begin
+      fab_ing_credit_hold[port] = 1'b1;
+    end
+    #(100.0);
+
+    // sources paused 12 blocks into a cell, lane 2 a cell later
+    pause_sources_in_cell();
+    rx_allowance[2] = 16;
+    wait_sources();
+    #(40.0);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      sar_ref_model::egr_stall_until[lane] = $realtime + hold + 400.0;
+    end
+    @(negedge clk_core);
+    core_stopped = 1'b1;
+    stopped_at = $realtime;
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_allowance[lane] = 24;
+    end
+    wait_sources();
+    #(stopped_at + hold - $realtime);
+    core_stopped = 1'b0;
+
+    #(100.0);
+    for (int port = 0; port < PORTS; port++) begin
+      fab_ing_credit_hold[port] = 1'b0;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_allowance[lane] = -1;
+    end
+  endtask
+
   task automatic test_credits();
     realtime released;
     real cycles;
@@ -1786,6 +1949,14 @@ module sicuani_sar_tb;
     #(500.0);
     fab_ing_credit_hold[1] = 1'b0;
     #(2000.0);
+
+    // a pending descriptor write granted as the lane's next cell completes
+    if (RX_FIFO_WORDS >= 6) begin
+      note("case descriptor_stop: cells wait for ingress credits while clk_core stops for 100 to 300 ns and every lane receives 24 blocks from 12 blocks into a cell, lane 2 a cell later");
+      stop_with_cells_waiting(100.0 + real'($urandom_range(200)));
+    end else begin
+      note($sformatf("case descriptor_stop left out: it needs six words held in the receive fifo, which holds %0d", RX_FIFO_WORDS));
+    end
 
     stop_traffic_and_drain();
     check_drained();
