@@ -587,13 +587,14 @@ Run                         Checks
 ``test=workload``           eight lanes at 50G, ``FIGURE lane_gbps`` and ``FIGURE cell_latency_cycles``
 ``test=rate25``             eight lanes at 25G
 ``test=mixed``              lanes at both rates at once
-``test=rate_switch``        ``TX25`` changed under traffic, ``clk_core`` stopped eleven times (see below)
+``test=rate_switch``        ``TX25`` changed under traffic, ``clk_core`` stopped thirteen times (see below)
 ``test=resets``             each reset alone in mid-traffic, an access in the first cycle after each, transfers
                             whose address phase is taken in ``rst_ctl_n``
 ``test=reset_min``          resets at 40 ns, alone and together, from a random state, in each cycle of a crossing
 ``test=fabric_faults``      lost, duplicated, corrupted and misrouted cells, window moves
 ``test=credits``            credit conservation at both ports, full ingress buffer, a window drain right after reset on every lane,
-                            ``PLAY_START`` 65 to 127
+                            ``PLAY_START`` 65 to 127, a pending descriptor write that meets the lane's next cell after a
+                            ``clk_core`` stop
 ``test=bursts``             back-to-back cells of one lane, eight cells ending together, pending descriptor writes ahead of a
                             lane's next cell at the minimum spacing (lanes 2, 3, 6 and 7)
 ``test=rx_errors``          bad sync headers and block types, error counts
@@ -645,6 +646,16 @@ After every stop ``RX_OVERFLOW`` must have advanced by exactly the words sent be
 ``TX_UNDERRUNS`` must have advanced by exactly the error blocks seen on ``pcs_txL_block`` from the stop until 30 ns after the restart, and by at least one.
 Ingress is checked strictly after ``core_stop`` and ``core_restart``, with every cell matching the received blocks in order.
 After ``core_overflow`` the cell that the discarded words break is not matched for 1.5 us, but every word must follow the one before it in the received stream, and the blocks on either side of the error blocks must follow the cells sent, with none lost or repeated.
+
+Two more stops check register writes made while ``clk_core`` is stopped (Interface page, section Registers).
+In ``flow_stop`` (150 to 300 ns) ``LANE_CTRL`` of every lane is written twice with a new ``ING_FLOW``.
+In ``flow_stop_pending`` (100 ns) lane 5's ``LANE_CTRL`` is written three times back to back, and ``clk_core`` stops after it has copied the first write and before ``clk_ctl`` can have seen that copy acknowledged.
+The sources pause 40 ns before each of these stops and send four words during it, and from the eighth rising edge of ``clk_core`` after the restart every beat must carry the last ``ING_FLOW`` written.
+
+``test=credits`` stops ``clk_core`` once, for 100 to 300 ns, while the fabric returns no ingress credit, so that every lane has cells waiting in its ingress buffer.
+The sources pause 12 blocks into a cell, lane 2 a cell later, so lane 2 writes the last descriptor before the stop.
+During the stop each lane receives the last word of that cell, the whole next cell and one word more, so after the restart the eight lanes complete the two cells eight cycles apart and the round-robin grant takes lane 2's pending descriptor write last, in the cycle in which its next cell completes.
+The credits return 100 ns after the restart, and every lane's cells must leave in sequence order with their own type maps and HEC.
 
 One mutant of the lane, the ingress output register loaded in every cycle rather than only on a receive FIFO read, is seen only at the lane's own ports.
 It changes ``ing_data``, ``ing_ctrl`` and ``ing_errors`` while ``ing_valid`` is low, which the Interface page, section Lane partition ports, rules out, and the top qualifies every use of them by ``ing_valid``.
