@@ -630,7 +630,7 @@ After ``rst_core_n``, with no cell sent, the lane is between packets at level 0,
 With ``FILL_LOW`` at 127, a gap of n blocks between packets must carry at least (n + 4) / 4 inserted idle blocks, one for each word that holds a position of the gap.
 The same holds when every packet begins with a 0x66 block, an ordered set followed by a start in lane 4, and no idle block may then appear between that block and the packet's terminate block.
 ``test=rate_switch`` also stops ``clk_core`` with traffic running.
-The receive sources pause 20 to 40 ns before each stop, three words into a cell, so every lane still has cells to play when its transmit FIFO runs dry, and the port reads each lane in every one of its slots while the held words arrive.
+The receive sources pause 20 to 25 ns before each stop, three words into a cell, so every lane still has cells to play when its transmit FIFO runs dry, and the port reads each lane in every one of its slots while the held words arrive.
 The stops of each case start in different cycles of the port's four-slot rotation.
 
 =================  =====  ==================================================  ============================================================
@@ -667,6 +667,10 @@ The top's release run on top-route-26 left five survivors, and three of them are
 ``u_ingress.g_gather[1].u_gather.enable[3]`` stuck at 1 gates lane 7's SRAM output onto port 1's read bus in cycles where it was not read, where the SRAM model's output is undefined.
 Verilator's default seed fills that output with zeros, so only the workload run at seed 2 catches it, and a release run, which leaves that run out, still lists it.
 It depends on what the SRAM model gives while a RAM is not read, so it stays listed as a weakness of the tests and the model.
+
+Two more weaknesses of the bench are known.
+The ``ING_FLOW`` check of ``flow_writes`` catches a new value that reaches a beat too soon, but it accepts the previous values for 2 us after a write, so a copy that arrives late passes there, and the bound of 8 ``clk_core`` cycles is checked only by ``flow_stop`` and ``flow_stop_pending``.
+The fabric model drops a beat whose flow matches no lane of its port without ending the cell or returning its credit, so after such a failure ingress stalls and later checks fail only as a consequence of it.
 
 Three survivors are caught by no run, because none changes anything at the top's ports.
 
