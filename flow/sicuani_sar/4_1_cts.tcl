@@ -158,6 +158,22 @@ foreach lane {0 1 2 3 4 5 6 7} {
   }
 }
 
+# receive test muxes under their lanes' clk_rx pins
+# Global placement decides where these cells go, and in top-route-31's first placement it put
+# lane 0's mux 56 um east of the lane's pin, beside lane 1. The detour took the worst receive
+# input hold before repair from -125.5 ps (top-route-30) to -232.3 ps, and the hold buffers on
+# lane 0's pcs_rx_block nets overflowed the global route there for 27 iterations.
+set receive_muxes 0
+foreach inst [$block getInsts] {
+  if {![regexp {^g_rx_mux\\?\[(\d)\\?\]\.u_test_mux_rx\.(u_clock_or|u_select_inv)$} [$inst getName] -> lane cell]} continue
+  lassign [pin_center [[$block findInst u_lane$lane] findITerm clk_rx]] x
+  place_at $inst [expr {$cell eq "u_clock_or" ? $x : $x - 2.0}] $margin_row
+  incr receive_muxes
+}
+if {$receive_muxes != 16} {
+  error "$receive_muxes receive test mux cells found, 16 expected"
+}
+
 # rams leave the tree builder, which would put them on its macro tree ahead of the registers,
 # and join the register tree's nearest leaf once it is built
 set ram_clocks {}
