@@ -672,18 +672,19 @@ Two more weaknesses of the bench are known.
 The ``ING_FLOW`` check of ``flow_writes`` catches a new value that reaches a beat too soon, but it accepts the previous values for 2 us after a write, so a copy that arrives late passes there, and the bound of 8 ``clk_core`` cycles is checked only by ``flow_stop`` and ``flow_stop_pending``.
 The fabric model drops a beat whose flow matches no lane of its port without ending the cell or returning its credit, so after such a failure ingress stalls and later checks fail only as a consequence of it.
 
-Three survivors are caught by no run, because none changes anything at the top's ports.
+Five survivors of the top's draw are caught by no run, because none changes anything at the top's ports.
 
 ======================================================================  ==============================================================================================================
 Mutant                                                                  Why no run catches it
 ======================================================================  ==============================================================================================================
+``u_ctl.u_regs.resend`` stuck at 1 in ``update``                        ``config_toggle`` flips in every ``clk_ctl`` cycle, so ``clk_core`` takes a copy about 3 ns after every ``clk_ctl`` edge instead of after each write; every copy still comes after the write that it carries and no sooner, and a register holds its value between writes, so the copies carry the same values at the same times
+``resend | write_credits`` inverted in ``update``                       the same, except that in the cycle of an ``ING_CREDITS`` write the toggle does not flip; it flips in the next cycle, whose copy carries the write about 4 ns later, within the bound of 8 ``clk_core`` cycles
 ``u_ingress.u_desc.u_write_arbiter.request[1]`` stuck at 1 in a reduce  the arbiter starts again from lane 0 after a cycle with no request, but a lane has at most one descriptor write pending and every pending write still ends within eight cycles, ahead of its read and of the lane's next cell, so only the order of internal descriptor writes changes
 ``u_lane1.u_core_rx_reset_sync.stage1`` stuck at 1                      the read side of lane 1's receive FIFO leaves ``rst_rx1_n`` one cycle sooner, while the FIFO is still empty (Interface page, section Resets)
 ``u_lane4.u_rx_fifo.u_rd_pointer.advance`` inverted as the load enable  lane 4's ingress output register is loaded on every edge without a receive FIFO read instead of on a read. Outside reset a read always comes one edge after an edge without one, when the read address was the same and the entry was already written, so the register holds the same word while ``ing_valid`` is high, and the top uses ``ing_data``, ``ing_ctrl`` and ``ing_errors`` only then
 ======================================================================  ==============================================================================================================
 
-With the two extra benches, the mutants check, run alone with the same draw as the release runs, catches 29 of 30 and 19 of 20 at the top and 30 of 30 and 20 of 20 in the lane.
-The testbench's own runs, which are what a release counts, catch 28 of 30 and 19 of 20 at the top and 30 of 30 and 19 of 20 in the lane.
+In ``make ci`` at commit 5c8bac1 the mutants check catches 28 of 30 and 17 of 20 at the top and 30 of 30 and 20 of 20 in the lane.
 
 Scripts of the project cover what the sign-off command does not measure.
 
