@@ -544,6 +544,36 @@ read_sdc $sdc_dir/func_50G.sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_in*]
 
+# lanes' scan enable from the south-west corner
+# The lanes take scan_en on their south edges, and its port is on the west edge above lane 0.
+# Repair buffers a net along its Steiner tree, which crosses the row of lanes: in top-route-31 it
+# put a BUFx24 north of lane 0 to drive all eight lane pins, and the global route overflowed 140
+# cells over lane 0 with that one net. The lane pins therefore get a buffer of their own in the
+# south-west corner, so that the net reaches them along the west and south margins.
+set lane_enables {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sar_lane"} {
+    lappend lane_enables [$inst findITerm scan_en]
+  }
+}
+set enable_source [[lindex $lane_enables 0] getNet]
+foreach iterm $lane_enables {
+  if {[$iterm getNet] ne $enable_source} {
+    error "the lanes' scan_en pins are on more than one net before repair"
+  }
+  $iterm disconnect
+}
+set enable_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] scan_enable_lanes]
+set enable_net [odb::dbNet_create $block scan_enable_lanes_out]
+[$enable_buffer findITerm A] connect $enable_source
+[$enable_buffer findITerm Y] connect $enable_net
+foreach iterm $lane_enables {
+  $iterm connect $enable_net
+}
+lassign [[[$block findInst u_lane0] getBBox] xMin] lane_west
+place_at $enable_buffer [expr {$lane_west / 1000.0 - 3.0}] $margin_row
+detailed_placement
+
 # The receive inputs are repaired for hold here too. The constraints take each receive port's
 # budget from the mean arrival of its clock at the top's registers, and the lanes, as blocks, are
 # no such register, so the budget stands at the port: data leaves the port at the clock's edge and
