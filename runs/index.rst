@@ -802,3 +802,14 @@ A dash marks a figure that the stage does not give.
      - 79,094 placed cells and 14,951 taps
      - 15.4% of the row area in cells (placement report)
      - :doc:`top_route`
+   * - top-route-31
+     - sicuani_sar
+     - ``make sicuani_sar-route`` at commit 24fc236 on lane-route-7, the top from an empty build: repair before routing with 40% slew and capacitance margins, each receive test mux under its lane's pin, the lanes' scan_en from the south-west corner
+     - -10.2 (global route)
+     - -70.5
+     - -8.9 (global route)
+     - 0
+     - detailed route not finished in the record
+     - 80,564 placed cells and 14,951 taps
+     - 15.8% of the row area in cells (placement report)
+     - :doc:`top_route`

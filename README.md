@@ -8,17 +8,16 @@ The block is eight hardened lane partitions (`sar_lane`, `u_lane0` to `u_lane7`)
 ![Routed top (run top-route-26, drawn by flow/common/image.py from its GDS): metal layers of sicuani_sar, 707.24 x 306.72 um, with the eight lanes along the south edge, the SRAM band above them and the notch in the north-east quarter](runs/images/sicuani_sar_routed_top_route_26.png)
 
 The design at this commit is not signed off.
-After the release runs of commit 843470b, in which both levels passed (lane-route-5 and top-route-26, SIGNOFF PASS, `runs/excerpts/lane_route_5_release.txt` and `runs/excerpts/top_route_26_release.txt`), seven defects were mended in the RTL, each with a testbench case that fails before its mend and passes after it (commits 7e0c598 to 94a3139, merged at f0b751f): egress descriptors are written in the order their cells ended, so no accepted cell is dropped for a busy pending register; `PLAY_START` above 64 acts as 64; the lane reads its receive FIFO at most every other cycle, so no held ingress word is lost after a `clk_core` stop; `RX_OVERFLOW` and `TX_UNDERRUNS` cross to `clk_core` as Gray counts, so no event of a stop is lost; a 0x66 block starts a packet for the fill loop; and an AHB transfer whose address phase is taken while the control side is in reset is carried out once it leaves reset.
-The hand-off LEF now leaves the notch outside the block, and the resize stage of top-route-26, which named two of its cells, has left the build for `eco/` (below).
-The lane with the mended RTL is lane-route-7: routed with 0 router violations, and signed off by the sign-off command at this commit's flow (SIGNOFF PASS with `--record`, `runs/excerpts/lane_route_7_signoff.txt`; `runs/lane_route.rst`, "Run lane-route-7"): setup +7.6 ps at SS, hold +4.8 ps at FF, crossings 10 of 10, since no scan chain ends on a synchronizer's first stage or on an event synchronizer's source count. The top with the mended RTL is not signed off.
-The top with the mended RTL has not been laid out to the end: top-route-30 (commit 70f5482, on lane-route-7) was built from an empty folder through detailed routing (global route without overflow, setup -21.3 ps and hold -15.9 ps by the flow's estimates; detailed route 18 router violations; extracted, setup -161.6 ps at SS and hold -20.0 ps at FF in func_50G) and the first ECO pass, and stopped before the ECO's route pass (`runs/top_route.rst`, "Run top-route-30"). `make sicuani_sar-correlation` on its routed database puts the loss between the placement estimate (+5.3 ps) and the extraction of the same wires (-161.6 ps), on AO21x1 gates driving long nets in the ingress far route and port 0, and on a clock estimate that moves the register tree more than the lane trunk; the changes that follow from it have not been run.
-The top's figures in the table below are therefore top-route-26's, on the RTL before the mends.
-A build of the top from nothing takes about nine hours on this machine with three ECO rounds (six whole-die route passes of 40 to 80 minutes; top-route-30's detailed route took 170 minutes beside other runs) and its sign-off about two more, which is longer than a working session, and the build folders of one session are not kept for the next (top-route-27, started from an empty build, was lost that way after six hours).
+The lane is: lane-route-7 (commit 70f5482, whose lane RTL, constraints, flow and bench are this commit's) was routed with 0 router violations and gave SIGNOFF PASS with `--record` (`runs/excerpts/lane_route_7_signoff.txt`; `runs/lane_route.rst`, "Run lane-route-7"): setup +7.6 ps at SS, hold +4.8 ps at FF, crossings 10 of 10.
+The top at this commit has not been laid out to the end. top-route-31 (commit 24fc236, on lane-route-7) was built from an empty top folder through the global route, with no overflow and setup -10.2 ps and hold -8.9 ps by the global-route estimate (`runs/top_route.rst`, "Run top-route-31"); its detailed route was still running when this commit was made, and the top has no ECO, final database, GDS or sign-off run with this RTL.
+The top's figures in the table below are therefore top-route-26's, whose RTL and flow are older than this commit's, so they are not figures of this design.
+A build of the top from nothing takes about nine hours on this machine with three ECO rounds (six whole-die route passes of 40 to 80 minutes; top-route-30's detailed route took 170 minutes beside other runs) and its sign-off about two more, which is longer than a working session.
+Resize scripts of earlier layouts that the flow no longer runs are kept in `eco/` (below).
 The lane keeps the core fixed at RTL freeze (74.358 by 77.490 um), so the top's floorplan is unchanged; at 58% the new lane would have been 77.33 by 80.46 um, over the lane's die goal of 6,100 um2, and the row of lanes 6.5 um wider.
-`make handoff` ran on top-route-26 before these changes, so its views are of the old RTL, its SDC files for func_50G and func_25G still carry the false path removed by commit 972e1da, and its LEF obstructs the notch on every layer. The LEF writer and its read-back check, which now tests that every pin can be reached, have run only on the top's power grid stage (`runs/top_floorplan.rst`), not on a routed top.
+`make handoff` last ran on top-route-26, so its views are of older RTL, its SDC files for func_50G and func_25G still carry the false path removed by commit 972e1da, and its LEF obstructs the notch on every layer. The LEF writer and its read-back check, which now tests that every pin can be reached, have run only on the top's power grid stage (`runs/top_floorplan.rst`), not on a routed top.
 The DRC deck of the sign-off command runs on a drawn fifth of the top's windows (441 of 2,201), so DRC has not covered the whole die.
 CI holds the top's macro orientations and its pin edges, spans and counts to the floorplan, on the top's pin stage built on the placed lane's abstract, but no script in CI holds the top's utilization, keep-outs, scan chains or routing layers, because CI does not place the top.
-Mutants at commit 27ff8b1 (`make ci` on a clean clone): the lane's bench catches 100% of its draw in both groups, the top's 28 of 30 and 18 of 20 in control, against the specification's 26 and 14. The top's survivors are the write arbiter's pointer (survivor 10), lane 4's ingress output register loaded outside a receive FIFO read (91, seen only at the lane's own ports, where its extra bench catches it) and lane 1's receive-side core reset synchronizer's first stage held at 1 (97); none of them changes the top's ports (specification, Verification, survivors table). Survivor 96 of commit 3c8d21b (the AHB slave's replay with `rst_n` held at 1) is caught since the testbench check of commit 201931f.
+Mutants at commit 5c8bac1 (`make ci` on a clean clone): the lane's bench catches 100% of its draw in both groups, the top's 28 of 30 and 17 of 20 in control, against the specification's 26 and 14. The top's five survivors change nothing at its ports (specification, Verification, survivors table): two make the register copy request flip in every `clk_ctl` cycle, which leaves the copies' values and times as they were, and the others are the ingress descriptor write arbiter's restart, lane 4's ingress output register loaded outside a receive FIFO read (seen only at the lane's own ports) and lane 1's receive-side core reset synchronizer's first stage held at 1.
 With `ahb_hready` tied straight to `ahb_hreadyout`, the AHB slave's address-phase flags are never loaded in reset, since they now take the address phase only while `ahb_hready` is high, and the four-state simulation then shows its outputs unknown; the Integration page requires `ahb_hready` from a bus multiplexer.
 
 ## Targets and results
@@ -107,4 +106,4 @@ The specification with its floorplan and clocking is `doc/specification.rst`, th
 `doc/design_review.rst` keeps the review of the plan and the test or run that covers each finding, and `doc/model_checking.rst` the protocol models.
 
 The RTL is frozen at commit 13103c6.
-A later change to `rtl/` needs a reason from a report, a review or a failing test, written in its commit message; three have been made since the freeze (the chained read buses of top-cts-4, the counters of commit afc1d8c, and the lane's receive FIFO read spacing and event counts described above).
+A later change to `rtl/` needs a reason from a report, a review or a failing test, written in its commit message, and a defect's mend comes with a testbench case that fails before it and passes after it.
