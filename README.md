@@ -8,7 +8,7 @@ The block is eight hardened lane partitions (`sar_lane`, `u_lane0` to `u_lane7`)
 ![Routed top (run top-route-26, drawn by flow/common/image.py from its GDS): metal layers of sicuani_sar, 707.24 x 306.72 um, with the eight lanes along the south edge, the SRAM band above them and the notch in the north-east quarter](runs/images/sicuani_sar_routed_top_route_26.png)
 
 The design at this commit is not signed off.
-The lane is: lane-route-7 (commit 70f5482, whose lane RTL, constraints, flow and bench are this commit's) was routed with 0 router violations and gave SIGNOFF PASS with `--record` (`runs/excerpts/lane_route_7_signoff.txt`; `runs/lane_route.rst`, "Run lane-route-7"): setup +7.6 ps at SS, hold +4.8 ps at FF, crossings 10 of 10.
+The lane is signed off: lane-route-7 (commit 70f5482, whose lane RTL, constraints, flow and bench are this commit's) was routed with 0 router violations and gave SIGNOFF PASS with `--record` (`runs/excerpts/lane_route_7_signoff.txt`; `runs/lane_route.rst`, "Run lane-route-7"): setup +7.6 ps at SS, hold +4.8 ps at FF, crossings 10 of 10.
 The top at this commit has not been laid out to the end. top-route-31 (commit 24fc236, on lane-route-7) was built from an empty top folder through the global route, with no overflow and setup -10.2 ps and hold -8.9 ps by the global-route estimate (`runs/top_route.rst`, "Run top-route-31"); its detailed route was still running when this commit was made, and the top has no ECO, final database, GDS or sign-off run with this RTL.
 The top's figures in the table below are therefore top-route-26's, whose RTL and flow are older than this commit's, so they are not figures of this design.
 A build of the top from nothing takes about nine hours on this machine with three ECO rounds (six whole-die route passes of 40 to 80 minutes; top-route-30's detailed route took 170 minutes beside other runs) and its sign-off about two more, which is longer than a working session.
