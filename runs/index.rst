@@ -809,7 +809,7 @@ A dash marks a figure that the stage does not give.
      - -70.5
      - -8.9 (global route)
      - 0
-     - detailed route not finished in the record
+     - 33,225 after the first detailed route pass; the route did not end in the record
      - 80,564 placed cells and 14,951 taps
      - 15.8% of the row area in cells (placement report)
      - :doc:`top_route`

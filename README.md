@@ -9,7 +9,7 @@ The block is eight hardened lane partitions (`sar_lane`, `u_lane0` to `u_lane7`)
 
 The design at this commit is not signed off.
 The lane is signed off: lane-route-7 (commit 70f5482, whose lane RTL, constraints, flow and bench are this commit's) was routed with 0 router violations and gave SIGNOFF PASS with `--record` (`runs/excerpts/lane_route_7_signoff.txt`; `runs/lane_route.rst`, "Run lane-route-7"): setup +7.6 ps at SS, hold +4.8 ps at FF, crossings 10 of 10.
-The top at this commit has not been laid out to the end. top-route-31 (commit 24fc236, on lane-route-7) was built from an empty top folder through the global route, with no overflow and setup -10.2 ps and hold -8.9 ps by the global-route estimate (`runs/top_route.rst`, "Run top-route-31"); its detailed route was still running when this commit was made, and the top has no ECO, final database, GDS or sign-off run with this RTL.
+The top at this commit has not been laid out to the end. top-route-31 (commit 24fc236, on lane-route-7) was built from an empty top folder through the global route, with no overflow and setup -10.2 ps and hold -8.9 ps by the global-route estimate (`runs/top_route.rst`, "Run top-route-31"); its detailed route did not end (33,225 violations after its first pass, 21,144 halfway through the first repair iteration), so the top has no routed database, ECO, final database, GDS or sign-off run with this RTL.
 The top's figures in the table below are therefore top-route-26's, whose RTL and flow are older than this commit's, so they are not figures of this design.
 A build of the top from nothing takes about nine hours on this machine with three ECO rounds (six whole-die route passes of 40 to 80 minutes; top-route-30's detailed route took 170 minutes beside other runs) and its sign-off about two more, which is longer than a working session.
 Resize scripts of earlier layouts that the flow no longer runs are kept in `eco/` (below).
