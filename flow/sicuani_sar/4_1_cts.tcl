@@ -475,6 +475,14 @@ puts "register tree: $repeaters repeaters on long branches"
 # An ingress SRAM is written only by its lane's writer, so it joins that writer's tree. On the
 # register tree it was clocked about 130 ps after the writer, and 1,254 write data pins missed
 # hold by up to 128.6 ps before repair (top-trial-a2).
+# A band feed hangs on a writer root but carries register tree leaves, so a writer's walk stops at
+# its band feed: walked through it, top-route-32's lane 5 ingress SRAM took a band feed leaf's flop
+# 3.8 um away as its writer's nearest, was clocked from the feed, and needed 845 hold buffers in the
+# 19.5 um channel beside it, where 667 of the detailed route's 891 violations were left.
+set band_feed_names {}
+foreach net $band_feed_nets {
+  dict set band_feed_names [$net getName] 1
+}
 set core_flops {}
 set pending [list $register_root register]
 foreach net $band_feed_nets {
@@ -490,7 +498,9 @@ while {[llength $pending]} {
     set master [[$inst getMaster] getName]
     if {[$iterm isOutputSignal]} continue
     if {[regexp {^(BUF|INV|CKINV)} $master]} {
-      lappend pending [[$inst findITerm Y] getNet] $tree
+      set output [[$inst findITerm Y] getNet]
+      if {$tree ne "register" && [dict exists $band_feed_names [$output getName]]} continue
+      lappend pending $output $tree
     } elseif {[regexp {^(SDFH|DFF)} $master]} {
       lassign [$inst getLocation] x y
       lappend core_flops [list [expr {$x / 1000.0}] [expr {$y / 1000.0}] $net $tree]
