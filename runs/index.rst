@@ -813,3 +813,14 @@ A dash marks a figure that the stage does not give.
      - 80,564 placed cells and 14,951 taps
      - 15.8% of the row area in cells (placement report)
      - :doc:`top_route`
+   * - top-route-32
+     - sicuani_sar
+     - ``make sicuani_sar-route`` at commit 4a92372 on the rebuilt lane-route-7, from an empty build (top-route-31's files); ``make sicuani_sar-correlation`` on the routed database; ECO round 1 stopped in its scan_shift pass when the tree stage's SRAM clock fault was found
+     - -111.5 (extracted, detailed route)
+     - -6,202.4
+     - -45.2 (extracted, FF, ECO pass)
+     - 0
+     - 891 router violations after the detailed route, 667 of them in lane 5's SRAM channel
+     - 80,564 placed cells and 14,951 taps
+     - 15.8% of the row area in cells (placement report)
+     - :doc:`top_route`

@@ -328,3 +328,8 @@ lane-route-7 is the lane that make built from an empty build folder with the fil
      - not reached
 
 The row ``sar_lane:crossings`` is gone from ``signoff/pending``.
+
+Rebuild of lane-route-7 on 2026-12-28
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The build folder did not survive to the session of 2026-12-28, so make built the lane again from an empty folder with the files of commit 4a92372, whose lane RTL, flow and constraints are those of commit 70f5482. The detailed route gave the same violation counts (8,417, 938, 590, 2 and 0). ``signoff run signoff/sar_lane.toml --record -j 4`` (beside the top's placement, tree, global and detailed route) gave **SIGNOFF PASS**, 27 checks passed with the same N/A list, and its record left all 15 figures in ``runs/signoff.csv`` unchanged (setup +7.6 ps, hold +4.8 ps, 115,035 um, 11.827 mW). The figures above therefore stand for the rebuilt lane, and the top of that session (top-route-32) stands on it.
