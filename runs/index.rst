@@ -824,3 +824,14 @@ A dash marks a figure that the stage does not give.
      - 80,564 placed cells and 14,951 taps
      - 15.8% of the row area in cells (placement report)
      - :doc:`top_route`
+   * - top-route-33
+     - sicuani_sar
+     - ``make sicuani_sar-route`` at commit caf2242 on lane-route-7 (each ingress SRAM on its writer's tree); ``make sicuani_sar-correlation`` on the routed database; no ECO round
+     - -93.8 (extracted, detailed route)
+     - -6,400.5
+     - +13.1 (extracted, SS)
+     - 0
+     - 301 router violations after the detailed route, about 260 in lane 2's SRAM channel
+     - 80,564 placed cells and 14,951 taps
+     - 15.8% of the row area in cells (placement report)
+     - :doc:`top_route`

@@ -8,10 +8,10 @@ The block is eight hardened lane partitions (`sar_lane`, `u_lane0` to `u_lane7`)
 ![Routed top (run top-route-26, drawn by flow/common/image.py from its GDS): metal layers of sicuani_sar, 707.24 x 306.72 um, with the eight lanes along the south edge, the SRAM band above them and the notch in the north-east quarter](runs/images/sicuani_sar_routed_top_route_26.png)
 
 The design at this commit is not signed off.
-The lane is signed off: lane-route-7 (commit 70f5482, whose lane RTL, constraints, flow and bench are this commit's) was routed with 0 router violations and gave SIGNOFF PASS with `--record` (`runs/excerpts/lane_route_7_signoff.txt`; `runs/lane_route.rst`, "Run lane-route-7"): setup +7.6 ps at SS, hold +4.8 ps at FF, crossings 10 of 10.
-The top at this commit has not been laid out to the end. top-route-31 (commit 24fc236, on lane-route-7) was built from an empty top folder through the global route, with no overflow and setup -10.2 ps and hold -8.9 ps by the global-route estimate (`runs/top_route.rst`, "Run top-route-31"); its detailed route did not end (33,225 violations after its first pass, 21,144 halfway through the first repair iteration), so the top has no routed database, ECO, final database, GDS or sign-off run with this RTL.
+The lane is signed off: lane-route-7 (commit 70f5482, whose lane RTL, constraints, flow and bench are this commit's) was routed with 0 router violations and gave SIGNOFF PASS with `--record` (`runs/excerpts/lane_route_7_signoff.txt`; `runs/lane_route.rst`, "Run lane-route-7"): setup +7.6 ps at SS, hold +4.8 ps at FF, crossings 10 of 10. Built again from an empty folder at commit 4a92372, it gave the same detailed route and SIGNOFF PASS with the same 15 recorded figures (`runs/lane_route.rst`, "Rebuild of lane-route-7 on 2026-12-28").
+The top at this commit has not been laid out to the end. top-route-32 (top-route-31's files, from an empty build folder) was routed to 891 router violations, 667 of them in lane 5's SRAM channel, and its extraction gave setup -111.5 ps at SS against +18.0 ps by the placement estimate (`runs/top_route.rst`, "Run top-route-32"). The cause of that channel's crowding was a fault in the clock tree stage, which hung lane 5's ingress SRAM on a register tree feed instead of its writer's tree; commit caf2242 mends it. top-route-33 (commit caf2242) reached the global route with no overflow and setup -15.4 ps and hold -7.2 ps by the global-route estimate (`runs/top_route.rst`, "Run top-route-33"); its detailed route left 301 violations (891 in top-route-32), 4 of them in lane 5's channel. Extracted, its setup is -93.8 ps at SS (+18.3 ps by the placement estimate), which the ECO rounds are there to repair. It has no ECO, final database, GDS or sign-off run, so the top has none with this RTL.
 The top's figures in the table below are therefore top-route-26's, whose RTL and flow are older than this commit's, so they are not figures of this design.
-A build of the top from nothing takes about nine hours on this machine with three ECO rounds (six whole-die route passes of 40 to 80 minutes; top-route-30's detailed route took 170 minutes beside other runs) and its sign-off about two more, which is longer than a working session.
+A build of the top from nothing takes about nine hours on this machine with three ECO rounds (top-route-32: 2.7 hours from an empty folder to the end of the detailed route, then three ECO rounds of a whole-die route pass of 40 to 80 minutes each) and its sign-off about two more, which is longer than a working session, and the build folder does not always survive from one session to the next.
 Resize scripts of earlier layouts that the flow no longer runs are kept in `eco/` (below).
 The lane keeps the core fixed at RTL freeze (74.358 by 77.490 um), so the top's floorplan is unchanged; at 58% the new lane would have been 77.33 by 80.46 um, over the lane's die goal of 6,100 um2, and the row of lanes 6.5 um wider.
 `make handoff` last ran on top-route-26, so its views are of older RTL, its SDC files for func_50G and func_25G still carry the false path removed by commit 972e1da, and its LEF obstructs the notch on every layer. The LEF writer and its read-back check, which now tests that every pin can be reached, have run only on the top's power grid stage (`runs/top_floorplan.rst`), not on a routed top.
