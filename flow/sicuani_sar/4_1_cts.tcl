@@ -605,20 +605,9 @@ report_worst_slack -min
 # gates of the port 1 read mux, estimated at 11 to 16 fF and 240 ps of slew and extracted at 15 to
 # 29 fF and up to 451 ps, and extraction gave setup -161.6 ps where the placement estimate of the
 # same wires gave +5.3 ps. A 40% margin takes such drivers below 192 ps of estimated slew.
-# Setup and slew are repaired against signal wires of 1.15 times the platform's capacitance a
-# micron. On top-route-33's routed database the extraction gave 1.112 times the placement estimate's
-# wire capacitance over all nets, 1.151 on the nets estimated at 10 to 20 fF and 1.138 on those at 2
-# to 5 fF, and the worst path's data delay (gather enable to the ingress far route) came out 12.6%
-# longer than estimated, so that setup went from +18.3 ps estimated to -93.8 ps extracted and each
-# ECO round had the difference to repair. Hold is repaired on the platform's figures, which gave
-# +11.8 ps estimated and +13.1 ps extracted there.
-set rc_file [open $platform/setRC.tcl]
-set rc_text [read $rc_file]
-close $rc_file
-if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $rc_text -> signal_r signal_c]} {
-  error "no set_wire_rc -signal line in $platform/setRC.tcl"
-}
-set_wire_rc -signal -resistance $signal_r -capacitance [expr {$signal_c * 1.15}]
+# Setup and slew are repaired against the scaled signal wire capacitance of setup.tcl (top-route-33's
+# extraction), hold on the platform's own figures.
+set_signal_wire_rc $signal_wire_cap_scale
 estimate_parasitics -placement
 report_worst_slack -max
 repair_design -slew_margin 40 -cap_margin 40
@@ -626,7 +615,7 @@ repair_timing -setup -setup_margin 20 -skip_pin_swap
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
-set_wire_rc -signal -resistance $signal_r -capacitance $signal_c
+set_signal_wire_rc 1
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 10
 detailed_placement -max_displacement {2800 560}

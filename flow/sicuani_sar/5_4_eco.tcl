@@ -45,6 +45,11 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build/$::env(SAR_ECO_IN).odb
 source $platform/setRC.tcl
 set_dont_use $dont_use
+# The nets that this pass changes are timed on the scaled signal wire capacitance of setup.tcl
+# (top-route-33's extraction), for hold as well, since the estimate of a changed net can't be set
+# again once the routed nets have their extracted values. The hold margin covers the difference,
+# which on these short new nets is a small part of it.
+set_signal_wire_rc $signal_wire_cap_scale
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]

@@ -46,3 +46,22 @@ if {$from_netlist} {
 }
 
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Signal wires for repair: the platform's resistance and capacitance a micron for signal wires, with
+# the capacitance scaled. On top-route-33's routed database the extraction gave 1.112 times the
+# placement estimate's wire capacitance over all nets, 1.151 on the nets estimated at 10 to 20 fF
+# and 1.138 on those at 2 to 5 fF, and the worst path's data delay (gather enable to the ingress far
+# route) came out 12.6% longer than estimated: setup went from +18.3 ps estimated to -93.8 ps
+# extracted. The stages that repair setup before the route, and the ECO passes for the nets that
+# they change, use 1.15; hold, which gave +11.8 ps estimated and +13.1 ps extracted there, is
+# repaired on the platform's own figures (scale 1).
+set signal_wire_cap_scale 1.15
+proc set_signal_wire_rc {scale} {
+  set rc_file [open $::platform/setRC.tcl]
+  set rc_text [read $rc_file]
+  close $rc_file
+  if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $rc_text -> resistance capacitance]} {
+    error "no set_wire_rc -signal line in $::platform/setRC.tcl"
+  }
+  set_wire_rc -signal -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+}
