@@ -194,6 +194,21 @@ read_sdc $sdc_dir/drive.sdc
 read_sdc $sdc_dir/$mode.sdc
 
 report_corners before
+# A pass whose database already meets setup and hold at both corners, with no pin over its slew or
+# capacitance limit, repairs nothing unless it edits the clocks or ties below; the figures are the
+# extracted ones wherever the nets have wires, so from a round's first pass on they are the
+# routed database's own. A round whose four passes change nothing routes nothing (see the route
+# below), which saves the 36 to 70 minutes of a whole-die route pass.
+set met 1
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
+    set met 0
+  }
+}
+if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+  set met 0
+}
 
 # clock edits
 set edits_before [dict size $edited_nets]
@@ -380,6 +395,11 @@ if {[dict size $edited_nets] > $edits_before} {
 # 151 um), so that routed nets which meet their limits keep their wires. The margins cover nets
 # that are timed by their placement estimate until the route, which gave top-route-21 47 pins over
 # the slew limit where the passes had counted 12.
+set repair [expr {!$met || [dict size $edited_nets]}]
+if {!$repair} {
+  puts "$mode met before repair, with no clock or tie edit: nothing repaired"
+}
+if {$repair} {
 unset_case_analysis [get_ports test_mode]
 repair_design -max_wire_length 1000 -slew_margin 10 -cap_margin 10
 set_case_analysis [expr {$mode eq "scan_shift"}] [get_ports test_mode]
@@ -395,6 +415,7 @@ repair_timing -setup -setup_margin 25 -skip_pin_swap -skip_gate_cloning -skip_bu
 repair_timing -hold -hold_margin 15
 report_corners repaired
 report_check_types -max_slew -max_capacitance -violators
+}
 
 # placement
 # only new and resized cells move, so the rest keep their wires
@@ -444,7 +465,13 @@ if {$route} {
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
-
+}
+if {$route && !$renewed && ![dict size $changed]} {
+  # every net still has the wires of the round before, whose guides stay this round's
+  file copy -force $guides_kept $build/$::env(SAR_ECO_OUT).guide
+  write_db $build/$::env(SAR_ECO_OUT).odb
+  puts "no net changed in this round: nothing routed"
+} elseif {$route} {
   file mkdir $build/reports
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_4_eco_congestion.rpt
   # The router reads the whole top again, however few nets changed, and needs about as much
