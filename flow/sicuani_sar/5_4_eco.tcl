@@ -466,11 +466,23 @@ if {$route} {
   global_connect
   check_placement -verbose
 }
-if {$route && !$renewed && ![dict size $changed]} {
-  # every net still has the wires of the round before, whose guides stay this round's
+# The route is left out only when the round before left no router violation, since the route's
+# iterations are what repairs them. The round before is the one whose guides this round reads; the
+# detailed route stage's guides are the global route's, and its database always has some left.
+set last_markers -1
+set last_report $build/reports/$::env(SAR_ECO_GUIDE)_route_drc.rpt
+if {$route && [file exists $last_report]} {
+  set report [open $last_report]
+  set last_markers [regexp -all -line {violation type} [read $report]]
+  close $report
+  puts "$last_markers router violations left by $::env(SAR_ECO_GUIDE)"
+}
+if {$route && !$renewed && ![dict size $changed] && $last_markers == 0} {
+  # every net keeps the wires of the round before, whose guides and router report stay this round's
   file copy -force $guides_kept $build/$::env(SAR_ECO_OUT).guide
+  file copy -force $last_report $build/reports/$::env(SAR_ECO_OUT)_route_drc.rpt
   write_db $build/$::env(SAR_ECO_OUT).odb
-  puts "no net changed in this round: nothing routed"
+  puts "no net changed in this round and none left to repair: nothing routed"
 } elseif {$route} {
   file mkdir $build/reports
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_4_eco_congestion.rpt
