@@ -716,5 +716,5 @@ Routing changes neither the lane's outline nor its pins, and the placed lane's a
 The top's utilization, keep-outs, scan chains and routing layers are held by no script in CI, because CI does not place the top.
 
 The sign-off command runs at each level, with the configurations ``signoff/sar_lane.toml`` and ``signoff/sicuani_sar.toml``, and its crossings, timing, sdc and clocks checks cover the budgets above.
-The lane's release run passes on its routed layout (lane-route-5), the top's sign-off runs on top-route-25 and top-route-26 are recorded in the run records, and ``make flat-timing`` and ``make clock-targets`` pass on top-route-26 with lane-route-5. The run records give the figures.
+The lane's sign-off run with ``--record`` passes on its routed layout (lane-route-7). The top's last sign-off runs, on top-route-25 and top-route-26, and ``make flat-timing`` and ``make clock-targets``, which pass on top-route-26 with lane-route-5, are of RTL older than this page's, without the mends made since to the top's RTL; no top of this RTL has been signed off. The run records give the figures.
 The design review and the tests that cover each of its findings are listed in the Design review page.

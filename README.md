@@ -8,13 +8,26 @@ The block is eight hardened lane partitions (`sar_lane`, `u_lane0` to `u_lane7`)
 ![Routed top (run top-route-26, drawn by flow/common/image.py from its GDS): metal layers of sicuani_sar, 707.24 x 306.72 um, with the eight lanes along the south edge, the SRAM band above them and the notch in the north-east quarter](runs/images/sicuani_sar_routed_top_route_26.png)
 
 The design at this commit is not signed off.
-The lane is signed off: lane-route-7 (commit 70f5482, whose lane RTL, constraints, flow and bench are this commit's) was routed with 0 router violations and gave SIGNOFF PASS with `--record` (`runs/excerpts/lane_route_7_signoff.txt`; `runs/lane_route.rst`, "Run lane-route-7"): setup +7.6 ps at SS, hold +4.8 ps at FF, crossings 10 of 10. Built again from an empty folder at commit 4a92372, it gave the same detailed route and SIGNOFF PASS with the same 15 recorded figures (`runs/lane_route.rst`, "Rebuild of lane-route-7 on 2026-12-28").
-The top at this commit has not been laid out to the end. top-route-32 (top-route-31's files, from an empty build folder) was routed to 891 router violations, 667 of them in lane 5's SRAM channel, and its extraction gave setup -111.5 ps at SS against +18.0 ps by the placement estimate (`runs/top_route.rst`, "Run top-route-32"). The cause of that channel's crowding was a fault in the clock tree stage, which hung lane 5's ingress SRAM on a register tree feed instead of its writer's tree; commit caf2242 mends it. top-route-33 (commit caf2242) reached the global route with no overflow and setup -15.4 ps and hold -7.2 ps by the global-route estimate (`runs/top_route.rst`, "Run top-route-33"); its detailed route left 301 violations (891 in top-route-32), 4 of them in lane 5's channel. Extracted, its setup is -93.8 ps at SS (+18.3 ps by the placement estimate), which the ECO rounds are there to repair. It has no ECO, final database, GDS or sign-off run, so the top has none with this RTL.
-The top's figures in the table below are therefore top-route-26's, whose RTL and flow are older than this commit's, so they are not figures of this design.
+The RTL at this commit holds seven mends that no signed-off layout of the whole design holds:
+
+1. the lane's fill loop takes a 0x66 block as a packet start, so it edits nothing inside such a packet (commit 5b11add);
+2. the egress pending descriptor writes are granted from a queue in the order their cells completed, so no cell that keeps the fabric's spacing rule is dropped (commit 7e0c598);
+3. an AHB transfer whose address phase is taken while the control side is in reset is carried out in the first cycle after it (commit 94a3139);
+4. a PLAY_START above 64 acts as 64, so the lane does not lock (commit 1f77de6);
+5. after a `clk_core` stop the receive FIFO is read at most every other cycle, so no held ingress word is lost, and the lane's event counts cross into `clk_core` as Gray counts, so none cancel (commits 61d0adc and 4458e31);
+6. register writes made while `clk_core` is stopped reach the copies whatever their number (commit 566c929);
+7. each lane's ingress descriptor is taken when its cell completes, so no cell is sent with an older cell's header (commit ed63977).
+
+Each has its testbench case at this commit.
+Mends 1 and 5 are in the lane, which is signed off: lane-route-7 (commit 70f5482, whose lane RTL, constraints, flow and bench are this commit's) was routed with 0 router violations and gave SIGNOFF PASS with `--record` (`runs/excerpts/lane_route_7_signoff.txt`; `runs/lane_route.rst`, "Run lane-route-7"): setup +7.6 ps at SS, hold +4.8 ps at FF, crossings 10 of 10.
+The other five are in the top's RTL, and no top with them has been laid out to the end.
+Nor has any routed top run the hand-off LEF writer that leaves the notch free with its check that every pin can be reached (commit bc973d2; it has run only on the top's power grid stage, `runs/top_floorplan.rst`), or the top's crossings check without the func_25G entry from the lanes' `pcs_tx` outputs to `pcs_tx*` (commit b3c3922).
+
+The last layout of the top that was finished and signed off is top-route-26, built from commit ca4429d, with its release run at commit 843470b, on lane-route-5. Its RTL has none of the seven mends, so the top's figures in the table below are that layout's and not this design's.
+Where the top at this commit stands is in the run records (`runs/top_route.rst`): top-route-33 (commit caf2242, on lane-route-7) stopped after its detailed route with 301 router violations and an extracted setup of -93.8 ps at SS in func_50G, with no ECO round, final database, GDS or sign-off run.
 A build of the top from nothing takes about nine hours on this machine with three ECO rounds (top-route-32: 2.7 hours from an empty folder to the end of the detailed route, then three ECO rounds of a whole-die route pass of 40 to 80 minutes each) and its sign-off about two more, which is longer than a working session, and the build folder does not always survive from one session to the next.
-Resize scripts of earlier layouts that the flow no longer runs are kept in `eco/` (below).
 The lane keeps the core fixed at RTL freeze (74.358 by 77.490 um), so the top's floorplan is unchanged; at 58% the new lane would have been 77.33 by 80.46 um, over the lane's die goal of 6,100 um2, and the row of lanes 6.5 um wider.
-`make handoff` last ran on top-route-26, so its views are of older RTL, its SDC files for func_50G and func_25G still carry the false path removed by commit 972e1da, and its LEF obstructs the notch on every layer. The LEF writer and its read-back check, which now tests that every pin can be reached, have run only on the top's power grid stage (`runs/top_floorplan.rst`), not on a routed top.
+`make handoff` last ran on top-route-26, so its views are of older RTL, its SDC files for func_50G and func_25G still carry the false path removed by commit 972e1da, and its LEF obstructs the notch on every layer.
 The DRC deck of the sign-off command runs on a drawn fifth of the top's windows (441 of 2,201), so DRC has not covered the whole die.
 CI holds the top's macro orientations and its pin edges, spans and counts to the floorplan, on the top's pin stage built on the placed lane's abstract, but no script in CI holds the top's utilization, keep-outs, scan chains or routing layers, because CI does not place the top.
 Mutants at commit 5c8bac1 (`make ci` on a clean clone): the lane's bench catches 100% of its draw in both groups, the top's 28 of 30 and 17 of 20 in control, against the specification's 26 and 14. The top's five survivors change nothing at its ports (specification, Verification, survivors table): two make the register copy request flip in every `clk_ctl` cycle, which leaves the copies' values and times as they were, and the others are the ingress descriptor write arbiter's restart, lane 4's ingress output register loaded outside a receive FIFO read (seen only at the lane's own ports) and lane 1's receive-side core reset synchronizer's first stage held at 1.
