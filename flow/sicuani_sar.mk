@@ -196,22 +196,15 @@ sicuani_sar-estimate: sicuani_sar-cts
 	  $(SAR_OPENROAD) $(SAR_FLOW)/estimate.tcl > $(SAR_BUILD)/logs/estimate.log 2>&1 || { tail -20 $(SAR_BUILD)/logs/estimate.log; false; })
 
 # repair passes on the routed database, one mode a session with that mode's lane views, each at
-# the slow and the fast corner, and a last func_50G pass that routes the changed nets. The passes
-# time the nets that an earlier pass changed by their placement estimate, and the route then gives
-# them other figures: top-route-21's passes met setup, hold and slew by their own count, and its
-# routed database missed setup by 87.2 ps (a repaired net routed at 35 fF), hold by 15.7 ps at FF
-# and slew on 47 pins. So the four passes run twice: the second round starts from the first
-# round's routed database, where every net has its extracted figures, and its incremental global
-# route starts from the first round's guides. The final database is the second round's.
-# SAR_ECO_ROUNDS=1 stops after the first round, and the final stage then reads its database: each
-# round's route pass takes 50 to 100 minutes at the top (top-route-22: 47.8 and 68.7 minutes of
-# detailed routing), and the first round's stages are the same in both cases.
-# A third round (SAR_ECO_ROUNDS=3, the default) starts from the second round's routed database and
-# guides: top-route-24's second round met setup by +25.4 ps on the placement estimates of the 722
-# nets that it changed, and routed they missed it by 69.6 ps at SS on 10 endpoints, each path
-# behind one or two of those nets (an AND2x2 driving 33 fF across the band in the worst), with 7
-# pins over the slew limit; the third round repairs them with those nets extracted. The rounds keep
-# their databases' names, so that adding one leaves the earlier rounds' stages up to date.
+# the slow and the fast corner, and a last func_50G pass that routes the changed nets. A pass times
+# the nets that an earlier pass changed by their placement estimate, which the route does not keep
+# (run records, "Run top-route-21" and "Run top-route-24"), so each round starts from the routed
+# database and guides of the round before, where every net has its extracted figures.
+# SAR_ECO_ROUNDS gives the number of rounds (3 by default, 1 or 2 stop earlier); the slew stage
+# reads the last one's database. A pass whose database meets setup, hold, slew and capacitance at
+# both corners with no clock or tie edit repairs nothing, and a round that changes no net after a
+# round whose route left no violation routes nothing. The rounds keep their databases' names, so
+# that adding one leaves the earlier rounds' stages up to date.
 SAR_ECO_ROUNDS ?= 3
 SAR_ECO_LAST := $(if $(filter 1,$(SAR_ECO_ROUNDS)),5_4_eco_1,$(if $(filter 2,$(SAR_ECO_ROUNDS)),5_4_eco,5_4_eco_3))
 .PHONY: sicuani_sar-eco
