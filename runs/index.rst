@@ -835,3 +835,14 @@ A dash marks a figure that the stage does not give.
      - 80,564 placed cells and 14,951 taps
      - 15.8% of the row area in cells (placement report)
      - :doc:`top_route`
+   * - lane-route-8
+     - sar_lane
+     - lane-route-7's files (commit fb60f8e) built again by make from an empty build; another detailed route (8,519 violations after the first iteration against 8,417); GDS, views, whole sign-off run with ``--record``: SIGNOFF PASS
+     - +7.7
+     - 0
+     - +1.3
+     - 0
+     - 0 router violations, DRC 0 on 36 of 64 windows
+     - 3,755.2 um2 routed
+     - not measured
+     - :doc:`lane_route`

@@ -333,3 +333,34 @@ Rebuild of lane-route-7 on 2026-12-28
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The build folder did not survive to the session of 2026-12-28, so make built the lane again from an empty folder with the files of commit 4a92372, whose lane RTL, flow and constraints are those of commit 70f5482. The detailed route gave the same violation counts (8,417, 938, 590, 2 and 0). ``signoff run signoff/sar_lane.toml --record -j 4`` (beside the top's placement, tree, global and detailed route) gave **SIGNOFF PASS**, 27 checks passed with the same N/A list, and its record left all 15 figures in ``runs/signoff.csv`` unchanged (setup +7.6 ps, hold +4.8 ps, 115,035 um, 11.827 mW). The figures above therefore stand for the rebuilt lane, and the top of that session (top-route-32) stands on it.
+
+Run lane-route-8: lane-route-7's files built again on 2026-12-29
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The build folder did not survive to the session of 2026-12-29, so make built the lane again from an empty folder at commit fb60f8e, whose lane RTL, flow and constraints are those of commit 70f5482 (``make sar_lane-abstract sar_lane-views sar_lane-gds``, beside the top's synthesis). This time the layout is not lane-route-7's: the detailed route gave 8,519, 1,021, 612, 18, 1, 1 and 0 violations (15.4 minutes on 8 threads, peak 9.9 GB) against lane-route-7's 8,417, 938, 590, 2 and 0, so some stage before it gave another result from the same files and the same tool versions (OpenROAD 26Q2, Yosys 0.69). Which stage first differs was not found, since lane-route-7's build folder is gone; the synthesized cell count (24,918) is the same. It is therefore named as a run of its own, and the top built in the same session (top-route-34) stands on it.
+
+``signoff run signoff/sar_lane.toml --record -j 4`` (60 minutes, beside the top's placement, tree, global and detailed route) gave **SIGNOFF PASS**: 27 checks passed, with the same N/A list as lane-route-7 (``runs/excerpts/lane_route_8_signoff.txt``). Its record renewed the lane's figures in ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-route-8
+     - lane-route-7
+   * - setup, worst mode, SS
+     - +7.7 ps (func_50G and func_25G, ``egr_data[173]`` to ``u_fill.held[0][262]``)
+     - +7.6 ps
+   * - hold, worst mode and corner
+     - +1.3 ps (scan_shift, FF); +3.1 ps in func_50G and func_25G at FF, each from ``egr_data[113]`` to ``u_fill.held[0][387]``
+     - +4.8 ps; +8.9 ps
+   * - cell area, wire length, router violations
+     - 3,755.2 um2, 115,103 um, 0
+     - 3,755.2 um2, 115,035 um, 0
+   * - power, workload
+     - 11.83 mW
+     - 11.83 mW
+   * - DRC
+     - 0 (14,737 markers in the 11 rules that the command does not judge)
+     - 0 (14,660 such markers)
+
+The worst hold path starts at an input port and is timed against the input delay of the lane's constraints. The sign-off command's help (closing, ASAP7 at 20,000 cells and more) reports hold inside a block 4 to 6 ps worse under flat timing than alone; this lane keeps 1.3 to 3.1 ps at FF, so the top's ``make flat-timing`` on this lane decides whether that margin is enough. It had not run when this was written.
