@@ -846,3 +846,14 @@ A dash marks a figure that the stage does not give.
      - 3,755.2 um2 routed
      - not measured
      - :doc:`lane_route`
+   * - top-route-34
+     - sicuani_sar
+     - ``make sicuani_sar-route`` and ``make sicuani_sar-gds`` at commit fb60f8e on lane-route-8, from an empty build (setup and slew repaired before routing at 1.15 times the signal wire capacitance); ``make sicuani_sar-correlation``; ECO round 1 with its route; the slew stage with ``SAR_ECO_ROUNDS=1`` stopped in its route pass
+     - -34.3 (extracted, after ECO round 1; -116.0 after the detailed route)
+     - -166.0
+     - -9.2 (extracted, FF, after ECO round 1)
+     - 0
+     - 66 router violations after ECO round 1 (434 after the detailed route), in lane 2's and lane 4's SRAM channels and along the notch's west edge
+     - not counted
+     - not measured
+     - :doc:`top_route`

@@ -19,13 +19,13 @@ The RTL at this commit holds seven mends that no signed-off layout of the whole 
 7. each lane's ingress descriptor is taken when its cell completes, so no cell is sent with an older cell's header (commit ed63977).
 
 Each has its testbench case at this commit.
-Mends 1 and 5 are in the lane, which is signed off: lane-route-7 (commit 70f5482, whose lane RTL, constraints, flow and bench are this commit's) was routed with 0 router violations and gave SIGNOFF PASS with `--record` (`runs/excerpts/lane_route_7_signoff.txt`; `runs/lane_route.rst`, "Run lane-route-7"): setup +7.6 ps at SS, hold +4.8 ps at FF, crossings 10 of 10.
+Mends 1 and 5 are in the lane, which is signed off: lane-route-7 (commit 70f5482, whose lane RTL, constraints, flow and bench are this commit's) was routed with 0 router violations and gave SIGNOFF PASS with `--record` (`runs/excerpts/lane_route_7_signoff.txt`; `runs/lane_route.rst`, "Run lane-route-7"): setup +7.6 ps at SS, hold +4.8 ps at FF, crossings 10 of 10. The same files built again from an empty folder gave another layout of the lane, lane-route-8, which also gave SIGNOFF PASS with `--record` (setup +7.7 ps at SS, hold +1.3 ps at FF; `runs/excerpts/lane_route_8_signoff.txt`; `runs/lane_route.rst`, "Run lane-route-8"), and `runs/signoff.csv` holds its figures.
 The other five are in the top's RTL, and no top with them has been laid out to the end.
 Nor has any routed top run the hand-off LEF writer that leaves the notch free with its check that every pin can be reached (commit bc973d2; it has run only on the top's power grid stage, `runs/top_floorplan.rst`), or the top's crossings check without the func_25G entry from the lanes' `pcs_tx` outputs to `pcs_tx*` (commit b3c3922).
 
 The last layout of the top that was finished and signed off is top-route-26, built from commit ca4429d, with its release run at commit 843470b, on lane-route-5. Its RTL has none of the seven mends, so the top's figures in the table below are that layout's and not this design's.
-Where the top at this commit stands is in the run records (`runs/top_route.rst`): top-route-33 (commit caf2242, on lane-route-7) stopped after its detailed route with 301 router violations and an extracted setup of -93.8 ps at SS in func_50G, with no ECO round, final database, GDS or sign-off run.
-A build of the top from nothing takes about nine hours on this machine with three ECO rounds (top-route-32: 2.7 hours from an empty folder to the end of the detailed route, then three ECO rounds of a whole-die route pass of 40 to 80 minutes each) and its sign-off about two more, which is longer than a working session, and the build folder does not always survive from one session to the next.
+Where the top at this commit stands is in the run records (`runs/top_route.rst`, "Run top-route-34"): top-route-34 (commit fb60f8e, on lane-route-8) was routed and repaired by one ECO round, after which 66 router violations were left, in lane 2's and lane 4's ingress SRAM channels and along the notch's west edge, and extraction gave setup -34.3 ps at SS and hold -9.2 ps at FF in func_50G. Its slew stage's route pass was stopped, so it has no final database, GDS, hand-off view, netlist check or sign-off run, and no top with this RTL has one.
+A build of the top from nothing took 4 hours 40 minutes on this machine to the end of its first ECO round (top-route-34: about 30 minutes for the lane and synthesis, 17 minutes to the shift hold stage, 17 minutes of global route, 77 minutes of detailed route, and 129 minutes for the round, whose route pass ran twice after a DRT-1231 stop), and each further round or slew route costs about another hour; with the top's sign-off run after it (top-route-26's release run took 109 minutes), that is longer than a working session, and the build folder does not always survive from one session to the next.
 The lane keeps the core fixed at RTL freeze (74.358 by 77.490 um), so the top's floorplan is unchanged; at 58% the new lane would have been 77.33 by 80.46 um, over the lane's die goal of 6,100 um2, and the row of lanes 6.5 um wider.
 `make handoff` last ran on top-route-26, so its views are of older RTL, its SDC files for func_50G and func_25G still carry the false path removed by commit 972e1da, and its LEF obstructs the notch on every layer.
 The DRC deck of the sign-off command runs on a drawn fifth of the top's windows (441 of 2,201), so DRC has not covered the whole die.
@@ -48,7 +48,7 @@ Figures before routing use placement parasitics and the top's rest on timing vie
 | Placed cells | | 96,290 in the top and 295,106 with the eight lanes (`make cell-targets`) | top-route-26 |
 | Lane utilization | 58% | 59.2% at the floorplan, the core fixed at its size at RTL freeze (lane-route-6), 65.6% routed with taps, tree and hold buffers (lane-route-7); before the RTL mends 58% at the floorplan and 64.3% routed (lane-route-5) | lane-route-6, lane-route-7, lane-route-5 |
 | SLVT share | at most 35% | 13.1% of the routed lane, 10.8% of the routed top | lane-route-5, top-route-26 (`make cell-targets`) |
-| Lane setup and hold, every mode, SS and FF, extracted | 0 ps | setup +7.6 ps at SS, hold +4.8 ps at FF (sign-off command, SIGNOFF PASS); before the RTL mends: setup +25.5 ps, hold +6.4 ps (lane-route-5, SIGNOFF PASS, release bars) | lane-route-7, lane-route-5 |
+| Lane setup and hold, every mode, SS and FF, extracted | 0 ps | setup +7.6 ps at SS, hold +4.8 ps at FF (sign-off command, SIGNOFF PASS); the same files built again (lane-route-8): setup +7.7 ps, hold +1.3 ps, SIGNOFF PASS; before the RTL mends: setup +25.5 ps, hold +6.4 ps (lane-route-5, SIGNOFF PASS, release bars) | lane-route-7, lane-route-8, lane-route-5 |
 | Top setup and hold, every mode, both corners | 0 ps | release run: setup +3.9 ps at SS, +163.7 ps at TT, +246.1 ps at FF in func_50G and func_25G, TNS 0; hold +27.0 ps at SS, +22.0 ps at TT, +8.4 ps at FF; scan_shift setup +748.8 ps at SS, hold +8.4 ps at FF. Flat, extracted (`make flat-timing`): setup +0.6 ps at SS and +237.6 ps at FF, hold +26.5 ps at SS and +7.1 ps at FF, scan_shift met (top-route-25: -2.9 ps on one endpoint, mended by the resize stage) | top-route-26 |
 | Top slew and capacitance, every mode and corner | 0.32 ns, Liberty's capacitance | no pin over either limit in any mode at any corner (top-route-24: 7 slew pins at SS) | top-route-26 (release run) |
 | clk_core insertion and skew | 600 ps, 100 ps | 533.0 ps and 71.9 ps at SS, 340.9 ps and 70.9 ps at FF, flat, routed (top-route-22: 656.5 ps and 196.3 ps at SS) | top-route-26 (`make clock-targets`) |
